@@ -1,0 +1,466 @@
+Geode-RXBB specification
+========================
+
+Geode-RXBB is the receive baseband of a smart-meter collector chip. It is an IEEE 802.15.4g MR-OFDM
+option-1 receiver that listens on four channels at once through two antennas at a 120 MHz core clock,
+and on two channels at 60 MHz when the mesh is quiet. It is one flat block, ``geode_rxbb``, in IHP
+SG13G2, with ten single-port SRAMs and about 32,000 standard cells.
+
+This document is the specification. The ports, registers and resets as seen from outside are in the
+interface notes (Geode-RXBB interface, all sections). Unit sections that give the exact fixed-point
+arithmetic of one unit follow at the end.
+
+Waveform
+--------
+
+We follow IEEE Std 802.15.4g-2012, clause 18.2 (MR-OFDM PHY), option 1. The receiver handles MCS0 to
+MCS3. Where the standard's tables would have to be typed in (preamble tone values, pilot sequence,
+scrambler seeds, the phase rotation of repeated copies), this block and its reference model use the
+rules below instead. They have the same structure, so a change to the standard's tables touches
+only the package ``geode_phy_pkg`` and the model.
+
+Numerology.
+
+- Sample rate 4/3 MS/s per channel, 128-point FFT, 32-sample cyclic prefix, 160 samples a symbol.
+- Active tones t = -52 to 52 without 0, 104 in all. The active index a = 0 to 103 counts them in
+  ascending order of t. A tone sits in FFT bin t mod 128.
+- Pilots at t = -49, -35, -21, -7, 7, 21, 35, 49 (pilot index i = 0 to 7 in that order).
+  The other 96 tones carry data, counted by the data index d = 0 to 95 in ascending order of t.
+
+PN9 sequence. One PN9 generator defines every fixed sequence. Its state s[8:0] starts at 9'h1FF.
+Each step outputs p = s[8], then shifts ``s = {s[7:0], s[8] ^ s[4]}`` (polynomial x^9 + x^5 + 1).
+p_k is the k-th output bit (k = 0, 1, ...), and the sequence repeats every 511 bits.
+
+Frame.
+
+=========  ===============================  ===========================================
+field      samples                          content
+=========  ===============================  ===========================================
+STF        640                              40 periods of 16 samples
+LTF        320                              64-sample prefix and two 128-sample copies
+PHR        3 x 160                          36 bits at MCS0
+PSDU       N_sym x 160                      8L data bits, 6 tail bits, pad bits
+=========  ===============================  ===========================================
+
+- STF. Tones t = -48, -40, ..., -8, 8, ..., 48 (12 tones, ascending) carry (1 + j)/sqrt(2) times
+  1 - 2 p_k, k = 0 to 11. All other tones are zero, so the time signal repeats every 16 samples.
+  The STF is scaled to the same mean power as the data symbols.
+- LTF. Active tone a carries L(a) = 1 - 2 p_(12+a). The 320 samples are the last 64 samples of the
+  128-sample period followed by two full periods.
+- OFDM symbols. Each PHR and PSDU symbol is the 128-point inverse FFT of its tones, preceded by its
+  last 32 samples. Symbol s counts from s = 0 at the first PHR symbol.
+- Pilots. Pilot i of symbol s carries the real value B(i) Q(s), where B(i) = 1 - 2 p_(116+i) and
+  Q(s) = 1 - 2 p_(s mod 511).
+
+PHR. Its 36 bits, b0 first: rate (MCS number, 5 bits, MSB first), one reserved zero, frame length L in
+bytes (11 bits, MSB first), one reserved zero, scrambler seed index (2 bits, MSB first), two reserved
+zeros, HCS (8 bits, MSB first), six zero tail bits. The HCS is the CRC-8 with polynomial
+x^8 + x^2 + x + 1 and initial value zero over b0 to b21, without a final inversion. The PHR is not
+scrambled and always goes at MCS0. A PHR is valid when its HCS matches, its rate is 0 to 3 and
+1 <= L <= 2047.
+
+PSDU. The L bytes go least significant bit first. They are scrambled by XOR with a PN9 generator
+of the same polynomial, started at the seed that the PHR names (index 0 to 3: 9'h1FF, 9'h0F0,
+9'h17F, 9'h0AA) and stepped once a bit, output bit s[8]. Six zero tail bits follow without scrambling.
+Pad bits, zeros scrambled like data, fill the last symbol. The coder restarts from state zero at the
+first PSDU bit.
+
+Coding and mapping.
+
+=====  =========  ==========  =====  ======  ======  ======
+MCS    mapping    repetition  J      N_cbps  N_dbps  bytes
+=====  =========  ==========  =====  ======  ======  ======
+0      BPSK       4           24     24      12      1.5
+1      BPSK       2           48     48      24      3
+2      QPSK       2           48     96      48      6
+3      QPSK       1           96     192     96      12
+=====  =========  ==========  =====  ======  ======  ======
+
+- Convolutional code K = 7, rate 1/2, generators 133 and 171 (octal). With the coder state e[5:0]
+  holding the last six input bits (e[0] the newest) and b the new bit, the outputs are
+  ``A = b ^ e[1] ^ e[2] ^ e[4] ^ e[5]`` and ``B = b ^ e[0] ^ e[1] ^ e[2] ^ e[5]``, sent A first,
+  and the next state is ``{e[4:0], b}``.
+- Interleaver. Within one symbol, coded bit c_k (k = 0 to N_cbps - 1) goes to position
+  i(k) = (N_cbps / 12) (k mod 12) + floor(k / 12).
+- Mapping. Logical symbol j = 0 to J - 1 takes interleaved bit v_j (BPSK, value 1 - 2 v_j) or the
+  pair v_2j, v_2j+1 (QPSK, value ((1 - 2 v_2j) + j (1 - 2 v_2j+1)) / sqrt(2)).
+- Repetition. Data tone d carries logical symbol d mod J, so copy m of symbol j sits at d = j + m J.
+- N_sym = ceil((8 L + 6) / N_dbps).
+
+Data path
+---------
+
+Samples arrive on the channelizer bus, cross into the core clock in the input FIFO and are written
+into their channel's ring. The acquisition engine watches every channel that is searching. Once a
+channel has symbol timing, each OFDM symbol (and the LTF) becomes one job. Jobs run one at a time
+through the FFT, the combiner and the decoder, in the order in which their windows complete.
+
+A job of channel c processes the window of 128 samples that starts at sample index W:
+
+- LTF job: W = T + 184, where T is the estimated index of the first LTF sample.
+- Symbol job s (PHR and PSDU): W = T + 344 + 160 s.
+
+Both windows start 8 samples ahead of the ideal position, inside the cyclic prefix, so that a timing
+error of a few samples costs no interference. The channel estimate carries the same shift, so the
+combiner sees no phase slope from it.
+
+Sample indices count the samples written into a channel's ring since reset, modulo 2^24. Every
+comparison of two indices uses their difference modulo 2^24. Sample n of a channel lives at ring
+address n mod 512.
+
+Job sequence.
+
+1. FFT. The FFT reads the window from the ring, derotates both branches with the channel's NCO and
+   transforms both branches together (1,024 cycles).
+2. LTF job only: the channel estimator writes H_b(a) = Y_b(a) L(a) for both branches into chest_ram.
+   The job ends there.
+3. Combiner. A pilot pass over the 8 pilots gives the common phase and the scale of the symbol.
+   Then the 96 data tones are combined and sent to the demapper in despreading order.
+4. Demapper and deinterleaver. Copies are summed, quantized to 4-bit soft bits and written into
+   deint_ram. The decoder reads them back in coded order.
+5. Viterbi decoder. Metric restore, one trellis step per coded-bit pair, metric save, traceback.
+   Decided bits go to the header unit (released bits) and to the re-encoder (all bits of the symbol).
+6. Re-encoder and estimate update. The decisions are re-encoded, interleaved and mapped again,
+   and the channel estimator updates H for all 104 tones of both branches.
+
+The next job's FFT starts only after the update has read its last tone value. No pass of the FFT runs
+while the combiner or the update reads the banks. This is a fixed rule of the scheduler.
+
+Units
+-----
+
+================  ===========  ===========================================================
+unit              module       memory
+================  ===========  ===========================================================
+input FIFO        afe_fifo     flops, 8 words of 66 bits
+ring controller   ring_ctrl    ring0 to ring3, 512x64
+acquisition       acq          reads the rings
+derotator         derot        none
+FFT               fft          fft_bank0, fft_bank1, 256x32
+channel estimator chest        chest_ram, 512x64
+combiner          comb         none
+demapper          demap        none
+deinterleaver     deint        deint_ram, 256x32
+Viterbi decoder   vit          surv_ram 256x64, pm_ram 64x64
+header            hdr          none
+re-encoder        reenc        none
+output            mac_out      flops, 32 entries
+scheduler         sched        none
+registers         regs         flops
+================  ===========  ===========================================================
+
+Every module is named ``geode_<unit>``. The unit interfaces below are the contract between units.
+All unit signals are in the core clock unless stated. "Pulse" means high for exactly one core cycle.
+
+Number formats
+~~~~~~~~~~~~~~
+
+- Sample and tone values are complex with 16-bit two's complement parts. A ring word is
+  {b1_q, b1_i, b0_q, b0_i} from bit 63 down, as on afe_data. A bank word is {q, i}.
+- A chest_ram word is {h1_q, h1_i, h0_q, h0_i}, 16 bits each, at address 128 c + a.
+- Phase is a 24-bit unsigned word with 2^24 equal to one turn. A phase increment per sample is a
+  21-bit two's complement number in the same units.
+- A soft bit is 4 bits: bit 3 is the hard decision (1 when the value is negative), bits 2:0 the
+  confidence 0 to 7.
+
+Input FIFO (geode_afe_fifo)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight words of 66 bits ({afe_chan, afe_data}) in flops, written in afe_clk and read in the core clock,
+with Gray-coded pointers through two-flop synchronizers. Each cycle with afe_valid high writes a word;
+a word that finds the FIFO full is dropped and counted. The read side pops at most one word a cycle
+whenever it is not empty.
+
+The FIFO is reset as one unit. rst_n and afe_rst_n are combined, and each side holds its reset while
+either input is low, through a reset synchronizer of its own clock. The write side ignores afe_valid,
+without counting an overflow, until its own reset is released and it has seen, through a
+synchronizer, that the read side is released too.
+
+=================  ===  ====  ===========================================================
+signal             dir  bits  meaning
+=================  ===  ====  ===========================================================
+sample_valid       out  1     a word is popped this cycle
+sample_channel     out  2     its channel
+sample_data        out  64    its data
+overflow_event     out  1     pulse, one dropped word (core clock)
+sample_gap         out  1     level, the read side is held in reset
+=================  ===  ====  ===========================================================
+
+Ring controller (geode_ring_ctrl)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring controller writes every popped word into its channel's ring at address n mod 512, where n is
+the channel's sample count, then increments the count. It keeps ``sample_count[c]`` (24 bits, the number
+of samples written since reset, modulo 2^24). It forwards each written sample to the acquisition engine
+in the same cycle as the write.
+
+Each ring has two read ports, one for the acquisition engine and one for the FFT. In each cycle each ring
+serves the writer first, then the acquisition engine, then the FFT. A request is granted in the cycle in
+which it is presented (``*_read_grant`` is combinational), and its data appears two cycles later with
+``*_read_valid``. A request that is not granted must be held.
+
+====================  ===  ====  ==================================================
+signal                dir  bits  meaning
+====================  ===  ====  ==================================================
+sample_count          out  4x24  per channel
+new_sample_valid      out  1     a sample was written this cycle
+new_sample_channel    out  2
+new_sample_index      out  24    its index
+new_sample_data       out  64
+acq_read_request      in   1     acquisition read port
+acq_read_channel      in   2
+acq_read_address      in   9
+acq_read_grant        out  1
+acq_read_valid        out  1     two cycles after a grant
+acq_read_data         out  64
+fft_read_*            .    .     the same for the FFT port
+====================  ===  ====  ==================================================
+
+Acquisition (geode_acq)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One engine serves the channels that the scheduler marks as searching. For each new sample n of such a
+channel it reads samples n - 16 and n - 32 from the ring, and updates the lag-16 autocorrelation and
+the energy, summed over both branches and over a 16-sample window::
+
+    P(n) = P(n-1) + sum_b [ r_b(n) conj(r_b(n-16)) - r_b(n-16) conj(r_b(n-32)) ]
+    R(n) = R(n-1) + sum_b [ |r_b(n-16)|^2 - |r_b(n-32)|^2 ]
+
+Both use samples reduced to 10 bits (the 16-bit value shifted right by 6 with rounding, saturated to
+-511 to 511), so that the sums are exact and the update never drifts. P and R are cleared when the
+channel starts searching and are held at zero until 32 samples have been written since then.
+
+Detection.
+
+- ``mag(P)`` is max(|Re P|, |Im P|) + min(|Re P|, |Im P|) / 2.
+- The plateau condition holds while ``2 mag(P) >= R`` and ``R >= energy_floor`` (register).
+- After the condition has held for 64 consecutive samples the channel is armed. While armed, P is
+  latched at every sample that has ``4 mag(P) >= 3 R``.
+- The first sample n_f of an armed channel for which the condition fails marks the end of the STF.
+  The engine reports T = n_f - 8 (acq_fall_offset) as the first LTF sample, and the coarse CFO from
+  the latched P, ``increment = -angle(P) / 16`` in phase units.
+
+=====================  ===  ====  ================================================
+signal                 dir  bits  meaning
+=====================  ===  ====  ================================================
+channel_search         in   4     channels that are searching (from sched)
+energy_floor           in   16    register
+detect_valid           out  1     pulse
+detect_channel         out  2
+detect_ltf_start       out  24    T
+detect_increment       out  21    coarse CFO as a phase increment
+=====================  ===  ====  ================================================
+
+The engine must keep up with four searching channels at 120 MHz (a sample each 90 cycles a channel) and
+two at 60 MHz (each 45 cycles).
+
+Derotator (geode_derot)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derotator holds, for each channel, a reference phase, the sample index at which it applies, and the
+increment. On a detection it sets phase 0 at index T and the coarse increment. At the start of a job with
+window W it computes the phase at W, ``phase_W = phase_ref + increment (W - index_ref)`` modulo 2^24, and
+moves the reference to (phase_W, W). The FFT then asks for the rotation of sample n of the window, which
+is ``r exp(j 2 pi (phase_W + increment n) / 2^24)``, with a CORDIC per branch.
+
+After each PHR or PSDU job the combiner reports the common phase error phi of the symbol. The derotator
+then closes a second-order loop, ``increment += phi >>> integral_shift`` and
+``phase_ref += phi >>> proportional_shift`` (registers, default 6 and 1).
+
+Interfaces: ``detect_*`` from acq; ``job_start`` (pulse), ``job_channel``, ``job_window`` (24 bits) from
+sched, answered by ``phase_ready`` (pulse); a rotation stream ``rotate_valid_in``, ``rotate_offset`` (7
+bits, n), ``rotate_data_in`` (64 bits, a ring word) and ``rotate_valid_out``, ``rotate_data_out`` after a
+fixed latency; ``track_valid`` (pulse), ``track_channel``, ``track_phase`` (24-bit signed phi) from comb.
+
+FFT (geode_fft)
+~~~~~~~~~~~~~~~
+
+A 128-point decimation-in-frequency FFT with three radix-4 passes and a final radix-2 pass, on both
+branches of a job together, in 1,024 cycles at most from ``fft_start`` to ``fft_done``. Each bank has a
+working half (addresses 0 to 127) and a storage half (128 to 255).
+
+================  ==============================  ==============================
+pass              branch 0                        branch 1
+================  ==============================  ==============================
+1 (radix 4)       ring, derotated -> bank 0 work  ring, derotated -> bank 1 work
+2 (radix 4)       bank 0 work -> bank 1 work      bank 1 work -> bank 0 work
+3 (radix 4)       bank 1 work -> bank 0 work      bank 0 work -> bank 1 work
+4 (radix 2)       bank 0 work -> bank 1 storage   bank 1 work -> bank 0 storage
+================  ==============================  ==============================
+
+Pass 1 reads each ring word of the window once and writes both branches. In passes 2 to 4 each bank
+serves one branch's reads and the other branch's writes in alternate cycles. Both branches use the
+same in-place address sequence, and writes trail reads by less than a pass, so a word is always read
+before the other branch overwrites it. The last pass writes bin k at storage address 128 + k.
+
+Scaling is a right shift by one with rounding after every pass (so the output is the DFT divided by 16),
+with saturation to 16 bits.
+
+Tone read port, used by the combiner and the channel estimator at times when no pass runs:
+``tone_read_request``, ``tone_read_bin`` (7 bits) in, and two cycles later ``tone_read_valid``,
+``tone_y0`` (branch 0, from bank 1) and ``tone_y1`` (branch 1, from bank 0).
+
+Channel estimator (geode_chest)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LTF job: for each active tone, ``H_b(a) = L(a) Y_b(a)`` (with -32768 saturated to 32767), written to
+address 128 c + a.
+
+Update, after the decoder: for each active tone, X(a) is the pilot value B(i) Q(s) or the re-encoded data
+symbol. With E_b = Y_b conj(X) for the real and BPSK values, and E_b = (Y_b conj(sign(X))) 181 / 256 for
+QPSK (sign(X) = (+-1 +- j)), the new estimate is ``H_b + ((E_b - H_b) >>> update_shift)`` (register,
+default 3). The update reads H and writes it back in the same pass.
+
+A read port ``estimate_read_request``, ``estimate_read_address`` (9 bits) in, ``estimate_read_valid``,
+``estimate_read_data`` (64 bits) two cycles later, serves the combiner. Interfaces to sched:
+``estimate_start``, ``update_start`` (pulses, with job channel and symbol index) and ``chest_done``.
+To reenc: ``reenc_query_index`` (data index d, 7 bits) out, ``reenc_query_symbol`` (2 bits, {q sign,
+i sign}, 1 meaning negative; for BPSK only the i sign counts) in, combinational.
+
+Combiner (geode_comb)
+~~~~~~~~~~~~~~~~~~~~~
+
+For each tone, ``z = sum_b conj(H_b) Y_b``. This is the maximal-ratio combined value z = conj(H) Y / S
+scaled by its weight S = sum_b |H_b|^2, so a faded tone enters the soft bits with little weight, as the
+optimal soft value requires, and no per-tone division is needed.
+
+1. Pilot pass: ``c = sum_i B(i) Q(s) z(pilot i)`` over the 8 pilots. The common phase error is
+   phi = angle(c). The scale is ``w = conj(c) 192 / |c|^2``, one pipelined reciprocal a symbol.
+2. Data pass: for each data tone in despreading order (j = 0 to J - 1, and for each j the copies
+   m = 0 to R - 1, tone d = j + m J), soft = z(d) w, both parts rounded and saturated to -127 to 127.
+   A tone whose weight equals the mean pilot weight and that carries +1 gives 24.
+
+Outputs: ``soft_valid``, ``soft_i``, ``soft_q`` (8 bits each), ``soft_last``; ``track_*`` to the derotator;
+``comb_done``.
+
+Demapper (geode_demap)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The demapper sums the R consecutive soft values of each logical symbol, s = sum over m, and quantizes
+each part to a soft bit with hard decision s < 0 and confidence ``min(7, |s| >> (2 + log2 R))``. BPSK gives
+one soft bit (from the real part) a logical symbol, QPSK two (real part first). The soft bits leave in
+interleaved order, ``coded_valid``, ``coded_soft`` (4 bits), ``coded_last``.
+
+The branch metric of one trellis step is the sum of the confidences of the two soft bits that disagree
+with the branch's coded bits, at most 14. Two metrics at a state therefore never differ by 128 or more,
+so 8-bit modulo path metrics compare exactly.
+
+Deinterleaver (geode_deint)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deinterleaver packs 8 soft bits a word into one half of deint_ram (halves alternate by job), so a
+symbol takes at most 24 words. Once a symbol is complete it sends the decoder one pair a trellis step,
+coded bits 2 s and 2 s + 1 read from positions i(2 s) and i(2 s + 1): ``pair_valid``, ``pair_ready``,
+``pair_soft0``, ``pair_soft1`` (4 bits each), ``pair_last``.
+
+Viterbi decoder (geode_vit)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+64 states, N add-compare-select units (parameter ACS_UNITS, 8 planned, 8 to 16 accepted), 64 / N cycles
+a step. Path metrics are 8 bits modulo 256, restored from pm_ram (8 words a channel) at the start of a
+job and saved at its end. A frame start and the first PSDU symbol set state 0 to metric 0 and every
+other state to 64.
+
+surv_ram holds one 64-bit survivor word a step, in a working region of 128 steps (addresses 0 to 127)
+and a tail region of 32 steps a channel (128 + 32 c + step mod 32), which keeps the channel's last
+32 steps.
+
+Traceback at the end of each symbol starts from the state with the best metric at its last step and runs
+back through the symbol and the valid part of the channel's tail region. Decisions 32 or more steps deep
+are released. The last 32 are tentative. The survivor words of the newest steps then go into the tail
+region. At the PHR's last step and at the PSDU's tail (step 8 L + 6 - 1 of the PSDU) the traceback
+starts from state 0 instead and releases every decision up to that step. Decisions of later pad steps are
+dropped.
+
+Outputs: ``bit_valid``, ``bit_value`` (released bits, oldest first, to hdr); for reenc ``symbol_start_state``
+(6 bits, the coder state at the symbol's first step) and ``symbol_bit_valid``, ``symbol_bit_value``
+(every decision of the current symbol, oldest first); ``vit_done``.
+
+Header (geode_hdr)
+~~~~~~~~~~~~~~~~~~
+
+The header unit takes the released bits of a channel. The first 36 are the PHR: it checks the HCS and the
+fields, and reports ``phr_valid`` (pulse) with ``phr_ok``, ``phr_mcs``, ``phr_length``, ``phr_seed`` to sched.
+It then descrambles the PSDU bits, packs bytes least significant bit first, and passes them to mac_out
+with the channel and the first and last flags. After L bytes it reports ``frame_done``. The HCS is checked
+at the end of the PHR's last job, before the first PSDU job starts.
+
+Re-encoder (geode_reenc)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The re-encoder codes the symbol's decisions from ``symbol_start_state``, interleaves the coded bits into a
+buffer of 192 bits and answers the estimator's queries for data tone d with the signs of logical symbol
+d mod J.
+
+Output (geode_mac_out)
+~~~~~~~~~~~~~~~~~~~~~~
+
+A FIFO of 32 entries ({error, last, first, channel, byte}) drives the MAC stream on the core clock, which
+leaves the block as mac_clk. ``fifo_free`` (6 bits) goes to sched. An abort request for a channel whose
+frame is open at the MAC (first byte sent, last not yet) puts one entry with mac_last and mac_error and
+data 0 into the FIFO.
+
+Scheduler (geode_sched)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Per channel: disabled, searching, waiting for the LTF window, receiving (PHR then PSDU). The scheduler
+starts the next job when no job is in flight, choosing among channels whose window is complete the one
+whose window completed first (lowest channel number on a tie).
+
+Before a PHR or PSDU job it checks two things.
+
+- Ring overrun: if the channel's sample count has moved more than 496 samples past W, the frame is
+  aborted (counted as ring overrun).
+- Output room: before a PSDU job, if ``fifo_free`` is below 20 (16 bytes at most from one job and one
+  reserved entry for each channel's abort marker), the frame is aborted (counted as output stall).
+  The shared units never wait for the MAC.
+
+A channel's frame is also aborted by an invalid PHR, by its channel being disabled, and by a sample gap
+(the input FIFO held in reset). An aborted or finished channel returns to searching.
+
+Rate change. A CTRL write that changes the rate request is carried out between jobs: the scheduler holds
+new jobs, waits for the job in flight to end, switches the rate mux select, waits until the mux reports
+the new leg active, and resumes. A request for 60 MHz while more than two channels are enabled, or an
+enable of a third channel while 60 MHz is requested or active, is refused (interface notes, registers).
+
+Performance counters. For each job the scheduler counts core cycles from the cycle in which the job's
+window became complete (the ring write of sample W + 127) to the job's end (the last estimate write).
+PERF_LOOP_LAST and PERF_LOOP_MAX keep the last and the largest count.
+
+Cycle budget
+------------
+
+One job at MCS3 in func_hi with no other channel active:
+
+==============================================  =============
+step                                            cycles
+==============================================  =============
+window complete to FFT start                    10
+two transforms                                  1,024
+pilot pass, then 96 data tones combined         150
+demap, despread, deinterleave (overlapped)      30
+metric restore, 96 steps at 8 cycles, save      800
+traceback of 128 steps and tail copy            200 to 240
+re-encode and update of 104 tones, 2 branches   230
+total                                           about 2,450 to 2,500
+==============================================  =============
+
+The limit is 4,000 cycles. Four aligned channels finish near 9,800 of the 14,400 cycles of a symbol at
+120 MHz, and two near 4,900 of 7,200 at 60 MHz. The last job reads its window about 110 samples after it
+completed, well inside the 352 samples before the writer returns.
+
+Clocks, resets and scan
+-----------------------
+
+See the architecture of the clock tree and modes below, and the interface notes for what is seen at the
+ports.
+
+- clk_hi and clk_lo meet in the rate mux, a glitch-free mux with a two-flop synchronizer on the falling
+  edge of each leg and cross-coupled enables. The test mux, built the same way, passes scan_clk when
+  test_mode is high, and its output is the core clock. rst_n resets both muxes to their leg 0.
+- The modes are set by case analysis on the enable pin of each unused leg's gate inside the mux wrappers.
+- The afe and host domains each have a static test clock mux at their root, fed from a tap of the core
+  tree in scan_shift.
+- Each unit gates its datapath clock with sg13g2_slgcp_1 behind a wrapper, with the test enable driven
+  by scan_en.
+- Scan uses sg13g2_sdfrbpq_1 flops, swapped in by the flow and stitched by placement into 8 chains.
