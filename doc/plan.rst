@@ -129,25 +129,25 @@ while the combiner or the update reads the banks. This is a fixed rule of the sc
 Units
 -----
 
-================  ===========  ===========================================================
-unit              module       memory
-================  ===========  ===========================================================
-input FIFO        afe_fifo     flops, 8 words of 66 bits
-ring controller   ring_ctrl    ring0 to ring3, 512x64
-acquisition       acq          reads the rings
-derotator         derot        none
-FFT               fft          fft_bank0, fft_bank1, 256x32
-channel estimator chest        chest_ram, 512x64
-combiner          comb         none
-demapper          demap        none
-deinterleaver     deint        deint_ram, 256x32
-Viterbi decoder   vit          surv_ram 256x64, pm_ram 64x64
-header            hdr          none
-re-encoder        reenc        none
-output            mac_out      flops, 32 entries
-scheduler         sched        none
-registers         regs         flops
-================  ===========  ===========================================================
+=================  ===========  ===========================================================
+unit               module       memory
+=================  ===========  ===========================================================
+input FIFO         afe_fifo     flops, 8 words of 66 bits
+ring controller    ring_ctrl    ring0 to ring3, 512x64
+acquisition        acq          reads the rings
+derotator          derot        none
+FFT                fft          fft_bank0, fft_bank1, 256x32
+channel estimator  chest        chest_ram, 512x64
+combiner           comb         none
+demapper           demap        none
+deinterleaver      deint        deint_ram, 256x32
+Viterbi decoder    vit          surv_ram 256x64, pm_ram 64x64
+header             hdr          none
+re-encoder         reenc        none
+output             mac_out      flops, 32 entries
+scheduler          sched        none
+registers          regs         flops
+=================  ===========  ===========================================================
 
 Every module is named ``geode_<unit>``. The unit interfaces below are the contract between units.
 All unit signals are in the core clock unless stated. "Pulse" means high for exactly one core cycle.
@@ -232,7 +232,7 @@ channel starts searching and are held at zero until 32 samples have been written
 
 Detection.
 
-- ``mag(P)`` is max(|Re P|, |Im P|) + min(|Re P|, |Im P|) / 2.
+- ``mag(P)`` is max(abs(Re P), abs(Im P)) + min(abs(Re P), abs(Im P)) / 2.
 - The plateau condition holds while ``2 mag(P) >= R`` and ``R >= energy_floor`` (register).
 - After the condition has held for 64 consecutive samples the channel is armed. While armed, P is
   latched at every sample that has ``4 mag(P) >= 3 R``.
@@ -321,7 +321,7 @@ Combiner (geode_comb)
 ~~~~~~~~~~~~~~~~~~~~~
 
 For each tone, ``z = sum_b conj(H_b) Y_b``. This is the maximal-ratio combined value z = conj(H) Y / S
-scaled by its weight S = sum_b |H_b|^2, so a faded tone enters the soft bits with little weight, as the
+scaled by its weight S = sum_b abs(H_b)^2, so a faded tone enters the soft bits with little weight, as the
 optimal soft value requires, and no per-tone division is needed.
 
 1. Pilot pass: ``c = sum_i B(i) Q(s) z(pilot i)`` over the 8 pilots. The common phase error is

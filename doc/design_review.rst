@@ -1,0 +1,48 @@
+Geode-RXBB design review
+========================
+
+The plan was reviewed before any design work by reads that had only the requirements and the plan,
+each working concrete cases through it. Every finding below was fixed in the plan, and no requirement was
+eased. A second read of the plan raised cases R2-1 to R2-3, settled in the specification. The last column
+names the test or run that covers each row. Where that run does not exist yet, the row says so.
+
+=====  ========  ================================================  ===============================================  ===================================================
+id     severity  failing case                                      fix                                              covered by
+=====  ========  ================================================  ===============================================  ===================================================
+DR-1   high      The PHR (36 steps over three MCS0 symbols) and    Terminated traceback from state 0 at the PHR's   bench run test=frames (mcs0_pad2, mcs3_pad2,
+                 the last 32 decisions of a PSDU were never        last step and at the PSDU tail, releasing every  bad_hcs), and every decoded frame of the other
+                 released by a 32-step traceback, so no frame      decision. The HCS is checked before the first    runs
+                 could be received.                                PSDU job. A bad HCS aborts the channel.
+DR-2   high      A later job's FFT overwrote the storage half      A job's FFT starts only after the previous       bench run test=workload (FIGURE hi_symbol_cycles,
+                 while the previous job's update still read it.    job's update has read its last tone value.       four channels decoded)
+DR-3   medium    A pass that reads what the last pass wrote        Both branches transformed together, in           FFT unit bench (cycles per job), FIGURE loop_cycles
+                 waits for the pipeline, so a transform took       opposite directions between the banks, in
+                 about 557 cycles, not 512.                        alternate access slots.
+DR-4   high      A constant on a clock mux select stops at the     Case analysis on the enable pin of each unused   signoff run --early in every mode (CI); the
+                 first synchronizer flop, so every clock stayed    leg's gate inside the mux wrappers.              crossings check after the first layout (not run
+                 live in every mode.                                                                                yet)
+DR-5   high      rst_n alone reset only the FIFO's read side, so   The FIFO is reset as one unit, each side held    bench reset runs (each reset alone in mid-traffic,
+                 the reader found 13 words in an 8-word FIFO.      while either reset is asserted.                  all together at minimum length)
+DR-6   high      The MAC stream was timed on the internal core     mac_clk forwards the core clock beside the       bench run test=rate_lo at the MAC pins; the gate-
+                 clock, so a rate switch doubled or dropped        stream pins, a generated clock on the port.      level rate switch (not run yet)
+                 bytes at the MAC.
+DR-7   high      Saturated 4-bit soft bits gave a branch metric    Sign and 3-bit confidence, metric the sum of     bench run test=frames (sat_mcs0 to sat_mcs3)
+                 spread beyond what 8-bit modulo metrics           disagreeing confidences, at most 14 a step.
+                 resolve.
+DR-8   high      Three macros in one band left no channels for     At most two 784 um macros (or one and two 416    CI floorplan check; first global route of the full
+                 north-south routing.                              um) a band, 80 um channels, a west passage.      design (not run yet)
+DR-9   high      The clock trunk ended short of the far ring       Trunk to the far northeast cluster, gates at     insertion and skew script on the first clock tree
+                 DOUT flops, about 3.5 ns against 3.0 ns.          the taps, about 2.6 ns budgeted.                 (not run yet)
+DR-10  medium    In scan_shift the afe and host trees were about   Test muxes fed from a matching core-tree tap;    skew script in scan_shift; hold at slow and fast
+                 1.5 ns shorter than the core's. The slow SRAM     hold repaired at the slow corner as well.        from the first routed run (not run yet)
+                 Liberty asks up to 0.85 ns of hold.
+R2-1   high      Despreading added a faded copy with the same      Soft values are taken from the unnormalized      bench run test=frames (fade_mcs1 with a bit-error
+                 weight as a good one, so repetition could make    combined value conj(H) Y, which carries the      limit)
+                 a bit worse.                                      tone's weight S, with one scale a symbol.
+R2-2   high      A stalled MAC had no defined outcome. A waiting   The decoder never waits. A PSDU job needs 20     bench run test=backpressure
+                 decoder would stall every channel's jobs.         free output entries, else its frame is aborted
+                                                                   and ended with mac_last and mac_error.
+R2-3   high      Nothing kept more than two channels from          A CTRL write that would leave more than two      bench run test=rate_lo (refusal cases)
+                 running at 60 MHz, where their jobs overrun       channels enabled at 60 MHz is refused and
+                 the rings.                                        flagged in EVENT.ctrl_refused.
+=====  ========  ================================================  ===============================================  ===================================================
