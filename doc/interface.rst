@@ -93,7 +93,7 @@ addr   name                type  fields
                                  [4] rate_switched
 0x04   IRQ_ENABLE          RW    [4:0] one bit for each EVENT bit
 0x05   ENERGY_FLOOR        RW    [15:0] acquisition energy floor, reset 16'd2048
-0x06   LOOP_CONFIG         RW    [3:0] integral_shift (6), [7:4] proportional_shift (1),
+0x06   LOOP_CONFIG         RW    [3:0] integral_shift (8), [7:4] proportional_shift (1),
                                  [11:8] update_shift (3)
 0x08   OVERFLOW_COUNT      RC    [15:0] dropped channelizer words
 0x09   HEADER_ERROR_COUNT  RC    [15:0] invalid PHRs

@@ -228,17 +228,24 @@ the energy, summed over both branches and over a 16-sample window::
 
 Both use samples reduced to 10 bits (the 16-bit value shifted right by 6 with rounding, saturated to
 -511 to 511), so that the sums are exact and the update never drifts. P and R are cleared when the
-channel starts searching and are held at zero until 32 samples have been written since then.
+channel starts searching, and a term enters the recursion only when every sample it uses was written
+after that point: the added terms from sample s0 + 16 on and the subtracted terms from s0 + 32 on, where
+s0 is the first sample of the search. P and R are then the exact window sums over the samples seen.
 
 Detection.
 
 - ``mag(P)`` is max(abs(Re P), abs(Im P)) + min(abs(Re P), abs(Im P)) / 2.
 - The plateau condition holds while ``2 mag(P) >= R`` and ``R >= energy_floor`` (register).
-- After the condition has held for 64 consecutive samples the channel is armed. While armed, P is
-  latched at every sample that has ``4 mag(P) >= 3 R``.
+- After the condition has held for 64 consecutive samples the channel is armed. From the next sample
+  on, P is added into a sum P_s at every sample that has ``4 mag(P) >= 3 R``.
 - The first sample n_f of an armed channel for which the condition fails marks the end of the STF.
-  The engine reports T = n_f - 8 (acq_fall_offset) as the first LTF sample, and the coarse CFO from
-  the latched P, ``increment = -angle(P) / 16`` in phase units.
+  The engine reports T = n_f - 2 (acq_fall_offset) as the first LTF sample, and the coarse CFO from
+  the sum, ``increment = (-angle(P_s) + 8) >>> 4`` in phase units (0 when nothing was summed).
+
+Summing P over the plateau matters. The last strong sample before the fall already holds LTF terms, and
+a P latched there gave a coarse CFO error of 829 Hz RMS at 20 dB in the reference model, against 7 Hz
+for the sum. The fall comes 1 to 4 samples after the true LTF start at 20 dB, so an offset of 2 puts T
+within -1 to +2 samples of it.
 
 =====================  ===  ====  ================================================
 signal                 dir  bits  meaning
@@ -264,8 +271,11 @@ moves the reference to (phase_W, W). The FFT then asks for the rotation of sampl
 is ``r exp(j 2 pi (phase_W + increment n) / 2^24)``, with a CORDIC per branch.
 
 After each PHR or PSDU job the combiner reports the common phase error phi of the symbol. The derotator
-then closes a second-order loop, ``increment += phi >>> integral_shift`` and
-``phase_ref += phi >>> proportional_shift`` (registers, default 6 and 1).
+then closes a second-order loop, ``increment -= phi >>> integral_shift`` and
+``phase_ref -= phi >>> proportional_shift`` (registers, default 8 and 1). The increment saturates at 21 bits
+and the phase wraps. A positive phi means the derotated symbol is ahead, so both corrections subtract.
+With an integral shift of 6 the loop is unstable (the model's phase error grew 2.2 times a symbol), and
+8 keeps the longest test frame within 2 degrees.
 
 Interfaces: ``detect_*`` from acq; ``job_start`` (pulse), ``job_channel``, ``job_window`` (24 bits) from
 sched, answered by ``phase_ready`` (pulse); a rotation stream ``rotate_valid_in``, ``rotate_offset`` (7

@@ -1,0 +1,213 @@
+Reference model
+===============
+
+The reference model in ``model/`` is the bit-exact description of the receiver's arithmetic. It
+has three parts, all in Python 3 with NumPy:
+
+- ``phy.py`` builds frames as the specification's Waveform section defines them (IEEE Std
+  802.15.4g-2012, clause 18.2, option 1, with the specification's fixed sequences), passes them
+  through a two-branch channel and quantizes them at the bus.
+- ``receiver.py`` is a fixed-point receiver with the RTL's widths. It processes one channel's
+  stream job by job, in the order of the specification's job sequence.
+- ``make_cases.py`` writes the test cases in ``tests/cases`` and decodes each one from the written
+  files. ``make_vectors.py`` writes reference vectors for single units under
+  ``build/model/vectors``, with a ``README.txt`` that gives their format.
+
+``make cases`` runs ``python3 model/make_cases.py``. It takes about two seconds, and it fails
+when a case does not give its expected outcome.
+
+Transmitter and channel
+-----------------------
+
+The transmitter follows the Waveform section. We chose the following where the section leaves a
+detail open. None of them changes what the receiver has to do.
+
+- The PSDU scrambler is stepped once for each data bit and each pad bit, and it is not stepped
+  over the six tail bits.
+- The STF is scaled by sqrt(104/12), so that its mean power equals that of a symbol with 104
+  unit tones.
+- A channel is one tap list for each branch, then a common carrier offset, then white Gaussian
+  noise. The noiseless frame is scaled to the requested per-component RMS over both branches.
+  The SNR is per branch over the full sample rate, from that RMS.
+- Bus values are rounded to the nearest integer and saturated to -32768 to 32767.
+
+Fixed-point conventions
+-----------------------
+
+- ``>>>`` is an arithmetic shift, which rounds toward minus infinity.
+- "Round by n bits" means ``(v + 2^(n-1)) >>> n``, so halves round up.
+- "Saturate to n bits" clips to -2^(n-1) to 2^(n-1) - 1. Soft values clip to -127 to 127.
+- Phase words are 24 bits unsigned. A phase used as a signed value (angle, phi) is its 24-bit
+  two's complement.
+
+CORDIC
+------
+
+Both CORDICs run 16 iterations with the table ``atan_i = round(atan(2^-i) 2^24 / (2 pi))``, so
+``atan_0`` is 2,097,152.
+
+Vectoring (angle of x + jy), used by the acquisition and the combiner:
+
+1. The angle of 0 + j0 is 0.
+2. If x < 0, negate x and y and start from z = 2^23. Otherwise start from z = 0.
+3. Shift x and y left by 4 guard bits.
+4. For i = 0 to 15: if y >= 0, then x += y >>> i, y -= x >>> i (both from the old values), z += atan_i.
+   Otherwise x -= y >>> i, y += x >>> i, z -= atan_i.
+5. The angle is z modulo 2^24.
+
+Rotation (the derotator), for one 16-bit sample and a phase p:
+
+1. The quarter q = ((p + 2^21) >> 22) mod 4, and the residual r = p - q 2^22 as a signed 24-bit value
+   (-2^21 to 2^21 - 1).
+2. Rotate by q quarter turns exactly: q = 1 gives (-y, x), q = 2 gives (-x, -y), q = 3 gives (y, -x).
+3. Shift left by 2 guard bits.
+4. For i = 0 to 15: if r >= 0, then x -= y >>> i, y += x >>> i, r -= atan_i. Otherwise x += y >>> i,
+   y -= x >>> i, r += atan_i.
+5. Multiply by 39,797 (round(2^16 / 1.6467602)), round by 18 bits and saturate to 16 bits.
+
+In our tests against floating point the rotation was within 1.3 LSB and the angle within 1e-4 rad.
+
+Units
+-----
+
+Acquisition
+~~~~~~~~~~~
+
+- Reduced samples are each part rounded by 6 bits and clipped to -511 to 511.
+- The model searches from the first sample of the stream. Each recursion term that would use a
+  sample from before the start of the search is left out, so that P and R are exact window sums
+  from the first update on. The plateau test runs from the 32nd sample. Note that clearing P and R
+  and then updating with the ring's older contents (unknown after reset) would leave a constant
+  offset in both, so the RTL must mask those terms in the same way.
+- The sample at which the condition has held for the 64th time in a row arms the channel. The
+  latch test starts at the next sample.
+- The latched P register is cleared when the search starts. A fall without any latch reports an
+  increment of 0.
+- ``increment = (-angle(P) + 8) >>> 4``, with angle(P) signed.
+- The model's default configuration differs from the specification in two rules (see the
+  findings below). P is summed into the latch register at every armed sample that passes the
+  latch test, instead of overwriting it, and T is n_f - 2. The sum needs 36 bits a part for the
+  full input range. ``receiver.Config.specification()`` gives the rules as the specification
+  states them.
+
+Derotator
+~~~~~~~~~
+
+- ``phase_W = (phase_ref + increment ((W - index_ref) mod 2^24)) mod 2^24``. The phase of window
+  sample n is ``(phase_W + increment n) mod 2^24``.
+- After each PHR or PSDU job the loop takes out the phase error: ``increment += (-phi) >>>
+  integral_shift``, saturated to 21 bits, and ``phase_ref += (-phi) >>> proportional_shift``, modulo
+  2^24. The model's default integral_shift is 8 (see the findings).
+
+FFT
+~~~
+
+- Twiddles are ``W^k = round(2^14 cos(2 pi k / 128)) - j round(2^14 sin(2 pi k / 128))``, so W^0 is
+  16,384.
+- A radix-4 pass takes x0 to x3 at stride N/4 of its block (N = 128, 32, 8) and forms
+  x0 + x1 + x2 + x3, x0 - j x1 - x2 + j x3, x0 - x1 + x2 - x3 and x0 + j x1 - x2 - j x3 exactly.
+  Output m of butterfly n is multiplied by W^(n m 128/N), rounded by 15 bits (the twiddle's 14 and
+  the pass's one) and saturated to 16 bits. Output m goes to the position of input m.
+- The radix-2 pass forms a + b and a - b of neighbouring words, rounded by 1 bit and saturated.
+- Position 32 m1 + 8 m2 + 2 m3 + m4 then holds bin m1 + 4 m2 + 16 m3 + 64 m4.
+- Against a floating-point DFT divided by 16 the output is within 3 LSB.
+
+Channel estimator
+~~~~~~~~~~~~~~~~~
+
+- LTF estimate ``H = L(a) Y`` with the negation of -32768 saturated.
+- For QPSK data tones each part of ``Y conj(sign(X))`` is multiplied by 181 and rounded by 8 bits.
+  Pilots and BPSK tones use ``Y X`` exactly.
+- ``H + ((E - H) >>> update_shift)`` is saturated to 16 bits.
+- For the last PSDU symbol, the re-encoder takes the decisions of the pad steps after the tail as
+  zeros.
+
+Combiner
+~~~~~~~~
+
+The scale ``w`` takes one reciprocal a symbol. With c the pilot sum:
+
+1. ``k = max(0, bitlength(max(|Re c|, |Im c|)) - 14)``, and ``cn = c >>> k``, so each part of cn fits
+   15 bits.
+2. ``e = Re(cn)^2 + Im(cn)^2`` and ``reciprocal = floor(2^44 / e)`` (19 bits). If e is 0, w is 0.
+3. ``w = conj(cn) 192 reciprocal``, each part rounded by 24 bits and saturated to 16 bits. Its
+   magnitude is at most 24,576.
+4. For each data tone ``zn = z >>> k``, saturated to 24 bits, and ``soft = zn w``, each part rounded
+   by 20 bits and clipped to -127 to 127.
+5. ``phi = angle(cn)``, the vectoring CORDIC on the normalized sum.
+
+Demapper, deinterleaver and decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A sum of exactly zero gives hard decision 0 and confidence 0.
+- The state is e[5:0] with e[0] the newest bit. The two predecessors of state n are n >> 1 and
+  (n >> 1) | 32, and the survivor bit is the e[5] of the chosen one.
+- The predecessor with e[5] = 1 wins when ``(m1 - m0) mod 256 >= 128``, where m0 and m1 are the
+  two candidate metrics, so a tie goes to the predecessor with e[5] = 0.
+- The best state is found by a scan from state 0 that replaces the current best only with a
+  strictly better metric, so a tie goes to the lower state.
+- The decision of step k is bit 0 of the traced state at step k. ``symbol_start_state`` is the
+  traced state at the step before the symbol, and 0 for the first symbol of the PHR and of the PSDU.
+- Over all cases the spread of the path metrics stays at or below 82, inside the 128 that the
+  modulo compare needs.
+
+Results
+-------
+
+All cases decode with the default configuration. Timing error is T minus the true first LTF
+sample, and the CFO errors are those of the coarse estimate and of the increment after the last
+job.
+
+==========  ==========  ===========  ===============  ===============
+case        bit errors  timing       coarse CFO (Hz)  tracked (Hz)
+==========  ==========  ===========  ===============  ===============
+mcs0_pad2   0           -1           13.0             0.9
+mcs1_basic  0           -1           -13.9            -0.8
+mcs2_basic  0           0            -4.4             -34.5
+mcs3_pad2   0           0            3.7              -1.6
+mcs3_long   0           0            0.4              23.2
+sat_mcs0    0           0            0.6              0.1
+sat_mcs1    0           0            0.6              0.1
+sat_mcs2    0           0            0.6              0.0
+sat_mcs3    0           0            0.6              -0.1
+bad_hcs     header      0            1.0              .
+fade_mcs1   0           3            -24.0            -36.7
+ch0         0           0            5.7              12.3
+ch1         0           -1           -2.1             16.6
+ch2         0           0            -3.2             -5.2
+ch3         0           -1           3.8              14.3
+==========  ==========  ===========  ===============  ===============
+
+Findings on the specification
+-----------------------------
+
+We checked the specification's constants with the model. Four of them do not work as written.
+
+=========================  =====================================  ======================================
+rule                       figure                                 model's default
+=========================  =====================================  ======================================
+loop sign                  ``+= phi`` doubles the phase error     subtract phi
+                           each symbol, every case fails
+integral_shift 6           with the sign fixed, phi grows 2.2x    8 (7 also works)
+                           a symbol (0.4, -2.1, 6.2, -14.6, 35.4,
+                           -84.2 degrees on mcs3_long)
+P latch (last sample)      coarse CFO error 829 Hz RMS, 4 kHz     sum of P, 7 Hz RMS, 22 Hz max
+                           max at 20 dB (300 frames)              at 20 dB
+acq_fall_offset 8          T is 4 to 7 samples early at 20 dB     2, which gives -1 to +2
+=========================  =====================================  ======================================
+
+- The fall comes 1 to 4 samples after the first LTF sample (mean 2.0 at 20 dB, 1.4 at 5 dB, in 300
+  frames each), not 8, because the STF's power is not even across its 16-sample period.
+- The last latch is taken at the first LTF samples, where P already holds terms of the LTF. The sum
+  over the plateau averages those out. In 300 frames at 10 dB the error is 1,029 Hz RMS with the
+  last latch and 34 Hz with the sum.
+- A linear model of the loop with the sign fixed gives eigenvalues -2.2 and 0.2 for shifts 6 and
+  1, and a pair of magnitude 0.5 for 8 and 1, which matches the traces.
+- The combiner scale does not depend on the input amplitude, so a clean frame gives confidence 6
+  for BPSK (24 >> 2) and 4 for QPSK (17 >> 2) at any RMS, and no clean frame saturates the soft
+  bits. The sat cases therefore test the top of the input range. In noise and fading the
+  confidences spread over the whole range. At 4 dB, 3 of 30 MCS1 and MCS3 frames failed with a
+  scale of 128, 192 or 288 alike, so 192 can stay.
+- Without the standard's phase rotation of repeated copies, the first PHR symbol of an MCS0 frame
+  with a short length reaches 13 times the per-component RMS (its coded bits are nearly all zero).
+  At an RMS of 4,096 two of its samples clip at the bus in sat_mcs0, which still decodes.
