@@ -390,7 +390,7 @@ Header (geode_hdr)
 ~~~~~~~~~~~~~~~~~~
 
 The header unit takes the released bits of a channel. The first 36 are the PHR: it checks the HCS and the
-fields, and reports ``phr_valid`` (pulse) with ``phr_ok``, ``phr_mcs``, ``phr_length``, ``phr_seed`` to sched.
+fields, and reports ``phr_valid`` (pulse) with ``phr_ok``, ``phr_mcs`` and ``phr_length`` to sched, and keeps the seed index itself.
 It then descrambles the PSDU bits, packs bytes least significant bit first, and passes them to mac_out
 with the channel and the first and last flags. After L bytes it reports ``frame_done``. The HCS is checked
 at the end of the PHR's last job, before the first PSDU job starts.

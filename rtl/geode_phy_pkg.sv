@@ -27,6 +27,19 @@ package geode_phy_pkg;
 
   localparam logic [6:0] PILOT_ACTIVE_INDEX [PILOT_TONES] = '{7'd3, 7'd17, 7'd31, 7'd45, 7'd58, 7'd72, 7'd86, 7'd100};
 
+  function automatic logic [6:0] pilot_active_index(int pilot);
+    case (pilot)
+      0: return 7'd3;
+      1: return 7'd17;
+      2: return 7'd31;
+      3: return 7'd45;
+      4: return 7'd58;
+      5: return 7'd72;
+      6: return 7'd86;
+      default: return 7'd100;
+    endcase
+  endfunction
+
   // Q(s) is negative when p_(s mod 511) is set.
   function automatic logic symbol_sign_negative(logic [10:0] symbol);
     logic [10:0] reduced;
@@ -51,7 +64,7 @@ package geode_phy_pkg;
     logic [6:0] active;
     active = data;
     for (int pilot = 0; pilot < PILOT_TONES; pilot++) begin
-      if (active >= PILOT_ACTIVE_INDEX[pilot]) active = active + 7'd1;
+      if (active >= pilot_active_index(pilot)) active = active + 7'd1;
     end
     return active;
   endfunction
@@ -60,7 +73,7 @@ package geode_phy_pkg;
     logic found;
     found = 1'b0;
     for (int pilot = 0; pilot < PILOT_TONES; pilot++) begin
-      if (active == PILOT_ACTIVE_INDEX[pilot]) found = 1'b1;
+      if (active == pilot_active_index(pilot)) found = 1'b1;
     end
     return found;
   endfunction

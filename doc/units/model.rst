@@ -189,8 +189,8 @@ rule                       figure                                 model's defaul
 loop sign                  ``+= phi`` doubles the phase error     subtract phi
                            each symbol, every case fails
 integral_shift 6           with the sign fixed, phi grows 2.2x    8 (7 also works)
-                           a symbol (0.4, -2.1, 6.2, -14.6, 35.4,
-                           -84.2 degrees on mcs3_long)
+                           a symbol (0.4, -2.1, 6.2, -14.6,
+                           35.4, -84.2 degrees on mcs3_long)
 P latch (last sample)      coarse CFO error 829 Hz RMS, 4 kHz     sum of P, 7 Hz RMS, 22 Hz max
                            max at 20 dB (300 frames)              at 20 dB
 acq_fall_offset 8          T is 4 to 7 samples early at 20 dB     2, which gives -1 to +2

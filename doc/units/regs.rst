@@ -1,0 +1,131 @@
+Registers (geode_regs)
+======================
+
+The register unit holds the register file in the core clock and the host side of the register port in
+host_clock. The two sides meet in a four-phase handshake between a request level from the host side and
+an acknowledge level from the core side, each through a two-flop synchronizer. Address, write data and
+read data cross as held words that the receiving side samples only after the synchronized level has
+risen. The host side is the module ``geode_regs_host``, and the six event counters are instances of
+``geode_regs_counter``.
+
+Crossing
+--------
+
+=================  ============  ==========================================================
+host side state    ``host_ack``  leaves when
+=================  ============  ==========================================================
+idle               low           ``host_req`` is high and the acknowledge is low. The unit
+                                 holds ``host_we``, ``host_addr`` and ``host_wdata[15:0]``
+                                 and raises the request
+wait               low           the acknowledge is high. The unit captures the core's read
+                                 data, drops the request and raises ``host_ack``
+acknowledge        high          ``host_req`` and the acknowledge are low. The unit drops
+                                 ``host_ack``
+=================  ============  ==========================================================
+
+The core side performs the access in the first cycle in which its synchronized request is high and its
+acknowledge is low, and raises the acknowledge in the next cycle. It drops the acknowledge when the
+request falls. A read loads the read word register with the register's value, a write loads zero.
+
+The host side drops its request as soon as it has the read data, before the host drops ``host_req``.
+The core side has then finished the access, so a core reset that comes while ``host_ack`` is high
+cannot make the core perform it a second time. ``host_wdata[31:16]`` is not held, because no register
+has bits above 15.
+
+Measured in the unit bench, ``host_ack`` rises 5 host_clk cycles after the request at 120 MHz and 6 at
+60 MHz, and a whole access takes 9 and 11 cycles.
+
+Resets
+------
+
+The host side is reset by ``host_rst_n`` through a reset synchronizer in host_clock. The acknowledge
+synchronizer has its own reset synchronizer, released only when both ``host_rst_n`` and the core's
+``reset_n`` are high.
+
+- rst_n alone. The acknowledge synchronizer is cleared at once, so ``host_ack`` cannot rise during the
+  reset. A request still waiting keeps its request level up and is performed after the core reset ends,
+  on the reset registers. A request that arrives during the reset waits the same way.
+- host_rst_n alone. The host side returns to idle with ``host_ack`` and the request low. The core side
+  sees the request fall and drops its acknowledge. A write that the core has performed stays. The
+  register file and its outputs are untouched.
+
+After a host reset the idle state waits for the acknowledge to be low before it raises a new request.
+This relies on the 150 ns minimum of ``host_rst_n``, which is longer than the core side needs to drop
+its acknowledge (three core cycles at 60 MHz plus the synchronizer).
+
+Register file
+-------------
+
+The map and the reset values are those of the interface notes. The unit resolves the meeting cases as
+follows.
+
+- RC counters are 16 bits, saturating at 16'hFFFF. A write of any value to a counter's address clears
+  it. A count in the cycle of that write leaves 1.
+- PERF_LOOP_MAX keeps the largest ``perf_loop_last`` seen with ``perf_loop_max_update``. A write
+  clears it to 0, or to ``perf_loop_last`` when an update comes in the cycle of the write.
+- EVENT is write-one-to-clear. A bit that the hardware sets in the cycle of its clear stays set.
+  ``ctrl_refused`` is set in the cycle of the refused write.
+- A CTRL write with more than two bits set in [3:0] is refused when its own bit 8 is set, when
+  ``status_rate_low_active`` or ``status_rate_switch_busy`` is high, or when the CTRL rate_low bit
+  differs from ``status_rate_low_active``. The last term covers the cycles between an accepted rate
+  request and the scheduler's busy flag. A refused write leaves CTRL unchanged.
+- ``host_irq`` is ``(EVENT & IRQ_ENABLE) != 0`` registered in the core clock and synchronized into
+  host_clock.
+
+Clock gating
+------------
+
+One gate serves the configuration registers and the read word (open in access cycles), one the event
+bits, PERF_LOOP_MAX and the counters (open in access cycles and cycles with a count or event input), and
+one in host_clock the held request words and the read data (open in capture cycles). Every gate is also
+open during its reset. Several registers have reset values other than zero (ENERGY_FLOOR, LOOP_CONFIG),
+and behind a closed gate they would keep a simulator's initial zero when the reset is low from time zero.
+
+Verification
+------------
+
+The unit bench runs host_clk at 20 ns and the core clock at 8.333 ns and then at 16.667 ns, with
+unrelated phases, and models the core reset synchronizer. Both resets are low from time zero. The host
+model raises its inputs 2 ns after a rising edge and samples on the falling edge, like the system
+testbench's host. It checks on every falling edge that ``host_ack`` rises only with a request, never
+during ``host_rst_n``, never falls while ``host_req`` is high and keeps ``host_rdata`` stable. Whether
+``host_ack`` rose during rst_n is judged at the acknowledge edge itself, because a reset can fall within
+the same host cycle just after a legal acknowledge.
+
+============================  ==========================================================================
+test                          covers
+============================  ==========================================================================
+registers                     reset values, read-back with field masks, outputs, RO and unused addresses
+events and interrupt          set, W1C, set in the cycle of its clear, ``host_irq`` on and off
+counters                      each count and clear, count in the cycle of the clear, saturation
+CTRL refusal                  own rate request, 60 MHz active, busy, pending switch, accepted cases
+host reset                    asserted at 28 points of a write, then an access in the first cycle after
+core reset                    250 ns at 30 points of a write, a request during the reset, an access after
+both resets                   together, then the reset values
+============================  ==========================================================================
+
+Run from the repository root::
+
+    verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
+      -Mdir build/unit/regs --top-module regs_tb tests/unit/regs_tb.sv \
+      rtl/geode_clock_gate.sv rtl/geode_synchronizer.sv rtl/geode_reset_synchronizer.sv \
+      rtl/geode_regs_counter.sv rtl/geode_regs_host.sv rtl/geode_regs.sv \
+      -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+      -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+    build/unit/regs/Vregs_tb +verilator+quiet
+
+It printed UNIT PASS in about 4 s. Copies of the unit in which a W1C clear beats a hardware set, a clear
+drops a count, the refusal ignores busy, the acknowledge synchronizer is reset by host_rst_n alone, or
+the configuration registers sit behind a gate that is closed during reset each made it fail.
+
+Results
+-------
+
+=========================  ===========================
+item                       value
+=========================  ===========================
+cells (yosys, abc)         1,052, 231 of them flops
+worst setup slack, core    4.58 ns at 8.333 ns, slow corner, unplaced
+worst setup slack, host    7.85 ns at 20 ns with 9 ns port budgets
+worst path, core           ``perf_loop_last`` through the compare into PERF_LOOP_MAX
+=========================  ===========================

@@ -1,0 +1,139 @@
+// Host side of the register port crossing, in host_clock.
+module geode_regs_host (
+  input  logic        host_clock,
+  input  logic        host_rst_n,
+  input  logic        test_mode,
+  input  logic        scan_enable,
+
+  input  logic        host_req,
+  input  logic        host_we,
+  input  logic [7:0]  host_addr,
+  input  logic [31:0] host_wdata,
+  output logic        host_ack,
+  output logic [31:0] host_rdata,
+  output logic        host_irq,
+
+  input  logic        core_reset_n,
+  output logic        request,
+  output logic        request_write,
+  output logic [7:0]  request_address,
+  output logic [15:0] request_data,
+  input  logic        core_acknowledge,
+  input  logic [31:0] core_read_data,
+  input  logic        core_interrupt
+);
+
+  typedef enum logic [1:0] {
+    HOST_IDLE,
+    HOST_WAIT,
+    HOST_ACKNOWLEDGE
+  } host_state_t;
+
+  // RESETS
+  // The acknowledge synchronizer is also held by the core reset, so that an acknowledge can never
+  // rise during rst_n. A request still waiting then stays up and is served after the core reset.
+  logic host_reset_n;
+  logic acknowledge_reset_n;
+
+  geode_reset_synchronizer host_reset_sync (
+    .clock      (host_clock),
+    .reset_in_n (host_rst_n),
+    .test_mode  (test_mode),
+    .reset_out_n(host_reset_n)
+  );
+
+  geode_reset_synchronizer acknowledge_reset_sync (
+    .clock      (host_clock),
+    .reset_in_n (host_rst_n && core_reset_n),
+    .test_mode  (test_mode),
+    .reset_out_n(acknowledge_reset_n)
+  );
+
+  // SYNCHRONIZERS
+  logic acknowledge_sync;
+
+  geode_synchronizer acknowledge_synchronizer (
+    .clock   (host_clock),
+    .reset_n (acknowledge_reset_n),
+    .data_in (core_acknowledge),
+    .data_out(acknowledge_sync)
+  );
+
+  geode_synchronizer interrupt_synchronizer (
+    .clock   (host_clock),
+    .reset_n (host_reset_n),
+    .data_in (core_interrupt),
+    .data_out(host_irq)
+  );
+
+  // No register holds more than 16 bits.
+  logic [15:0] unused_write_data;
+  assign unused_write_data = host_wdata[31:16];
+
+  // HANDSHAKE
+  host_state_t state;
+  logic capture_request;
+  logic capture_read;
+
+  assign capture_request = (state == HOST_IDLE) && host_req && !acknowledge_sync;
+  assign capture_read = (state == HOST_WAIT) && acknowledge_sync;
+
+  always_ff @(posedge host_clock or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      state <= HOST_IDLE;
+      request <= 1'b0;
+      host_ack <= 1'b0;
+    end else begin
+      case (state)
+        HOST_IDLE: begin
+          if (capture_request) begin
+            request <= 1'b1;
+            state <= HOST_WAIT;
+          end
+        end
+        HOST_WAIT: begin
+          // The core side ends its handshake at once, so a core reset cannot repeat the access.
+          if (capture_read) begin
+            request <= 1'b0;
+            host_ack <= 1'b1;
+            state <= HOST_ACKNOWLEDGE;
+          end
+        end
+        default: begin
+          if (!host_req && !acknowledge_sync) begin
+            host_ack <= 1'b0;
+            state <= HOST_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // HELD REQUEST AND READ DATA
+  // The gate stays open during reset, so that these registers take their reset values in simulation.
+  logic data_clock;
+
+  geode_clock_gate data_gate (
+    .clock      (host_clock),
+    .enable     (!host_reset_n || capture_request || capture_read),
+    .test_enable(scan_enable),
+    .gated_clock(data_clock)
+  );
+
+  always_ff @(posedge data_clock or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      request_write <= 1'b0;
+      request_address <= 8'd0;
+      request_data <= 16'd0;
+      host_rdata <= 32'd0;
+    end else begin
+      if (capture_request) begin
+        request_write <= host_we;
+        request_address <= host_addr;
+        request_data <= host_wdata[15:0];
+      end
+      if (capture_read) host_rdata <= core_read_data;
+    end
+  end
+
+endmodule
