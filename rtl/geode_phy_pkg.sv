@@ -25,8 +25,6 @@ package geode_phy_pkg;
   localparam int DATA_TONES = 96;
   localparam int PILOT_TONES = 8;
 
-  localparam logic [6:0] PILOT_ACTIVE_INDEX [PILOT_TONES] = '{7'd3, 7'd17, 7'd31, 7'd45, 7'd58, 7'd72, 7'd86, 7'd100};
-
   function automatic logic [6:0] pilot_active_index(int pilot);
     case (pilot)
       0: return 7'd3;
