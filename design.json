@@ -102,8 +102,7 @@
       "+test=single",
       "+test=rate_lo",
       "+test=registers",
-      "+test=reset_core",
-      "+test=reset_afe_host",
+      "+test=resets",
       "+test=reset_sweep",
       "+test=backpressure",
       "+test=overflow",

@@ -182,7 +182,8 @@ signal             dir  bits  meaning
 sample_valid       out  1     a word is popped this cycle
 sample_channel     out  2     its channel
 sample_data        out  64    its data
-overflow_event     out  1     pulse, one dropped word (core clock)
+overflow_event     out  1     high in a cycle that reports drops
+overflow_drops     out  17    the number of drops reported in this cycle
 sample_gap         out  1     level, the read side is held in reset
 =================  ===  ====  ===========================================================
 

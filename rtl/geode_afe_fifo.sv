@@ -14,6 +14,7 @@ module geode_afe_fifo (
   output logic [1:0]  sample_channel,
   output logic [63:0] sample_data,
   output logic        overflow_event,
+  output logic [16:0] overflow_drops,
   output logic        sample_gap
 );
 
@@ -93,16 +94,16 @@ module geode_afe_fifo (
   logic       push;
   logic       drop;
   logic [3:0] write_binary_next;
-  logic [4:0] overflow_binary;
-  logic [4:0] overflow_binary_next;
-  logic [4:0] overflow_gray;
+  logic [16:0] overflow_binary;
+  logic [16:0] overflow_binary_next;
+  logic [16:0] overflow_gray;
 
   assign full = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
   assign take = afe_valid & read_released_seen;
   assign push = take & ~full;
   assign drop = take & full;
   assign write_binary_next = write_binary + 4'd1;
-  assign overflow_binary_next = overflow_binary + 5'd1;
+  assign overflow_binary_next = overflow_binary + 17'd1;
 
   always_ff @(posedge afe_clock or negedge write_reset_n) begin
     if (!write_reset_n) begin
@@ -118,8 +119,8 @@ module geode_afe_fifo (
   // cycles or while the core clock is stopped, crosses without loss.
   always_ff @(posedge afe_clock or negedge write_reset_n) begin
     if (!write_reset_n) begin
-      overflow_binary <= 5'd0;
-      overflow_gray <= 5'd0;
+      overflow_binary <= 17'd0;
+      overflow_gray <= 17'd0;
     end else if (drop) begin
       overflow_binary <= overflow_binary_next;
       overflow_gray <= overflow_binary_next ^ (overflow_binary_next >> 1);
@@ -186,12 +187,13 @@ module geode_afe_fifo (
   end
 
   // OVERFLOW EVENTS
-  logic [4:0] overflow_gray_seen;
-  logic [4:0] overflow_seen_binary;
-  logic [4:0] overflow_reported;
-  logic       overflow_behind;
+  // The count is 17 bits wide so that it cannot wrap while the core clock is held for the
+  // 65,535 drops that saturate OVERFLOW_COUNT; the core side passes on each new difference whole.
+  logic [16:0] overflow_gray_seen;
+  logic [16:0] overflow_seen_binary;
+  logic [16:0] overflow_reported;
 
-  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_overflow_sync
+  for (genvar bit_index = 0; bit_index < 17; bit_index++) begin : g_overflow_sync
     geode_synchronizer overflow_sync (
       .clock(clock),
       .reset_n(read_reset_n),
@@ -201,23 +203,20 @@ module geode_afe_fifo (
   end
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+    for (int bit_index = 0; bit_index < 17; bit_index++) begin
       overflow_seen_binary[bit_index] = ^(overflow_gray_seen >> bit_index);
     end
   end
 
-  assign overflow_behind = overflow_seen_binary != overflow_reported;
-
-  // One pulse a cycle until the reported count catches up with the dropped count.
   always_ff @(posedge clock or negedge read_reset_n) begin
     if (!read_reset_n) begin
-      overflow_reported <= 5'd0;
+      overflow_reported <= 17'd0;
+      overflow_drops <= 17'd0;
       overflow_event <= 1'b0;
     end else begin
-      overflow_event <= overflow_behind;
-      if (overflow_behind) begin
-        overflow_reported <= overflow_reported + 5'd1;
-      end
+      overflow_reported <= overflow_seen_binary;
+      overflow_drops <= overflow_seen_binary - overflow_reported;
+      overflow_event <= overflow_seen_binary != overflow_reported;
     end
   end
 

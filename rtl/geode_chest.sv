@@ -126,8 +126,8 @@ module geode_chest
     end
   end
 
-  assert property (@(posedge clock) !(read_now && write_now));
-  assert property (@(posedge clock) !stage_valid[2] || tone_read_valid);
+  assert property (@(posedge clock) disable iff (!reset_n) !(read_now && write_now));
+  assert property (@(posedge clock) disable iff (!reset_n) !stage_valid[2] || tone_read_valid);
 
   // DATAPATH CLOCK
   logic datapath_clock;

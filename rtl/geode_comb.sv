@@ -244,8 +244,8 @@ module geode_comb
     end
   end
 
-  assert property (@(posedge clock) !(stage_valid[7] && !stage_pilot[7]) || weight_ready);
-  assert property (@(posedge clock) !stage_valid[2] || (tone_read_valid && estimate_read_valid));
+  assert property (@(posedge clock) disable iff (!reset_n) !(stage_valid[7] && !stage_pilot[7]) || weight_ready);
+  assert property (@(posedge clock) disable iff (!reset_n) !stage_valid[2] || (tone_read_valid && estimate_read_valid));
 
   // DATAPATH CLOCK
   logic datapath_clock;

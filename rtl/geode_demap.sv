@@ -63,7 +63,7 @@ module geode_demap
 
   // The comb unit paces MCS3 at one value every other cycle, so an in-phase bit never meets a
   // pending quadrature bit.
-  assert property (@(posedge clock) !(symbol_valid && quadrature_pending));
+  assert property (@(posedge clock) disable iff (!reset_n) !(symbol_valid && quadrature_pending));
 
   // DATAPATH CLOCK
   logic datapath_clock;

@@ -296,10 +296,10 @@ module geode_derot (
   assign rotate_valid_out = valid_pipe[LATENCY];
 
   // ASSERTIONS
-  assert property (@(posedge clock) !(job_start && job_busy))
+  assert property (@(posedge clock) disable iff (!reset_n) !(job_start && job_busy))
     else $error("job_start while the phase computation runs");
 
-  assert property (@(posedge clock) !(rotate_valid_in && job_busy))
+  assert property (@(posedge clock) disable iff (!reset_n) !(rotate_valid_in && job_busy))
     else $error("rotation requested before phase_ready");
 
 endmodule

@@ -536,41 +536,41 @@ module geode_fft (
     return (pass == 2'd0) || (pass == 2'd3) || (read > 8'(element_index(pass, address)));
   endfunction
 
-  assert property (@(posedge clock)
+  assert property (@(posedge clock) disable iff (!reset_n)
                    !bank0_reading || produced(writes[0][bank0_pass - 2'd1], bank0_pass, bank0_address))
     else $error("bank 0 read before the previous pass wrote it");
 
-  assert property (@(posedge clock)
+  assert property (@(posedge clock) disable iff (!reset_n)
                    !bank1_reading || produced(writes[1][bank1_pass - 2'd1], bank1_pass, bank1_address))
     else $error("bank 1 read before the previous pass wrote it");
 
-  assert property (@(posedge clock)
+  assert property (@(posedge clock) disable iff (!reset_n)
                    !bank0_writing || consumed(reads[0][bank0_pass], bank0_pass, bank0_address[6:0]))
     else $error("bank 0 word overwritten before its read");
 
-  assert property (@(posedge clock)
+  assert property (@(posedge clock) disable iff (!reset_n)
                    !bank1_writing || consumed(reads[1][bank1_pass], bank1_pass, bank1_address[6:0]))
     else $error("bank 1 word overwritten before its read");
 
-  assert property (@(posedge clock) !bank0_writing || (bank0_address[7] == (bank0_pass == 2'd3)))
+  assert property (@(posedge clock) disable iff (!reset_n) !bank0_writing || (bank0_address[7] == (bank0_pass == 2'd3)))
     else $error("bank 0 write outside its half");
 
-  assert property (@(posedge clock) !bank1_writing || (bank1_address[7] == (bank1_pass == 2'd3)))
+  assert property (@(posedge clock) disable iff (!reset_n) !bank1_writing || (bank1_address[7] == (bank1_pass == 2'd3)))
     else $error("bank 1 write outside its half");
 
-  assert property (@(posedge clock) !(write_b_valid && read_issue))
+  assert property (@(posedge clock) disable iff (!reset_n) !(write_b_valid && read_issue))
     else $error("bank 0 read and write in one cycle");
 
-  assert property (@(posedge clock) !(write_a_valid && bank0_reading))
+  assert property (@(posedge clock) disable iff (!reset_n) !(write_a_valid && bank0_reading))
     else $error("bank 1 read and write in one cycle");
 
-  assert property (@(posedge clock) !hold_a || (emit_step == 4'd0) || (emit_step == emit_last_step))
+  assert property (@(posedge clock) disable iff (!reset_n) !hold_a || (emit_step == 4'd0) || (emit_step == emit_last_step))
     else $error("a group completed before the previous group's outputs were emitted");
 
-  assert property (@(posedge clock) !(tone_read_request && busy))
+  assert property (@(posedge clock) disable iff (!reset_n) !(tone_read_request && busy))
     else $error("tone read during a transform");
 
-  assert property (@(posedge clock) !(fft_start && busy))
+  assert property (@(posedge clock) disable iff (!reset_n) !(fft_start && busy))
     else $error("fft_start during a transform");
 
   logic [2:1] read_grant_delayed;
@@ -583,7 +583,7 @@ module geode_fft (
     end
   end
 
-  assert property (@(posedge clock) fft_read_valid == read_grant_delayed[2])
+  assert property (@(posedge clock) disable iff (!reset_n) fft_read_valid == read_grant_delayed[2])
     else $error("ring data not two cycles after its grant");
 
 endmodule

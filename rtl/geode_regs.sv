@@ -31,6 +31,7 @@ module geode_regs (
   input  logic        event_frame_abort,
   input  logic        event_rate_switched,
   input  logic        overflow_event,
+  input  logic [16:0] overflow_drops,
   input  logic        count_header_error,
   input  logic        count_abort,
   input  logic        count_frame,
@@ -59,7 +60,7 @@ module geode_regs (
 
   localparam logic [31:0] IDENTIFIER = 32'h4752_4231;
   localparam logic [15:0] ENERGY_FLOOR_RESET = 16'd2048;
-  localparam logic [11:0] LOOP_CONFIG_RESET = 12'h316;
+  localparam logic [11:0] LOOP_CONFIG_RESET = 12'h318;
 
   // HOST SIDE
   logic        request;
@@ -231,7 +232,7 @@ module geode_regs (
   geode_regs_counter overflow_counter (
     .clock  (counter_clock),
     .reset_n(reset_n),
-    .count  (overflow_event),
+    .amount (overflow_drops),
     .clear  (write_access && (request_address == ADDRESS_OVERFLOW_COUNT)),
     .value  (overflow_count)
   );
@@ -239,7 +240,7 @@ module geode_regs (
   geode_regs_counter header_error_counter (
     .clock  (counter_clock),
     .reset_n(reset_n),
-    .count  (count_header_error),
+    .amount ({16'd0, count_header_error}),
     .clear  (write_access && (request_address == ADDRESS_HEADER_ERROR_COUNT)),
     .value  (header_error_count)
   );
@@ -247,7 +248,7 @@ module geode_regs (
   geode_regs_counter abort_counter (
     .clock  (counter_clock),
     .reset_n(reset_n),
-    .count  (count_abort),
+    .amount ({16'd0, count_abort}),
     .clear  (write_access && (request_address == ADDRESS_ABORT_COUNT)),
     .value  (abort_count)
   );
@@ -255,7 +256,7 @@ module geode_regs (
   geode_regs_counter frame_counter (
     .clock  (counter_clock),
     .reset_n(reset_n),
-    .count  (count_frame),
+    .amount ({16'd0, count_frame}),
     .clear  (write_access && (request_address == ADDRESS_FRAME_COUNT)),
     .value  (frame_count)
   );
@@ -263,7 +264,7 @@ module geode_regs (
   geode_regs_counter overrun_counter (
     .clock  (counter_clock),
     .reset_n(reset_n),
-    .count  (count_overrun),
+    .amount ({16'd0, count_overrun}),
     .clear  (write_access && (request_address == ADDRESS_OVERRUN_COUNT)),
     .value  (overrun_count)
   );
@@ -271,7 +272,7 @@ module geode_regs (
   geode_regs_counter output_stall_counter (
     .clock  (counter_clock),
     .reset_n(reset_n),
-    .count  (count_output_stall),
+    .amount ({16'd0, count_output_stall}),
     .clear  (write_access && (request_address == ADDRESS_OUTPUT_STALL_COUNT)),
     .value  (output_stall_count)
   );

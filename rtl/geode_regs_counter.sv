@@ -2,19 +2,25 @@
 module geode_regs_counter (
   input  logic        clock,
   input  logic        reset_n,
-  input  logic        count,
+  input  logic [16:0] amount,
   input  logic        clear,
   output logic [15:0] value
 );
+
+  logic [17:0] sum;
+  logic [15:0] amount_saturated;
+
+  assign sum = {2'd0, value} + {1'b0, amount};
+  assign amount_saturated = (amount > 17'h0FFFF) ? 16'hFFFF : amount[15:0];
 
   // A count in the cycle of the clear is kept, so the counter reads 1 afterwards.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       value <= 16'd0;
     end else if (clear) begin
-      value <= {15'd0, count};
-    end else if (count && (value != 16'hFFFF)) begin
-      value <= value + 16'd1;
+      value <= amount_saturated;
+    end else if (amount != 17'd0) begin
+      value <= (sum > 18'h0FFFF) ? 16'hFFFF : sum[15:0];
     end
   end
 

@@ -125,6 +125,7 @@ module geode_rxbb (
   logic [1:0]  sample_channel;
   logic [63:0] sample_data;
   logic        overflow_event;
+  logic [16:0] overflow_drops;
   logic        sample_gap;
 
   geode_afe_fifo u_afe_fifo (
@@ -142,6 +143,7 @@ module geode_rxbb (
     .sample_channel(sample_channel),
     .sample_data(sample_data),
     .overflow_event(overflow_event),
+    .overflow_drops(overflow_drops),
     .sample_gap(sample_gap)
   );
 
@@ -619,6 +621,7 @@ module geode_rxbb (
     .event_frame_abort(event_frame_abort),
     .event_rate_switched(event_rate_switched),
     .overflow_event(overflow_event),
+    .overflow_drops(overflow_drops),
     .count_header_error(count_header_error),
     .count_abort(count_abort),
     .count_frame(count_frame),

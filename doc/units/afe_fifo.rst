@@ -26,7 +26,8 @@ scan_enable      in   1     .          test enable of the clock gates
 sample_valid     out  1     core       a word is popped, from a register
 sample_channel   out  2     core
 sample_data      out  64    core
-overflow_event   out  1     core       pulse, one dropped word
+overflow_event   out  1     core       high in a cycle that reports drops
+overflow_drops   out  17    core       the number of drops reported in this cycle
 sample_gap       out  1     core       level, the read side is held in reset
 ===============  ===  ====  =========  ==================================================
 
@@ -53,12 +54,13 @@ no enable multiplexers. A ninth gate opens the output registers in the cycles th
 Dropped words
 -------------
 
-The write side counts dropped words in a 5-bit Gray counter. Its bits cross through five
-synchronizers, and the read side decodes the count and compares it with the number of events it has
-already reported. While they differ it gives one overflow_event pulse a cycle. Words dropped in
-consecutive afe cycles, or while the core clock is stopped, are therefore each reported once, 3 to
-4 core cycles after the drop at the earliest. Up to 31 drops can wait unreported, which covers a
-stop of the core clock of about 1.2 us with afe_valid high in every cycle.
+The write side counts dropped words in a 17-bit Gray counter. Its bits cross through 17
+synchronizers, and the read side decodes the count and compares it with the count it saw in the
+previous cycle. The difference leaves as overflow_drops, and overflow_event is high in every cycle in
+which it is not zero. OVERFLOW_COUNT adds the difference with saturation. Words dropped in consecutive
+afe cycles, or while the core clock is stopped, are therefore each counted once, 3 to 4 core cycles
+after the drop at the earliest. The counter cannot wrap before OVERFLOW_COUNT saturates, so a core
+clock held for 2 ms with afe_valid high in every cycle still reads 16'hFFFF.
 
 Resets
 ------

@@ -22,6 +22,7 @@ module afe_fifo_tb;
   logic [1:0]  sample_channel;
   logic [63:0] sample_data;
   logic        overflow_event;
+  logic [16:0] overflow_drops;
   logic        sample_gap;
 
   geode_afe_fifo dut (
@@ -39,6 +40,7 @@ module afe_fifo_tb;
     .sample_channel(sample_channel),
     .sample_data(sample_data),
     .overflow_event(overflow_event),
+    .overflow_drops(overflow_drops),
     .sample_gap(sample_gap)
   );
 
@@ -154,9 +156,10 @@ module afe_fifo_tb;
       end
     end
 
-    if (overflow_event) begin
+    if (overflow_event != (overflow_drops != 17'd0)) error("overflow_event disagrees with overflow_drops");
+    for (int drop = 0; drop < int'(overflow_drops); drop++) begin
       events++;
-      if (drop_times.size() == 0) error("overflow_event without a dropped word");
+      if (drop_times.size() == 0) error("overflow_drops without a dropped word");
       else void'(drop_times.pop_front());
     end
   end
@@ -170,7 +173,7 @@ module afe_fifo_tb;
 
   // Each pointer or count that crosses changes in at most one bit a cycle of its own clock.
   logic [3:0] write_gray_last = 4'd0;
-  logic [4:0] overflow_gray_last = 5'd0;
+  logic [16:0] overflow_gray_last = 17'd0;
   logic [3:0] read_gray_last = 4'd0;
 
   always @(posedge afe_clock) begin

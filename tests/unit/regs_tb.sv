@@ -88,6 +88,7 @@ module regs_tb;
     .event_frame_abort       (pulses[P_FRAME_ABORT]),
     .event_rate_switched     (pulses[P_RATE_SWITCHED]),
     .overflow_event          (pulses[P_OVERFLOW]),
+    .overflow_drops          ({16'd0, pulses[P_OVERFLOW]}),
     .count_header_error      (pulses[P_HEADER_ERROR]),
     .count_abort             (pulses[P_ABORT]),
     .count_frame             (pulses[P_FRAME]),
@@ -273,11 +274,11 @@ module regs_tb;
     check_read(EVENT, 32'd0, "EVENT");
     check_read(IRQ_ENABLE, 32'd0, "IRQ_ENABLE");
     check_read(ENERGY_FLOOR, 32'd2048, "ENERGY_FLOOR");
-    check_read(LOOP_CONFIG, 32'h316, "LOOP_CONFIG");
+    check_read(LOOP_CONFIG, 32'h318, "LOOP_CONFIG");
     for (logic [7:0] a = 8'h08; a <= 8'h0D; a++) check_read(a, 32'd0, "counter");
     check_read(PERF_LOOP_MAX, 32'd0, "PERF_LOOP_MAX");
     if ((channel_enable !== 4'd0) || (rate_low_request !== 1'b0) || (energy_floor !== 16'd2048) ||
-        (integral_shift !== 4'd6) || (proportional_shift !== 4'd1) || (update_shift !== 4'd3))
+        (integral_shift !== 4'd8) || (proportional_shift !== 4'd1) || (update_shift !== 4'd3))
       fail("register outputs not at their reset values");
   endtask
 
