@@ -475,3 +475,23 @@ ports.
 - Each unit gates its datapath clock with sg13g2_slgcp_1 behind a wrapper, with the test enable driven
   by scan_en.
 - Scan uses sg13g2_sdfrbpq_1 flops, swapped in by the flow and stitched by placement into 8 chains.
+
+Unit notes
+----------
+
+.. include:: units/afe_fifo.rst
+.. include:: units/ring_ctrl.rst
+.. include:: units/acq.rst
+.. include:: units/derot.rst
+.. include:: units/fft.rst
+.. include:: units/chest.rst
+.. include:: units/comb.rst
+.. include:: units/demap.rst
+.. include:: units/deint.rst
+.. include:: units/vit.rst
+.. include:: units/reenc.rst
+.. include:: units/hdr.rst
+.. include:: units/mac_out.rst
+.. include:: units/sched.rst
+.. include:: units/regs.rst
+.. include:: units/model.rst
