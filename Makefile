@@ -1,0 +1,139 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+DESIGN_JSON ?= design.json
+
+# Runs repeat exactly only at a fixed thread count.
+NUM_CORES := 8
+
+# PHYSICAL FLOW
+FLOW_BUILD := build/flow
+FLOW_VARIANT := base
+FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/geode_rxbb/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/geode_rxbb/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/geode_rxbb/$(FLOW_VARIANT)
+STAMPS := $(FLOW_BUILD)/stamps
+PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(abspath $(DESIGN_JSON))
+
+RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
+FLOW_SDC := constraints/flow.sdc constraints/func_hi.sdc
+NETLIST_INPUTS = $(DESIGN_JSON) $(RTL_FILES)
+SYNTH_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC)
+FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/floorplan_core.tcl flow/make_tracks.tcl flow/fastroute.tcl \
+  flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_check.tcl \
+  flow/supply_check.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_check.tcl \
+  flow/supply_check.tcl
+
+# The settings of a stage are the sections of flow/config.mk that it reads.
+COMMON_SECTIONS := DESIGN|SRAM MACROS|CORNERS
+NETLIST_SECTIONS := $(COMMON_SECTIONS)|SYNTHESIS
+FLOORPLAN_SECTIONS := $(COMMON_SECTIONS)|FLOORPLAN|MACRO PLACEMENT AND GRID|ROUTING
+PLACE_SECTIONS := $(COMMON_SECTIONS)|PLACEMENT
+
+config_sections = awk -v wanted='$(1)' 'BEGIN { count = split(wanted, names, "|") } \
+  /^\# [A-Z][A-Z ]*$$/ { keep = 0; for (i = 1; i <= count; i++) if (substr($$0, 3) == names[i]) keep = 1 } \
+  keep' flow/config.mk
+
+# A stage is redone when the content of its inputs changes. Each stamp holds a hash of those
+# contents and its settings, and is rewritten only when the hash moves.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "threads $(NUM_CORES) variant $(FLOW_VARIANT)"; sha256sum $(1); $(call config_sections,$(2)); } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Wall time of each stage, kept beside the stamps.
+define timed
+	@start=$$(date +%s); $(1); echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(STAMPS)/$(2).time
+endef
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-selftest ci-flow place-image FORCE
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+
+$(STAMPS)/netlist.sha: FORCE
+	$(call content_stamp,$(NETLIST_INPUTS),$(NETLIST_SECTIONS))
+
+$(STAMPS)/netlist.done: $(STAMPS)/netlist.sha
+	$(call timed,$(ORFS) do-yosys-canonicalize do-yosys,netlist)
+	touch $@
+
+$(STAMPS)/synth.sha: $(STAMPS)/netlist.done FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),$(COMMON_SECTIONS))
+
+# The flow SDC enters the database here, so a constraint change skips the logic synthesis.
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(call timed,$(ORFS) do-1_synth,synth)
+	touch $@
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.done FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SECTIONS))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
+	$(call timed,$(ORFS) do-floorplan,floorplan)
+	touch $@
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.done FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_SECTIONS))
+
+# Placement stops after global placement, the last stage that CI runs.
+$(STAMPS)/place.done: $(STAMPS)/place.sha
+	$(call timed,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,place)
+	touch $@
+
+# CHECKS ON THE PLACED DESIGN
+early: place
+	signoff run signoff/geode_rxbb.toml --early $(PLACED_ODB) --out $(FLOW_BUILD)/early -j $(NUM_CORES)
+
+FLOORPLAN_CHECK = openroad -exit -no_splash -no_init -python scripts/check_floorplan.py \
+  --synth-odb $(FLOW_RESULTS)/1_synth.odb --config flow/config.mk
+
+check-floorplan: place
+	$(FLOORPLAN_CHECK) --odb $(PLACED_ODB) --report $(FLOW_BUILD)/check_floorplan.txt
+
+# The checker must reject the placed design with fft_bank0 turned by 90 degrees.
+SELFTEST := $(FLOW_BUILD)/selftest
+check-floorplan-selftest: place
+	mkdir -p $(SELFTEST)
+	printf '%s\n' "read_db $(PLACED_ODB)" \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[string match {*fft_bank0?/memory} [$$inst getName]]} {' \
+	  '    $$inst setPlacementStatus PLACED; $$inst setOrient R90; $$inst setPlacementStatus LOCKED' \
+	  '  }' \
+	  '}' \
+	  "write_db $(SELFTEST)/rotated.odb" | openroad -exit -no_splash -no_init
+	if $(FLOORPLAN_CHECK) --odb $(SELFTEST)/rotated.odb --report $(SELFTEST)/check_floorplan.txt; then \
+	  echo "check_floorplan.py passed a macro turned by 90 degrees"; exit 1; fi
+	grep "^FAIL orientation .*fft_bank0" $(SELFTEST)/check_floorplan.txt
+
+# Every endpoint is constrained, every SDC name matches, every supply pin is connected and the
+# macros are legal, or CI fails.
+ci-flow: synth floorplan place early check-floorplan
+	! grep -E "\[WARNING STA-[0-9]+\].*(not found|matched nothing|no valid objects)" \
+	  $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_1_floorplan.log $(FLOW_LOGS)/3_3_place_gp.log
+	grep -q "^unconstrained endpoints 0$$" $(FLOW_REPORTS)/3_3_check_setup.rpt
+	grep -q "^unconnected supply pins 0$$" $(FLOW_REPORTS)/supply.rpt
+
+# LAYOUT PICTURE
+SRAM_LEFS = $(foreach macro,512x64 256x32 256x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(macro)_c2_bm_bist.lef)
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+place-image: place
+	IMAGE_ODB=$(PLACED_ODB) IMAGE_DEF=$(FLOW_BUILD)/geode_rxbb_placed.def \
+	  openroad -exit -no_splash -no_init flow/write_def.tcl
+	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(FLOW_BUILD)/geode_rxbb_placed.def \
+	  IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_placed.png $(PYTHON_EXE) flow/save_image.py

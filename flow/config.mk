@@ -1,0 +1,92 @@
+# DESIGN
+export DESIGN_NAME = geode_rxbb
+export DESIGN_NICKNAME = geode_rxbb
+export PLATFORM = ihp-sg13g2
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export GEODE_FLOW_SCRIPTS = $(FLOW_SCRIPTS)
+PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+
+# The RTL file list is the "files" key of the design description.
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file)))
+
+# The flow times the main mode with the scan controls free. Each mode is held to its own file at sign-off.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export GEODE_CONSTRAINTS = $(PROJECT_ROOT)/constraints
+export GEODE_SDC_FILE = $(SDC_FILE)
+
+# SRAM MACROS
+SRAM_ROOT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist \
+              RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_ROOT)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_ROOT)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_ROOT)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_ROOT)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_ROOT)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# CORNERS
+# Every stage that repairs timing sees the slow and the fast corner, each with its SRAM views.
+export CORNERS = slow fast
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIER_SEPARATOR = /
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# Scan replacement and the lockup latches pick these cells themselves.
+export DONT_USE_CELLS = sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
+                        sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dllrq_1
+
+# FLOORPLAN
+# The core is sized from the synthesized cell area in floorplan_core.tcl.
+export GEODE_UTILIZATION = 52
+export GEODE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 32
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_core.tcl
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+
+# MACRO PLACEMENT AND GRID
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_check.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+# The placer's routability loop left its congestion estimate where it started (from 487 to 457 in seven
+# rounds) at a cost of five minutes, so it is off. Congestion is judged by global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_check.tcl
+export GEODE_SCAN_CHAINS = 8
+
+# CLOCK TREE
+# Leaves and the root obey the kit's fanout limit of 8.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+
+# Port budgets follow the built tree, so timing is repaired only after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FILL
+# Decap cells are left out of the fill, since they break Metal1 spacing when placed after routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,5 @@
+# LAYER ADJUSTMENTS
+# One adjustment of 0.3 on every signal layer, with the cells' own track grid, keeps global routing and
+# the routability-driven placer in step.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
