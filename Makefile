@@ -137,3 +137,51 @@ place-image: place
 	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(FLOW_BUILD)/geode_rxbb_placed.def \
 	  IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_placed.png $(PYTHON_EXE) flow/save_image.py
+
+# MODEL CASES
+cases:
+	$(PYTHON_EXE) model/make_cases.py
+
+vectors:
+	$(PYTHON_EXE) model/make_vectors.py
+
+# FUNCTION
+# The function checks use 6 threads, so that they run beside an 8-thread flow.
+SIGNOFF_CONFIG := signoff/geode_rxbb.toml
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out build/signoff/bench
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+# CONTINUOUS INTEGRATION
+# Each step's result is counted, and the last line gives the totals.
+
+ci:
+	mkdir -p build/ci
+	passed=0; failed=0; \
+	$(MAKE) --no-print-directory ci-function > build/ci/ci-function.log 2>&1 & function_job=$$!; \
+	for step in ci-flow check-floorplan-selftest; do \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step"; tail -20 build/ci/$$step.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if wait $$function_job; then \
+	  echo "PASS ci-function"; passed=$$((passed + 1)); \
+	else \
+	  echo "FAIL ci-function"; failed=$$((failed + 1)); \
+	fi; \
+	tail -30 build/ci/ci-function.log; \
+	grep -h "SIGNOFF" build/ci/ci-flow.log || true; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF
+# The whole run needs the routed database and the GDS, which the flow does not build yet.
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+
+.PHONY: cases vectors bench ci-function ci signoff
