@@ -26,18 +26,18 @@ DR-5   high      rst_n alone reset only the FIFO's read side, so   The FIFO is r
 DR-6   high      The MAC stream was timed on the internal core     mac_clk forwards the core clock beside the       bench run test=rate_lo at the MAC pins; the gate-
                  clock, so a rate switch doubled or dropped        stream pins, a generated clock on the port.      level rate switch (not run yet)
                  bytes at the MAC.
-DR-7   high      Saturated 4-bit soft bits gave a branch metric    Sign and 3-bit confidence, metric the sum of     bench run test=frames (sat_mcs0 to sat_mcs3)
+DR-7   high      Saturated 4-bit soft bits gave a branch metric    Sign and 3-bit confidence, metric the sum of     bench runs test=resets, test=reset_sweep (sat_*)
                  spread beyond what 8-bit modulo metrics           disagreeing confidences, at most 14 a step.
                  resolve.
-DR-8   high      Three macros in one band left no channels for     At most two 784 um macros (or one and two 416    CI floorplan check; first global route of the full
-                 north-south routing.                              um) a band, 80 um channels, a west passage.      design (not run yet)
+DR-8   high      Three macros in one band left no channels for     At most two 784 um macros (or one and two 416    CI floorplan check (passes, r03); global route of a
+                 north-south routing.                              um) a band, 80 um channels, a west passage.      legalized placement (not run yet)
 DR-9   high      The clock trunk ended short of the far ring       Trunk to the far northeast cluster, gates at     insertion and skew script on the first clock tree
                  DOUT flops, about 3.5 ns against 3.0 ns.          the taps, about 2.6 ns budgeted.                 (not run yet)
 DR-10  medium    In scan_shift the afe and host trees were about   Test muxes fed from a matching core-tree tap;    skew script in scan_shift; hold at slow and fast
                  1.5 ns shorter than the core's. The slow SRAM     hold repaired at the slow corner as well.        from the first routed run (not run yet)
                  Liberty asks up to 0.85 ns of hold.
-R2-1   high      Despreading added a faded copy with the same      Soft values are taken from the unnormalized      bench run test=frames (fade_mcs1 with a bit-error
-                 weight as a good one, so repetition could make    combined value conj(H) Y, which carries the      limit)
+R2-1   high      Despreading added a faded copy with the same      Soft values are taken from the unnormalized      bench run test=reset_sweep (fade_mcs1, bit limit)
+                 weight as a good one, so repetition could make    combined value conj(H) Y, which carries the
                  a bit worse.                                      tone's weight S, with one scale a symbol.
 R2-2   high      A stalled MAC had no defined outcome. A waiting   The decoder never waits. A PSDU job needs 20     bench run test=backpressure
                  decoder would stall every channel's jobs.         free output entries, else its frame is aborted
@@ -46,3 +46,8 @@ R2-3   high      Nothing kept more than two channels from          A CTRL write 
                  running at 60 MHz, where their jobs overrun       channels enabled at 60 MHz is refused and
                  the rings.                                        flagged in EVENT.ctrl_refused.
 =====  ========  ================================================  ===============================================  ===================================================
+
+The sat cases of DR-7 test the top of the input range rather than saturated soft bits. The combiner's
+scale of one symbol keeps a clean tone's confidence at 6 (BPSK) or 4 (QPSK) at any amplitude, and
+confidence 7 comes only from tones stronger than the mean pilot weight. The metric bound of 14 a step
+holds for every confidence from 0 to 7, so the fix does not rest on those cases.

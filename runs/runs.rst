@@ -1,0 +1,18 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner, in ns. Stage "function" is a
+signoff run of the function checks alone.
+
+====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
+run   commit       stage reached   WNS        TNS       hold      overflow  DRC    std area     outcome
+====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
+r01   391667b+     synthesis       .          .         .         .         .      1.05 mm2     ACS_UNITS stays at 8
+r02   a818b33      function        .          .         .         .         .      .            bench 7 of 9 failed, then 16
+                                                                                                  of 16 items passed
+r03   aa89dde      global place    +0.249     0         -0.603    n/m       .      1.390 mm2    setup met in all modes
+r04   abeee19      function        .          .         .         .         .      .            mutants 13, then 16 of 30
+====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
+
+n/m: not measured (see r03). 391667b+: the working tree after that commit, with every unit present but
+not yet committed.
