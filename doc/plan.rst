@@ -443,18 +443,22 @@ Cycle budget
 
 One job at MCS3 in func_hi with no other channel active:
 
-==============================================  =============
-step                                            cycles
-==============================================  =============
-window complete to FFT start                    10
-two transforms                                  1,024
-pilot pass, then 96 data tones combined         150
-demap, despread, deinterleave (overlapped)      30
-metric restore, 96 steps at 8 cycles, save      800
-traceback of 128 steps and tail copy            200 to 240
-re-encode and update of 104 tones, 2 branches   230
-total                                           about 2,450 to 2,500
-==============================================  =============
+==============================================  =============  ====================
+step                                            budget         unit bench
+==============================================  =============  ====================
+window complete to FFT start                    10             5 (sched)
+two transforms                                  1,024          937 without stalls
+pilot pass, then 96 data tones combined         150            242
+demap, despread, deinterleave (overlapped)      30             7 after the last tone
+metric restore, 96 steps at 8 cycles, save      800            787
+traceback of 128 steps and tail copy            200 to 240     230
+re-encode and update of 104 tones, 2 branches   230            217
+total                                           about 2,500    2,427 at the top
+==============================================  =============  ====================
+
+The combiner takes one tone every two cycles, with the two branches sharing its multipliers, which
+costs about 90 cycles against the first budget and halves its multipliers. The top-level bench measured
+2,427 cycles for one channel alone (PERF_LOOP_MAX).
 
 The limit is 4,000 cycles. Four aligned channels finish near 9,800 of the 14,400 cycles of a symbol at
 120 MHz, and two near 4,900 of 7,200 at 60 MHz. The last job reads its window about 110 samples after it
