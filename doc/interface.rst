@@ -119,7 +119,9 @@ Meeting requests
   EVENT.ctrl_refused is set.
 - Disabling a channel aborts its frame, if it has one, at the end of the job in flight.
 - A rate request during a job takes effect after that job. While the switch is pending, further CTRL
-  writes of rate_low are taken as the new request, and the switch goes to the last one requested.
+  writes of rate_low are taken as the new request, and the switch goes to the last one requested. A
+  request that returns to the current rate before the switch starts cancels it, with no switch and no
+  EVENT.rate_switched.
 
 Rate change
 -----------
@@ -161,8 +163,9 @@ What each reset alone does.
   both FIFO sides are released. A register request that is pending or arrives during the reset is
   acknowledged only after the reset ends, and then acts on the reset registers.
 - afe_rst_n. The FIFO is emptied and afe_valid is ignored until both its sides are released. The core
-  sees a sample gap: every channel that is receiving aborts its frame (counted in ABORT_COUNT, and
-  ended at the MAC as above if it was open), and every searching channel restarts its search.
+  sees a sample gap: every channel that is receiving aborts its frame at the end of the job in flight
+  (counted in ABORT_COUNT, and ended at the MAC as above if it was open), and every searching channel
+  restarts its search.
   Registers and the register port are not affected.
 - host_rst_n. host_ack is low and no request is taken during the reset. A request that was in
   progress is dropped at the host side. A write that the core had already performed stays performed.

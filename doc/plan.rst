@@ -269,7 +269,9 @@ The derotator holds, for each channel, a reference phase, the sample index at wh
 increment. On a detection it sets phase 0 at index T and the coarse increment. At the start of a job with
 window W it computes the phase at W, ``phase_W = phase_ref + increment (W - index_ref)`` modulo 2^24, and
 moves the reference to (phase_W, W). The FFT then asks for the rotation of sample n of the window, which
-is ``r exp(j 2 pi (phase_W + increment n) / 2^24)``, with a CORDIC per branch.
+is ``r exp(j 2 pi (phase_W + increment n) / 2^24)``, with a CORDIC per branch. The CORDIC's constant
+gain is left in its output and taken out by the twiddles of the FFT's second pass, so the bins are
+still the DFT divided by 16.
 
 After each PHR or PSDU job the combiner reports the common phase error phi of the symbol. The derotator
 then closes a second-order loop, ``increment -= phi >>> integral_shift`` and
@@ -379,9 +381,9 @@ and a tail region of 32 steps a channel (128 + 32 c + step mod 32), which keeps 
 Traceback at the end of each symbol starts from the state with the best metric at its last step and runs
 back through the symbol and the valid part of the channel's tail region. Decisions 32 or more steps deep
 are released. The last 32 are tentative. The survivor words of the newest steps then go into the tail
-region. At the PHR's last step and at the PSDU's tail (step 8 L + 6 - 1 of the PSDU) the traceback
+region. On the first job of the PHR and of the PSDU, symbol_start_state is 0, the coder's start state. At the PHR's last step and at the PSDU's tail (step 8 L + 6 - 1 of the PSDU) the traceback
 starts from state 0 instead and releases every decision up to that step. Decisions of later pad steps are
-dropped.
+dropped, and reach the re-encoder as zeros.
 
 Outputs: ``bit_valid``, ``bit_value`` (released bits, oldest first, to hdr); for reenc ``symbol_start_state``
 (6 bits, the coder state at the symbol's first step) and ``symbol_bit_valid``, ``symbol_bit_value``
@@ -418,7 +420,7 @@ Per channel: disabled, searching, waiting for the LTF window, receiving (PHR the
 starts the next job when no job is in flight, choosing among channels whose window is complete the one
 whose window completed first (lowest channel number on a tie).
 
-Before a PHR or PSDU job it checks two things.
+Before each job it checks two things.
 
 - Ring overrun: if the channel's sample count has moved more than 496 samples past W, the frame is
   aborted (counted as ring overrun).
@@ -426,8 +428,11 @@ Before a PHR or PSDU job it checks two things.
   reserved entry for each channel's abort marker), the frame is aborted (counted as output stall).
   The shared units never wait for the MAC.
 
-A channel's frame is also aborted by an invalid PHR, by its channel being disabled, and by a sample gap
-(the input FIFO held in reset). An aborted or finished channel returns to searching.
+A channel's frame is also aborted by an invalid PHR, by its channel being disabled, by a sample gap
+(the input FIFO held in reset), and by a last PSDU job that ends without the header unit's frame_done.
+A disable or a sample gap takes effect at once on a channel with no job in flight, and otherwise at the
+end of that job, so that the header unit's state is never cleared while the decoder still sends it bits.
+An aborted or finished channel returns to searching.
 
 Rate change. A CTRL write that changes the rate request is carried out between jobs: the scheduler holds
 new jobs, waits for the job in flight to end, switches the rate mux select, waits until the mux reports
@@ -470,6 +475,8 @@ Clocks, resets and scan
 See the architecture of the clock tree and modes below, and the interface notes for what is seen at the
 ports.
 
+- The constraints give clk_lo a period of 16.666 ns, exactly twice clk_hi's 8.333 ns, so that the timer
+  finds a common period for the paths between them.
 - clk_hi and clk_lo meet in the rate mux, a glitch-free mux with a two-flop synchronizer on the falling
   edge of each leg and cross-coupled enables. The test mux, built the same way, passes scan_clk when
   test_mode is high, and its output is the core clock. rst_n resets both muxes to their leg 0.
