@@ -1,5 +1,3 @@
-"""Holds the placed design and the flow settings to the floorplan and scan targets."""
-
 import argparse
 import re
 import sys

@@ -1,4 +1,3 @@
-// Unit testbench of geode_chest against bench-side estimate and update arithmetic.
 module chest_tb;
   import geode_phy_pkg::*;
 

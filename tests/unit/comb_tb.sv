@@ -1,4 +1,3 @@
-// Unit testbench of geode_comb against the exact combining formula.
 module comb_tb;
   import geode_phy_pkg::*;
 

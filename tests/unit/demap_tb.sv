@@ -1,4 +1,3 @@
-// Unit testbench of geode_demap against a bench-side despreader and quantizer.
 module demap_tb;
   import geode_phy_pkg::*;
 

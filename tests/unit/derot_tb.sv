@@ -1,4 +1,3 @@
-// Unit testbench of geode_derot: phase bookkeeping across jobs, loop updates and the rotation stream.
 module derot_tb;
   timeunit 1ns;
   timeprecision 1ps;

@@ -1,4 +1,3 @@
-// Unit testbench of geode_fft with geode_derot, against a direct DFT of the ideal derotated window.
 module fft_tb;
   timeunit 1ns;
   timeprecision 1ps;

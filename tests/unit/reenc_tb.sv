@@ -1,4 +1,3 @@
-// Unit testbench of geode_reenc against a bench-side coder, interleaver and mapper.
 module reenc_tb;
   import geode_phy_pkg::*;
 
