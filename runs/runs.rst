@@ -12,6 +12,8 @@ r02   a818b33      function        .          .         .         .         .   
                                                                                                   of 16 items passed
 r03   aa89dde      global place    +0.249     0         -0.603    n/m       .      1.390 mm2    setup met in all modes
 r04   abeee19      function        .          .         .         .         .      .            mutants 13, then 16 of 30
+r05   e78fd55      clock tree      -10.52     -17,640   -3.01     .         .      .            stock tree unusable, 6.49
+                                                                                                  ns of skew; trunk needed
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). 391667b+: the working tree after that commit, with every unit present but
