@@ -29,8 +29,8 @@ DR-6   high      The MAC stream was timed on the internal core     mac_clk forwa
 DR-7   high      Saturated 4-bit soft bits gave a branch metric    Sign and 3-bit confidence, metric the sum of     bench runs test=resets, test=reset_sweep (sat_*)
                  spread beyond what 8-bit modulo metrics           disagreeing confidences, at most 14 a step.
                  resolve.
-DR-8   high      Three macros in one band left no channels for     At most two 784 um macros (or one and two 416    CI floorplan check (passes, r03); global route of a
-                 north-south routing.                              um) a band, 80 um channels, a west passage.      legalized placement (not run yet)
+DR-8   high      Three macros in one band left no channels for     At most two 784 um macros (or one and two 416    CI floorplan check (passes, r03); global route of
+                 north-south routing.                              um) a band, 80 um channels, a west passage.      the legalized placement, no overflow (r06)
 DR-9   high      The clock trunk ended short of the far ring       Trunk to the far northeast cluster, gates at     insertion and skew script on the first clock tree
                  DOUT flops, about 3.5 ns against 3.0 ns.          the taps, about 2.6 ns budgeted.                 (not run yet)
 DR-10  medium    In scan_shift the afe and host trees were about   Test muxes fed from a matching core-tree tap;    skew script in scan_shift; hold at slow and fast

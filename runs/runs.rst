@@ -14,6 +14,8 @@ r03   aa89dde      global place    +0.249     0         -0.603    n/m       .   
 r04   abeee19      function        .          .         .         .         .      .            mutants 13, then 16 of 30
 r05   e78fd55      clock tree      -10.52     -17,640   -3.01     .         .      .            stock tree unusable, 6.49
                                                                                                   ns of skew; trunk needed
+r06   e78fd55      global route    .          .         .         0         .      .            legalized placement routes
+                                                                                                  with no overflow
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). 391667b+: the working tree after that commit, with every unit present but
