@@ -93,6 +93,54 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha
 	$(call timed,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,place)
 	touch $@
 
+# LAYOUT
+# Each stage after global placement restarts from the database of the stage before it.
+DETAIL_INPUTS = $(STAMPS)/place.sha flow/dout_registers.tcl
+CTS_INPUTS = $(STAMPS)/detail.sha flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl \
+  constraints/flow_tree.sdc
+ROUTE_INPUTS = $(STAMPS)/cts.sha flow/global_route.tcl
+FINAL_INPUTS = $(STAMPS)/route.sha
+
+DETAIL_SECTIONS := $(COMMON_SECTIONS)|DETAIL PLACEMENT
+CTS_SECTIONS := $(COMMON_SECTIONS)|CLOCK TREE
+ROUTE_SECTIONS := $(COMMON_SECTIONS)|GLOBAL ROUTING|ROUTING
+FINAL_SECTIONS := $(COMMON_SECTIONS)|FILL
+
+.PHONY: detail cts route final gds
+detail: $(STAMPS)/detail.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+gds: final
+
+$(STAMPS)/detail.sha: $(STAMPS)/place.done FORCE
+	$(call content_stamp,$(DETAIL_INPUTS),$(DETAIL_SECTIONS))
+
+$(STAMPS)/detail.done: $(STAMPS)/detail.sha
+	$(call timed,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,detail)
+	touch $@
+
+$(STAMPS)/cts.sha: $(STAMPS)/detail.done FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(CTS_SECTIONS))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha
+	$(call timed,$(ORFS) do-4_1_cts do-4_cts,cts)
+	touch $@
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(ROUTE_SECTIONS))
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	$(call timed,$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	touch $@
+
+$(STAMPS)/final.sha: $(STAMPS)/route.done FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(FINAL_SECTIONS))
+
+$(STAMPS)/final.done: $(STAMPS)/final.sha
+	$(call timed,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,final)
+	touch $@
+
 # CHECKS ON THE PLACED DESIGN
 early: place
 	signoff run signoff/geode_rxbb.toml --early $(PLACED_ODB) --out $(FLOW_BUILD)/early -j $(NUM_CORES)
@@ -185,3 +233,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 .PHONY: cases vectors bench ci-function ci signoff
+
+include flow/checks.mk
+
+include flow/sim_checks.mk

@@ -73,15 +73,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_check.tcl
 export GEODE_SCAN_CHAINS = 8
 
+# METRICS
+# The stock metric reports after each stage take minutes on this design and feed no check.
+export SKIP_REPORT_METRICS = 1
+
+# DETAIL PLACEMENT
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/dout_registers.tcl
+
 # CLOCK TREE
-# Leaves and the root obey the kit's fanout limit of 8.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The trunk, taps, gate clones and the tree builder's arguments come from clock_trunk.tcl. The leaves
+# are balanced in clock_balance.tcl before the SDC is read again.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export GEODE_TREE_SDC = $(PROJECT_ROOT)/constraints/flow_tree.sdc
 export HOLD_SLACK_MARGIN = 0.03
 
-# Port budgets follow the built tree, so timing is repaired only after the SDC is read again.
+# Port budgets follow the built tree, so timing is repaired only after the tree's SDC is read.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# GLOBAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

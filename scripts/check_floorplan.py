@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -29,6 +30,7 @@ WIDE_MACRO = 600.0
 SCAN_MASTERS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbp_1")
 LOCKUP_MASTER = "sg13g2_dllrq_1"
 PLAIN_FLOP = re.compile(r"^sg13g2_dfrbpq?_[12]$")
+REPEATERS = ("sg13g2_buf_", "sg13g2_dlygate")
 TOLERANCE = 0.01
 
 results = []
@@ -51,6 +53,8 @@ def box_um(block, box):
 
 
 def read_block(path):
+    if not os.path.isfile(path):
+        sys.exit(f"FLOORPLAN CHECK FAIL: cannot read {path}")
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     return db.getChip().getBlock()
@@ -78,6 +82,9 @@ def cell_area(block, skip_buffers):
     for inst in block.getInsts():
         master = inst.getMaster()
         area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        # Fill cells take every free site after routing, so they are left out of the cell area.
+        if master.getType() == "CORE_SPACER":
+            continue
         if master.isBlock():
             macros += area
         elif not (skip_buffers and master.getName().startswith("sg13g2_buf_")):
@@ -359,12 +366,14 @@ def synchronizer_or_leg(inst, block):
 
 def through_buffers(net):
     """The net and every net that buffers repeat it onto."""
+    # Hold repair after the clock tree puts delay cells into the chains and the scan_en tree, so they
+    # are followed like buffers.
     reached, pending = [net], [net]
     while pending:
         current = pending.pop()
         for iterm in current.getITerms():
             inst = iterm.getInst()
-            if iterm.isInputSignal() and inst.getMaster().getName().startswith("sg13g2_buf_"):
+            if iterm.isInputSignal() and inst.getMaster().getName().startswith(REPEATERS):
                 output = next(i for i in inst.getITerms() if i.isOutputSignal())
                 if output.getNet() is not None and output.getNet() not in reached:
                     reached.append(output.getNet())
@@ -446,7 +455,7 @@ def check_scan(block):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--odb", required=True, help="placed or final database")
     parser.add_argument("--synth-odb", required=True, help="synthesized database, for the starting utilization")
     parser.add_argument("--config", required=True, help="flow settings")
     parser.add_argument("--report", required=True)

@@ -37,3 +37,129 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock root to another"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps in scan flops at the floorplan and stitches the 8 chains after global placement, so the synthesized netlist has no scan. scan_out is tied low in the RTL and driven by the last flop of each chain in the layout."
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.host_side.request_data[12]"]
+to = ["scan_out[7]"]
+modes = ["func_hi", "func_lo"]
+reason = "Chain 7 ends on request_data[12] of the host side, so scan_out[7] follows a host_clk register. The port carries data only in scan_shift, where every register shifts on scan_clk, and nothing reads it in operation."
+
+# REGISTER PORT WIDTH
+[[allow]]
+what = "constant_output"
+names = ["host_rdata[16]", "host_rdata[18]", "host_rdata[19]", "host_rdata[21]", "host_rdata[23]",
+         "host_rdata[27]", "host_rdata[28]", "host_rdata[29]", "host_rdata[31]"]
+reason = "No register is wider than 16 bits, so bits 31:16 of a read come only from ID (32'h4752_4231), and these are its zero bits."
+
+[[allow]]
+what = "unread_input"
+names = ["host_wdata[16]", "host_wdata[17]", "host_wdata[18]", "host_wdata[19]", "host_wdata[20]",
+         "host_wdata[21]", "host_wdata[22]", "host_wdata[23]", "host_wdata[24]", "host_wdata[25]",
+         "host_wdata[26]", "host_wdata[27]", "host_wdata[28]", "host_wdata[29]", "host_wdata[30]",
+         "host_wdata[31]"]
+reason = "No register is wider than 16 bits, so a write takes host_wdata[15:0] and ignores the rest."
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func_hi", "func_lo"]
+reason = "rst_n asserts asynchronously and is released through u_core_reset in the core clock and through both FIFO side synchronizers. The clock mux legs take it directly, because rst_n returns the rate mux to clk_hi, and every leg input is at its reset value when rst_n rises."
+
+[[crossing]]
+scheme = "reset"
+from = ["afe_rst_n"]
+modes = ["func_hi", "func_lo"]
+reason = "afe_rst_n joins rst_n and is released through the FIFO's write side synchronizer in afe_clk and its read side synchronizer in the core clock."
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+modes = ["func_hi", "func_lo"]
+reason = "host_rst_n is released through the host side reset synchronizers in host_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage1"]
+to = ["u_regs.host_side.acknowledge_reset_sync.*"]
+modes = ["func_hi", "func_lo"]
+reason = "The synchronized core reset also holds the host side acknowledge synchronizer, through a reset synchronizer of its own in host_clk, so that no acknowledge rises during rst_n."
+
+# test_mode bypasses every reset synchronizer, and the tester times the resets against scan_clk. Only
+# the clock mux legs, which still run on clk_hi and clk_lo, take rst_n asynchronously.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rate_mux.leg*", "u_test_mux.leg0_sync*"]
+modes = ["scan_shift"]
+reason = "rst_n returns both muxes to leg 0. At its release the rate mux legs see their reset values, and the test mux, whose select test_mode is high, moves to scan_clk through its own leg synchronizers."
+
+# CHANNELIZER CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_afe_fifo.write_gray", "u_afe_fifo.read_gray", "u_afe_fifo.overflow_gray"]
+reason = "Gray-coded FIFO pointers and drop count, each bit through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_afe_fifo.read_released"]
+reason = "Level flag that the read side is out of reset. The write side takes afe_valid only after it has passed the synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_afe_fifo.g_word[*].word"]
+to = ["u_afe_fifo.sample_channel", "u_afe_fifo.sample_data"]
+reason = "FIFO words, read through a clock gate that opens only on a pop, which follows from the synchronized write pointer. A word is written at least two core cycles before its pointer arrives."
+
+# REGISTER PORT CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.host_side.request", "u_regs.acknowledge"]
+reason = "Four-phase request and acknowledge of the register port, each through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.interrupt"]
+reason = "Level interrupt from the core registers to host_irq."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.host_side.request_write", "u_regs.host_side.request_address", "u_regs.host_side.request_data"]
+reason = "Held request, stable from its capture until the acknowledge returns. The core samples it only while the synchronized request is high and no acknowledge is out."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regs.host_side.host_rdata"]
+reason = "Read data, held from the core acknowledge until the next access. The host side captures it once, when the synchronized acknowledge rises."
+
+# CLOCK MUXES
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_mux.leg1_sync1"]
+to = ["u_rate_active_sync.stage0"]
+reason = "The rate mux reports its clk_lo leg as active through u_rate_active_sync. It is a crossing only in scan_shift, where the core runs on scan_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_mux.leg0_sync1", "u_rate_mux.leg1_sync1"]
+gated_by = ["u_sched.rate_select"]
+reason = "Cross-coupled leg enables of the glitch-free rate mux, each through the falling-edge synchronizer of the other leg. The mux select joins each request."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sched.rate_select"]
+gated_by = ["u_rate_mux.leg0_sync1", "u_rate_mux.leg1_sync1"]
+reason = "The rate select enters each leg of the rate mux through its falling-edge synchronizer, joined with the other leg's enable."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_mux.leg0_sync1"]
+reason = "In scan_shift the functional leg of the test mux reports that it has stopped through the scan_clk leg's synchronizer, with test_mode held high."

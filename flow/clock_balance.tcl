@@ -1,0 +1,194 @@
+global clock_leaves
+
+# WIRE MODEL
+# The trunk and the tree are routed on Metal4 and Metal5, so the estimate uses that layer.
+set_wire_rc -clock -layer Metal4
+
+# ARRIVALS
+# A sink's clock arrival is read off the launch side of its worst path at the slow corner. The
+# tree builder balances each leaf net on its own, so four sinks give a leaf's arrival.
+proc display_name {term} {
+  return "[string map {\\/ /} [[$term getInst] getName]]/[[$term getMTerm] getName]"
+}
+
+proc report_name {term} {
+  return [string map {\\\[ \[ \\\] \]} [display_name $term]]
+}
+
+proc launch_arrival {term} {
+  set pins [get_pins -quiet [display_name $term]]
+  set name [report_name $term]
+  if {[llength $pins] != 1} {
+    return {}
+  }
+  sta::redirect_string_begin
+  report_checks -from $pins -path_delay max -corner slow -format full_clock_expanded -digits 4
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(} $line -> delay time pin] && $pin eq $name} {
+      return $time
+    }
+  }
+  return {}
+}
+
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach term [input_loads $net] {
+    set inst [$term getInst]
+    if {[is_buffer $inst] && [string match "clkbuf*" [$inst getName]]} {
+      lappend sinks {*}[leaf_sinks [output_net $inst]]
+    } elseif {![string match "clkload*" [$inst getName]]} {
+      lappend sinks $term
+    }
+  }
+  return $sinks
+}
+
+# The afe and host registers talk to the core only across synchronized crossings, whose paths ignore
+# clock latency, so their leaves are compared by the timer's pin arrival instead. That figure can
+# carry an offset of its own, the same for every pin of one clock.
+proc pin_arrival {term} {
+  return [get_property [get_pins [display_name $term]] arrival_max_rise]
+}
+
+proc leaf_arrival {net domain} {
+  set sinks [leaf_sinks $net]
+  set step [expr {max(1, [llength $sinks] / 4)}]
+  set found {}
+  for {set index 0} {$index < [llength $sinks] && [llength $found] < 4} {incr index $step} {
+    set term [lindex $sinks $index]
+    if {$domain eq "core"} {
+      set time [launch_arrival $term]
+    } else {
+      set time [pin_arrival $term]
+    }
+    if {$time ne ""} {
+      lappend found $time
+    }
+  }
+  if {[llength $found] == 0} {
+    foreach term $sinks {
+      set time [launch_arrival $term]
+      if {$time ne ""} {
+        lappend found $time
+        break
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    utl::error FLW 931 "No timed sink on clock leaf [$net getName]."
+  }
+  set sum 0.0
+  foreach time $found {
+    set sum [expr {$sum + $time}]
+  }
+  return [expr {$sum / [llength $found]}]
+}
+
+# PADDING
+# A leaf that arrives early gets buf_2 stages in front of its gate or buffer, at that cell.
+set pad_count 0
+
+proc pad_leaf {term stages} {
+  global pad_count
+  set location [[$term getInst] getLocation]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr pad_count
+    set name "clock_pad_$pad_count"
+    set output [clock_buffer sg13g2_buf_2 $name $location [$term getNet]]
+    move_load $term $output
+  }
+}
+
+proc leaf_arrivals {domain} {
+  global clock_leaves
+  set arrivals {}
+  foreach leaf $clock_leaves {
+    lassign $leaf leaf_domain term net
+    if {$leaf_domain eq $domain} {
+      lappend arrivals [list $term [leaf_arrival $net $domain]]
+    }
+  }
+  return $arrivals
+}
+
+proc balance {domain stage_delay} {
+  estimate_parasitics -placement
+  set arrivals [leaf_arrivals $domain]
+  set latest 0.0
+  foreach entry $arrivals {
+    set latest [expr {max($latest, [lindex $entry 1])}]
+  }
+  set stages 0
+  foreach entry $arrivals {
+    lassign $entry term arrival
+    set count [expr {int(floor(($latest - $arrival) / $stage_delay + 0.3))}]
+    if {$count > 0} {
+      pad_leaf $term $count
+      incr stages $count
+    }
+  }
+  utl::info FLW 932 "Clock $domain: latest leaf at $latest ns, $stages pad stages added."
+  return $latest
+}
+
+proc spread {domain} {
+  set arrivals [leaf_arrivals $domain]
+  set times {}
+  foreach entry $arrivals {
+    lappend times [lindex $entry 1]
+  }
+  set times [lsort -real $times]
+  utl::info FLW 933 "Clock $domain: leaves from [lindex $times 0] to [lindex $times end] ns."
+  return $times
+}
+
+# CORE AND SIDE DOMAINS
+# Two rounds, the first counting 0.15 ns a stage and the second the measured remainder.
+foreach domain {core afe host} {
+  spread $domain
+  balance $domain 0.15
+  detailed_placement
+  balance $domain 0.12
+  detailed_placement
+  spread $domain
+}
+
+# TEST LEGS
+# In scan_shift the afe and host registers follow the core clock through the test leg of their
+# mux. The leg's pin arrival is taken relative to a core register whose launch arrival is known,
+# and the side registers' delay behind their mux from the functional input of the same mux.
+proc core_offset {} {
+  global clock_leaves
+  foreach leaf $clock_leaves {
+    lassign $leaf domain term net
+    if {$domain ne "core" || $net eq ""} {
+      continue
+    }
+    foreach sink [leaf_sinks $net] {
+      set time [launch_arrival $sink]
+      if {$time ne ""} {
+        return [expr {[pin_arrival $sink] - $time}]
+      }
+    }
+  }
+  utl::error FLW 935 "No timed core register."
+}
+
+estimate_parasitics -placement
+set core_latest [lindex [spread core] end]
+set offset [core_offset]
+foreach {domain mux} [list afe {u_afe_clock_mux\/mux} host {u_host_clock_mux\/mux}] {
+  set side_latest [lindex [spread $domain] end]
+  set leg [[cell_named $mux] findITerm A1]
+  set functional [[cell_named $mux] findITerm A0]
+  set leg_arrival [expr {[pin_arrival $leg] - $offset}]
+  set shift_arrival [expr {$leg_arrival + $side_latest - [pin_arrival $functional]}]
+  set count [expr {int(floor(($core_latest - $shift_arrival) / 0.12 + 0.3))}]
+  utl::info FLW 934 "Test leg $domain: leg at $leg_arrival ns, registers at $shift_arrival ns in shift, $count pad stages."
+  if {$count > 0} {
+    pad_leaf $leg $count
+  }
+}
+detailed_placement
