@@ -228,9 +228,26 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# The whole run needs the routed database and the GDS, which the flow does not build yet.
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+# The command judges the routed design, then the project's own checks cover the targets it does not
+# measure. Every step runs, and the last line counts the failures.
+OWN_CHECKS := check-clock-tree check-clock-tree-selftest check-topmetal2 check-topmetal2-selftest \
+  check-floorplan-final check-scan-flush check-scan-flush-selftest check-four-state \
+  check-four-state-selftest check-rate-switch check-rate-switch-selftest
+
+signoff: final
+	mkdir -p build/signoff
+	failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > build/signoff/run.log 2>&1 || failed=$$((failed + 1)); \
+	tail -1 build/signoff/run.log; \
+	for step in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then \
+	    echo "PASS $$step"; \
+	  else \
+	    echo "FAIL $$step"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "signoff: $$failed failed"; \
+	test $$failed -eq 0
 
 .PHONY: cases vectors bench ci-function ci signoff
 

@@ -1,0 +1,62 @@
+# GATE-LEVEL SIMULATION CHECKS
+# The checks read the flow's results and never build them, so a missing database or netlist fails.
+GATE_BUILD := build/gate
+SCAN_ODB = $(FLOW_RESULTS)/6_final.odb
+FOUR_STATE_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
+RATE_SWITCH_ODB = $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: check-scan-flush check-scan-flush-selftest check-four-state check-four-state-selftest \
+  check-rate-switch check-rate-switch-selftest sim-checks
+
+check-scan-flush:
+	mkdir -p $(GATE_BUILD)
+	$(PYTHON_EXE) tests/gate/scan_flush.py --odb $(SCAN_ODB) --work $(GATE_BUILD)/scan_flush \
+	  | tee $(GATE_BUILD)/scan_flush.log
+
+# Chain 3 with the scan inputs of its 401st and 901st flops swapped skips 500 flops, and must fail.
+check-scan-flush-selftest:
+	mkdir -p $(GATE_BUILD)
+	if $(PYTHON_EXE) tests/gate/scan_flush.py --odb $(SCAN_ODB) --work $(GATE_BUILD)/scan_flush_selftest \
+	  --break-chain 3 > $(GATE_BUILD)/scan_flush_selftest.log 2>&1; then \
+	  echo "FAIL scan flush passed a netlist with chain 3 broken"; exit 1; fi
+	cat $(GATE_BUILD)/scan_flush_selftest.log
+	grep -q "^FAIL chain 3 " $(GATE_BUILD)/scan_flush_selftest.log
+	! grep -q "^FAIL chain [^3] " $(GATE_BUILD)/scan_flush_selftest.log
+	echo "PASS scan flush selftest"
+
+# The four-state run uses the synthesized netlist, in which every register starts unknown and only
+# the real reset structure makes it known.
+check-four-state:
+	mkdir -p $(GATE_BUILD)
+	$(PYTHON_EXE) tests/gate/four_state.py --netlist $(FOUR_STATE_NETLIST) --work $(GATE_BUILD)/four_state \
+	  | tee $(GATE_BUILD)/four_state.log
+
+# With the core reset synchronizer never reset, the core stays unknown, and the run must fail on it.
+check-four-state-selftest:
+	mkdir -p $(GATE_BUILD)
+	if $(PYTHON_EXE) tests/gate/four_state.py --netlist $(FOUR_STATE_NETLIST) \
+	  --work $(GATE_BUILD)/four_state_selftest --tie-core-reset > $(GATE_BUILD)/four_state_selftest.log 2>&1; then \
+	  echo "FAIL the four-state run passed a netlist whose core is never reset"; exit 1; fi
+	cat $(GATE_BUILD)/four_state_selftest.log
+	grep -q "^unknown mac_valid" $(GATE_BUILD)/four_state_selftest.log
+	echo "PASS four-state selftest"
+
+# The rate switch runs without cell delays. It finds short pulses that the mux logic makes, but not
+# the change of duty cycle along the clock tree.
+check-rate-switch:
+	mkdir -p $(GATE_BUILD)
+	$(PYTHON_EXE) tests/gate/rate_switch.py --odb $(RATE_SWITCH_ODB) --work $(GATE_BUILD)/rate_switch \
+	  | tee $(GATE_BUILD)/rate_switch.log
+
+# A clk_lo leg enabled straight from its request, without the synchronizer, cuts a pulse short.
+check-rate-switch-selftest:
+	mkdir -p $(GATE_BUILD)
+	if $(PYTHON_EXE) tests/gate/rate_switch.py --odb $(RATE_SWITCH_ODB) --work $(GATE_BUILD)/rate_switch_selftest \
+	  --unsynchronized-leg > $(GATE_BUILD)/rate_switch_selftest.log 2>&1; then \
+	  echo "FAIL the rate switch passed a mux leg without its synchronizer"; exit 1; fi
+	cat $(GATE_BUILD)/rate_switch_selftest.log
+	grep -q "^FAIL mac_clk: shortest" $(GATE_BUILD)/rate_switch_selftest.log
+	echo "PASS rate switch selftest"
+
+sim-checks: check-scan-flush check-scan-flush-selftest check-four-state check-four-state-selftest \
+  check-rate-switch check-rate-switch-selftest
