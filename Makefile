@@ -99,7 +99,7 @@ DETAIL_INPUTS = $(STAMPS)/place.sha flow/dout_registers.tcl
 CTS_INPUTS = $(STAMPS)/detail.sha flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl \
   constraints/flow_tree.sdc
 ROUTE_INPUTS = $(STAMPS)/cts.sha flow/global_route.tcl
-FINAL_INPUTS = $(STAMPS)/route.sha
+FINAL_INPUTS = $(STAMPS)/route.sha flow/final_database.tcl
 
 DETAIL_SECTIONS := $(COMMON_SECTIONS)|DETAIL PLACEMENT
 CTS_SECTIONS := $(COMMON_SECTIONS)|CLOCK TREE

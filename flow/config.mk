@@ -101,3 +101,4 @@ export MAX_ROUTING_LAYER = Metal5
 # FILL
 # Decap cells are left out of the fill, since they break Metal1 spacing when placed after routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_database.tcl

@@ -1,4 +1,10 @@
+# LAYER ADJUSTMENTS
+# The tree, its pads and the repair buffers raised the routing demand by a fifth over the placement
+# (7.09 against 5.89 m of wire), and with 0.3 on every layer the router left 428 gcells over, most at
+# the mouth of the channel between chest_ram and deint_ram. Usage stays under 50% on every layer, so
+# the adjustment drops to 0.2.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
+
 # CLOCK LAYERS
-# Clock nets run on Metal4 and Metal5, where the wire resistance is a quarter of Metal2's, and reach
-# their pins through via stacks.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+# Clock nets keep off Metal2, whose resistance is four times Metal4's.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5

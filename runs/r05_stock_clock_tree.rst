@@ -36,3 +36,9 @@ from the southwest muxes to the far northeast cluster, the clock gates placed at
 driving one strong buffer, and the builder working only below the taps with the tap nets listed. That
 trunk script is the next work. The timing figures here are not judged further, since they follow from
 the tree.
+
+Later reading. The project's clock tree check (scripts/check_clock_tree.tcl), with one corner loaded
+in each session and placement parasitics, reads 2.686 ns of skew and 4.352 ns of insertion at the slow
+corner on this database, and 1.167 and 1.898 ns at the fast one. The figures in the table above came
+from report_clock_skew and the flow's report with both corners loaded together, which mixes their
+latencies. Either way the stock tree fails both limits.
