@@ -46,7 +46,7 @@ config_sections = awk -v wanted='$(1)' 'BEGIN { count = split(wanted, names, "|"
 # contents and its settings, and is rewritten only when the hash moves.
 define content_stamp
 	@mkdir -p $(STAMPS)
-	@{ echo "threads $(NUM_CORES) variant $(FLOW_VARIANT)"; sha256sum $(1); $(call config_sections,$(2)); } \
+	@{ echo "threads $(NUM_CORES) variant $(FLOW_VARIANT)$(3)"; sha256sum $(1); $(call config_sections,$(2)); } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -56,7 +56,7 @@ define timed
 	@start=$$(date +%s); $(1); echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(STAMPS)/$(2).time
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-selftest ci-flow place-image FORCE
+.PHONY: synth floorplan place early check-floorplan check-floorplan-selftest ci-flow place-image final-image FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -127,11 +127,14 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha
 	$(call timed,$(ORFS) do-4_1_cts do-4_cts,cts)
 	touch $@
 
+# Routing takes most of the run and little else runs beside it, so it has 14 threads of its own.
+ROUTE_CORES := 14
+
 $(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
-	$(call content_stamp,$(ROUTE_INPUTS),$(ROUTE_SECTIONS))
+	$(call content_stamp,$(ROUTE_INPUTS),$(ROUTE_SECTIONS), route threads $(ROUTE_CORES))
 
 $(STAMPS)/route.done: $(STAMPS)/route.sha
-	$(call timed,$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	$(call timed,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 	touch $@
 
 $(STAMPS)/final.sha: $(STAMPS)/route.done FORCE
@@ -185,6 +188,12 @@ place-image: place
 	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(FLOW_BUILD)/geode_rxbb_placed.def \
 	  IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_placed.png $(PYTHON_EXE) flow/save_image.py
+
+# The routed picture is drawn from the final DEF, with the same layers shown.
+final-image: final
+	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(FLOW_RESULTS)/6_final.def \
+	  IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_routed.png $(PYTHON_EXE) flow/save_image.py
 
 # MODEL CASES
 cases:
