@@ -487,6 +487,29 @@ ports.
   by scan_en.
 - Scan uses sg13g2_sdfrbpq_1 flops, swapped in by the flow and stitched by placement into 8 chains.
 
+Clock tree as built
+-------------------
+
+The flow builds the core tree in three parts, in the clock tree stage.
+
+- The trunk is a chain of buf_16 repeaters, one every 700 um of Manhattan length, from the test mux
+  output toward the farthest of 16 taps. The taps sit at the centres of k-means clusters of every core
+  register. Each tap hangs off the nearest trunk node, with a repeater every 700 um, and drives at most
+  seven loads through each of its buffers, so that no clock net exceeds the kit's fanout of 8.
+- Every clock gate with more than 512 sinks is cloned, its sinks split in halves across their wider
+  side. A gate stands at the centre of its own registers and takes its clock from the nearest tap. The
+  free-running registers of a cluster hang on one buffer at the tap.
+- The tree builder works only on the gated nets and the free-sink nets below the taps. The leaves are
+  then measured at the slow corner and padded with buf_2 stages in front of their gate or buffer, until
+  each arrives with the latest. The test legs of the afe and host muxes are padded the same way, so that
+  those registers shift with the core in scan_shift.
+
+Two registers take their clock elsewhere. The rate select register is clocked from the first trunk
+node, since it feeds the leg synchronizers of the rate mux, which sample on the port clock at the root.
+mac_clk leaves through a buffer at its pin, fed from the tap nearest the pin. The trunk nets carry a
+rule of double width and spacing on Metal4 and Metal5, and every clock net is routed on Metal3 to
+Metal5.
+
 Unit notes
 ----------
 

@@ -1,6 +1,9 @@
 include = "signoff/geode_rxbb.limits.toml"
 design = "design.json"
 
+# The flat design has 100,000 instances, so every tool gets three times its usual time-out.
+patience = 3
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/geode_rxbb/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/geode_rxbb/base/6_final.odb"
