@@ -58,11 +58,15 @@ not cover it in the final netlist. Which of the two is wrong has not been read y
 Sign-off
 --------
 
-The whole run started on the final database and GDS with ``-j 10`` and ``patience = 3``. The results
-below were read while it ran.
+The whole run started on the final database and GDS with ``-j 10`` and ``patience = 3``. It had not
+ended when this record was written, 100 minutes in, with one part of the DRC deck (the first set of
+extra rules) still running, so no report.json exists. The results below are read from its log and
+from the finished parts of the deck.
 
-- Passed: lock, design, bench (16 of 16), size, structure, placement, antenna, coverage, grid,
-  crossings (23 of 23), parasitics, corners and macros.
+- Passed: lock, design, bench (16 of 16), coverage, gatesim (18 of 18), size, equiv, structure,
+  crossings (23 of 23), placement, macros (19 of 19), grid, routing (6 of 6), antenna, power, ir,
+  lvs (13 of 13), corners, parasitics, sdc (33 of 33), constrained (26 of 26) and exceptions.
+  The static drop is 0.18% on VDD and 0.13% on VSS, fed over the TopMetal2 pins.
 - electrical failed, 10 of 28 items. At the slow corner 231 pins are over their slew limit (worst
   5.77 ns at u_derot/branch0/y[0][2]) and 95 over their capacitance limit (worst 521.5 fF on a Q pin of
   the same registers). No repair ran after detailed routing, and the antenna diodes add load.
@@ -71,6 +75,16 @@ below were read while it ran.
   Hold misses in func_hi by -0.116 ns at the fast corner on one scan path in u_acq, and in
   scan_shift by -0.781 ns at the slow corner from the host side into u_regs (46 endpoints). Recovery in
   scan_shift misses by -1.333 ns from rst_n to the test mux's scan_clk leg.
+- clocks failed, 21 of 27 items. Clock-pin slew at the typical corner reaches 461 ps against 150 ps
+  (100 of 10,493 pins), and in scan_shift the test mux's leg synchronizers at the root sit 3.16 ns from
+  the mean arrival of the port registers.
+- rtl failed, 4 of 6 items: 455 of 9,139 registers and 56 of 2,442 SRAM inputs. All 49 outputs are
+  proved equal. The flow's synthesis splits array registers (u_mac_out.storage, u_derot's x) apart
+  from the check's own read of the RTL, so registers are paired wrongly.
+- mutants is open, 16 of 30 caught, as in r04.
+- drc: the back-end deck found 2,578 markers of M2.b and the well deck 516 of NW.b1, where the
+  router's own checker found none. The front-end deck and extra rules 1 to 5 found none. Neither rule
+  has been read in the layout yet.
 
 The setup and slew misses point to the same cause, long nets after routing that the global-route
 repair did not see. A scripted ECO on the routed database (repair_design and repair_timing on the
