@@ -58,9 +58,9 @@ not cover it in the final netlist. Which of the two is wrong has not been read y
 Sign-off
 --------
 
-The whole run started on the final database and GDS with ``-j 10`` and ``patience = 3``. It had not
-ended when this record was written, 100 minutes in, with one part of the DRC deck (the first set of
-extra rules) still running, so no report.json exists. The results below are read from its log and
+The whole run started on the final database and GDS with ``-j 10`` and ``patience = 3``. It was
+stopped after 105 minutes, with one part of the DRC deck (the first set of extra rules) still
+running, so it gave no verdict and no report.json. The results below are read from its log and
 from the finished parts of the deck.
 
 - Passed: lock, design, bench (16 of 16), coverage, gatesim (18 of 18), size, equiv, structure,
