@@ -4,10 +4,14 @@ design = "design.json"
 # The flat design has 100,000 instances, so every tool gets three times its usual time-out.
 patience = 3
 
+# The routed variant to judge: base from the flow, eco after the closing stage.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/geode_rxbb/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/geode_rxbb/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/geode_rxbb/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/6_final.gds"
 
 # MODES
 [[mode]]
