@@ -98,7 +98,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha
 DETAIL_INPUTS = $(STAMPS)/place.sha flow/dout_registers.tcl
 CTS_INPUTS = $(STAMPS)/detail.sha flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl \
   constraints/flow_tree.sdc
-ROUTE_INPUTS = $(STAMPS)/cts.sha flow/global_route.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sha flow/global_route.tcl flow/route_eco.tcl flow/eco_parasitics.tcl
 FINAL_INPUTS = $(STAMPS)/route.sha flow/final_database.tcl
 
 DETAIL_SECTIONS := $(COMMON_SECTIONS)|DETAIL PLACEMENT
@@ -144,46 +144,6 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	$(call timed,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,final)
 	touch $@
 
-# CLOSING ECO
-# The routed database is repaired on its extracted parasitics in a variant of its own, so that the
-# routed base stays as it was. Sign-off and the project's checks judge this variant.
-ECO_VARIANT := eco
-ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/geode_rxbb/$(ECO_VARIANT)
-ECO_REPAIR_INPUTS = $(STAMPS)/final.sha flow/eco_repair.tcl flow/eco_parasitics.tcl
-ECO_INPUTS = $(STAMPS)/eco_repair.sha flow/eco_route.tcl
-ECO_SECTIONS := $(COMMON_SECTIONS)|GLOBAL ROUTING|ROUTING|FILL
-ORFS_ECO = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-SIGNED_RESULTS := $(ECO_RESULTS)
-
-.PHONY: eco
-eco: $(STAMPS)/eco.done
-
-$(STAMPS)/eco_repair.sha: $(STAMPS)/final.done FORCE
-	$(call content_stamp,$(ECO_REPAIR_INPUTS),$(ECO_SECTIONS))
-
-$(STAMPS)/eco_repair.done: $(STAMPS)/eco_repair.sha
-	mkdir -p $(ECO_RESULTS) $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS)) \
-	  $(subst /results/,/objects/,$(ECO_RESULTS))
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
-	rm -f $(ECO_RESULTS)/6_0_repaired.odb
-	$(call timed,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair,eco_repair)
-	test -s $(ECO_RESULTS)/6_0_repaired.odb
-	touch $@
-
-$(STAMPS)/eco.sha: $(STAMPS)/eco_repair.done FORCE
-	$(call content_stamp,$(ECO_INPUTS),$(ECO_SECTIONS))
-
-# The run target pipes the tool's output through tee, so each step proves itself by its database.
-$(STAMPS)/eco.done: $(STAMPS)/eco.sha
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
-	$(call timed,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route,eco_route)
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(call timed,$(ORFS_ECO) do-6_report do-gds,eco_final)
-	touch $@
-
 # HAND-OFF VIEWS
 # One session for each mode and corner writes its Liberty view. The typical func_hi session also writes
 # the LEF and the netlist, and each func_hi session its corner's SPEF.
@@ -194,15 +154,15 @@ VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIE
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
-$(VIEW_DIR)/geode_rxbb_%.lib: $(STAMPS)/eco.done flow/views.tcl
+$(VIEW_DIR)/geode_rxbb_%.lib: $(STAMPS)/final.done flow/views.tcl
 	mkdir -p $(VIEW_DIR)
-	$(ORFS_ECO) NUM_CORES=2 CORNERS=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	$(ORFS) NUM_CORES=2 CORNERS=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) VIEW_DIR=$(abspath $(VIEW_DIR)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* > $(VIEW_DIR)/$*.log 2>&1
 	test -s $@
 
 .PHONY: views
 views: $(VIEW_LIBS)
-	cp $(SIGNED_RESULTS)/6_final.gds $(VIEW_DIR)/geode_rxbb.gds
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/geode_rxbb.gds
 	test -s $(VIEW_DIR)/geode_rxbb.lef
 	test -s $(VIEW_DIR)/geode_rxbb.v
 	for corner in $(VIEW_CORNERS); do test -s $(VIEW_DIR)/geode_rxbb_$$corner.spef; done
@@ -254,8 +214,8 @@ place-image: place
 	  IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_placed.png $(PYTHON_EXE) flow/save_image.py
 
 # The routed picture is drawn from the final DEF, with the same layers shown.
-final-image: eco
-	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(SIGNED_RESULTS)/6_final.def \
+final-image: final
+	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(FLOW_RESULTS)/6_final.def \
 	  IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_routed.png $(PYTHON_EXE) flow/save_image.py
 
@@ -307,10 +267,10 @@ OWN_CHECKS := check-clock-tree check-clock-tree-selftest check-topmetal2 check-t
   check-floorplan-final check-scan-flush check-scan-flush-selftest check-four-state \
   check-four-state-selftest check-rate-switch check-rate-switch-selftest
 
-signoff: eco
+signoff: final
 	mkdir -p build/signoff
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(NUM_CORES) > build/signoff/run.log 2>&1 || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > build/signoff/run.log 2>&1 || failed=$$((failed + 1)); \
 	tail -1 build/signoff/run.log; \
 	for step in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then \

@@ -1,6 +1,6 @@
 CHECKS_BUILD := build/checks
-FINAL_ODB := $(SIGNED_RESULTS)/6_final.odb
-FINAL_GDS := $(SIGNED_RESULTS)/6_final.gds
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
 .PHONY: check-clock-tree check-clock-tree-selftest clock-tree-sessions \
   check-topmetal2 check-topmetal2-selftest check-floorplan-final

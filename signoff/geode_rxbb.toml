@@ -4,7 +4,7 @@ design = "design.json"
 # The flat design has 100,000 instances, so every tool gets three times its usual time-out.
 patience = 3
 
-# The routed variant to judge: base from the flow, eco after the closing stage.
+# The flow variant to judge.
 [vars]
 variant = "base"
 

@@ -1,10 +1,16 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
-set_propagated_clock [all_clocks]
-set_thread_count $::env(NUM_CORES)
+# CLOSING ECO
+# Timing and electrical repair on the extracted parasitics runs here, in the router's own session. A
+# new router session on a routed database reads its own routes back with diagonal segments at
+# off-grid pins (DRT-1010) and shorts against them, so the router gets the changed nets while it
+# still holds the routes it made.
 set block [ord::get_db_block]
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
+# Nets that the repair changes are estimated from their global routes, all others are extracted.
 source $::env(GEODE_FLOW_SCRIPTS)/eco_parasitics.tcl
+estimate_parasitics -global_routing
+read_extracted 5_2_route_unrepaired
+report_closure routed
 
 # Net signatures show afterwards which nets were rewired.
 proc net_signatures { block } {
@@ -22,18 +28,6 @@ proc net_signatures { block } {
   return $signatures
 }
 
-remove_fillers
-
-# GLOBAL ROUTES FOR THE REPAIR
-# The repair estimates the nets that it changes from global routes, so the global router starts here
-# with the flow's layer settings. Nets that keep their detailed routes are not routed again.
-source $::env(FASTROUTE_TCL)
-source $::env(GEODE_FLOW_SCRIPTS)/global_route.tcl
-global_route -congestion_iterations 30 -verbose
-estimate_parasitics -global_routing
-read_extracted 6_0_routed
-report_closure routed
-
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -41,11 +35,15 @@ foreach inst [$block getInsts] {
 set signatures_before [net_signatures $block]
 
 # REPAIR
-# Buffer removal and pin swapping are left out. Both rewire nets between cells that stay in place,
-# and the detailed routes of those nets would then be kept unchanged.
+# Buffer removal and pin swapping are left out. Both rewire nets between cells that stay in place.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
+
+# With both corners loaded, mac_clk, generated at a combinational output, takes the slow corner's
+# latency at the fast corner too. The MAC outputs then show hold misses of about 1.2 ns that sign-off,
+# one corner at a time, does not see, so their hold is left out of this session's repair only.
+set_false_path -hold -to [get_ports {mac_valid mac_data[*] mac_chan[*] mac_first mac_last mac_error}]
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -verbose
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
@@ -71,6 +69,7 @@ check_placement -verbose
 utl::info FLW 961 "[llength $changed] cells are new or resized."
 
 # WIRES OF CHANGED NETS
+# The repair drops the routes of the nets that it edits, so this finds only what it missed.
 set moved [dict create]
 foreach name $changed {
   dict set moved $name 1
@@ -103,7 +102,19 @@ foreach net [$block getNets] {
     incr rewired
   }
 }
-# The repair drops the routes of the nets that it edits, so this finds only what it missed.
 utl::info FLW 962 "Removed the detailed routes of $rewired more nets."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-write_db $::env(RESULTS_DIR)/6_0_repaired.odb
+
+# DETAILED ROUTING OF THE CHANGES
+detailed_route {*}$::all_args
+
+# Rerouted long nets can break the antenna rule again, so repair and route up to three times.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$::all_args
+  incr rounds
+}
+
+read_extracted 5_2_route
+report_closure eco
