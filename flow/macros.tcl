@@ -50,7 +50,12 @@ set ring_height [height $macro(ring1)]
 set ring_east [expr {$core_right - $edge - $ring_width}]
 set ring_west [expr {$ring_east - $channel - $ring_width}]
 set upper_ring_y [expr {$core_top - $ring_height}]
-set lower_ring_y [expr {$upper_ring_y - $pin_channel - $ring_height}]
+# The lower pair stands one global-routing cell (7.2 um) higher than the pin channel would put it, to
+# leave a gap at its back. Every macro below then keeps the place it had with backs abutted. Moving
+# them all down by the gap instead left three to five cells of global routing overflowing at the
+# corners of deint_ram and pm_ram.
+set back_gap 7.2
+set lower_ring_y [expr {$upper_ring_y - $pin_channel - $ring_height + $back_gap}]
 
 place_macro -macro_name [$macro(ring0) getName] -location [list $ring_west $upper_ring_y] -orientation R0 -exact
 place_macro -macro_name [$macro(ring1) getName] -location [list $ring_east $upper_ring_y] -orientation R0 -exact
@@ -58,9 +63,12 @@ place_macro -macro_name [$macro(ring2) getName] -location [list $ring_west $lowe
 place_macro -macro_name [$macro(ring3) getName] -location [list $ring_east $lower_ring_y] -orientation MX -exact
 
 # ESTIMATES AND SURVIVORS
-# Both hang under the lower rings and face down. Their backs abut the rings' backs, which carry no pins.
-set chest_y [expr {$lower_ring_y - [height $macro(chest_ram)]}]
-set survivor_y [expr {$lower_ring_y - [height $macro(surv_ram)]}]
+# Both hang under the lower rings and face down, back to back with the rings, whose backs carry no
+# pins. The SRAMs' Metal2 and NWell shapes reach to within 0.025 um of their edges, so abutted backs
+# break the Metal2 and NWell spacing rules. The backs stand the ring pair's gap apart, and the gap is
+# blocked.
+set chest_y [expr {$lower_ring_y - $back_gap - [height $macro(chest_ram)]}]
+set survivor_y [expr {$lower_ring_y - $back_gap - [height $macro(surv_ram)]}]
 place_macro -macro_name [$macro(chest_ram) getName] -location [list $ring_west $chest_y] -orientation R0 -exact
 place_macro -macro_name [$macro(surv_ram) getName] -location [list $ring_east $survivor_y] -orientation R0 -exact
 

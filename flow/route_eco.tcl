@@ -6,6 +6,20 @@
 set block [ord::get_db_block]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
+# NET NAMES
+# The clock tree script names each net after the cell that drives it, and a SPEF node of such a net
+# reads as a pin of that cell (STA-1652), which drops the clock nets' parasitics. Those nets are
+# renamed before extraction, as the final database does for any made later.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] != "NULL"} {
+    $net rename "${name}_out"
+    incr renamed
+  }
+}
+utl::info FLW 966 "Renamed $renamed nets."
+
 # Nets that the repair changes are estimated from their global routes, all others are extracted.
 source $::env(GEODE_FLOW_SCRIPTS)/eco_parasitics.tcl
 estimate_parasitics -global_routing
@@ -16,7 +30,7 @@ report_closure routed
 proc net_signatures { block } {
   set signatures [dict create]
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[$net isSpecial]} {
       continue
     }
     set pins {}
@@ -28,15 +42,16 @@ proc net_signatures { block } {
   return $signatures
 }
 
+
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set signatures_before [net_signatures $block]
+global_route -start_incremental
 
 # REPAIR
 # Buffer removal and pin swapping are left out. Both rewire nets between cells that stay in place.
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
 
@@ -45,6 +60,50 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -ski
 # one corner at a time, does not see, so their hold is left out of this session's repair only.
 set_false_path -hold -to [get_ports {mac_valid mac_data[*] mac_chan[*] mac_first mac_last mac_error}]
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -verbose
+
+# CLOCK LEAVES
+# Some leaf buffers of the tree stand across an SRAM from their registers, where the centre of their
+# cluster fell inside the macro, and their nets run round it (0.44 pF and 461 ps of slew at the
+# typical corner on one net of r08, 37 nets over 120 ps at the slow corner, most of them in u_acq).
+# The sinks of a net that see more than 120 ps at the slow corner get a buffer of the tree's kind at
+# their centre. This comes after the repair, which stops on the edited clock nets (EST-0104).
+set far_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > 0.120} {
+    dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set leaf_index 0
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_16]
+dict for {name sinks} $far_sinks {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    lassign [sta::pin_location $sink] sink_x sink_y
+    set x [expr {$x + $sink_x * 1e6 / [llength $sinks]}]
+    set y [expr {$y + $sink_y * 1e6 / [llength $sinks]}]
+  }
+  # The buffer is made in the database, since insert_buffer stops on a division by zero while it
+  # places the new cell (dpl::Opendp::pointOffMacro) in this session.
+  set tree_net [sta::sta_to_db_net [get_nets $name]]
+  set leaf [odb::dbInst_create $block $leaf_master clock_leaf_$leaf_index]
+  set leaf_net [odb::dbNet_create $block clock_leaf_net_$leaf_index]
+  $leaf_net setSigType CLOCK
+  foreach sink $sinks {
+    set iterm [sta::sta_to_db_pin $sink]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  [$leaf findITerm A] connect $tree_net
+  [$leaf findITerm X] connect $leaf_net
+  $leaf setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $leaf setPlacementStatus PLACED
+  incr leaf_index
+}
+global_connect
+utl::info FLW 965 "Buffered the far sinks of $leaf_index clock nets."
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
 # Every cell that kept its master is locked, so that only the new and resized cells move.
@@ -83,7 +142,7 @@ foreach inst [$block getInsts] {
 set signatures_after [net_signatures $block]
 set rewired 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]

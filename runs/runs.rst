@@ -18,11 +18,14 @@ r06   e78fd55      global route    .          .         .         0         .   
                                                                                                   with no overflow
 r07   31c08e7      global route    -0.312     -99.2     -0.67     0         .      .            trunk and taps built; 3.69 ns
                                                                                                   insertion estimated
-r08   e3b0524      sign-off        -3.794     -188.1    -0.781    0         0      1.580 mm2    routed, clean router and
-                                                                                                  antennas; timing open
+r08   e3b0524      sign-off        -3.794     -188.1    -0.781    0         0      1.580 mm2    routed; whole run SIGNOFF
+                                                                                                  FAIL, 23 checks passed
+r09   0ccee4a      ECO             -0.401     -0.5      .         .         .      .            repair works, a new router
+                                                                                                  session cannot route it
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
-the tree stage's. The DRC column of r08 counts the detailed router's violations; the deck's count is
-in its record. Std area of r08 is signoff's cell area. 391667b+: the working tree after that commit, with every unit present but
-not yet committed.
+the tree stage's. The DRC column of r08 is the deck's count, with the SRAMs as black boxes. The WNS
+and TNS of r09 are the ECO session's own after its repair, before any routing. Std area of r08 is
+signoff's cell area. 391667b+: the working tree after that commit, with every unit present but not
+yet committed.
