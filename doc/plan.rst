@@ -510,6 +510,10 @@ mac_clk leaves through a buffer at its pin, fed from the tap nearest the pin. Th
 rule of double width and spacing on Metal4 and Metal5, and every clock net is routed on Metal3 to
 Metal5.
 
+After detailed routing, the closing repair in the router's session gives the registers of a leaf
+net that see more than 120 ps of clock slew at the slow corner a buf_16 at their centre. These are
+leaves whose buffer the tree builder left across an SRAM from its registers.
+
 Unit notes
 ----------
 
