@@ -2,23 +2,10 @@
 # Timing and electrical repair on the extracted parasitics runs here, in the router's own session. A
 # new router session on a routed database reads its own routes back with diagonal segments at
 # off-grid pins (DRT-1010) and shorts against them, so the router gets the changed nets while it
-# still holds the routes it made.
+# still holds the routes it made. No net may be renamed here, since the router then reads the
+# renamed net's routes back as in a new session and stops the same way.
 set block [ord::get_db_block]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
-
-# NET NAMES
-# The clock tree script names each net after the cell that drives it, and a SPEF node of such a net
-# reads as a pin of that cell (STA-1652), which drops the clock nets' parasitics. Those nets are
-# renamed before extraction, as the final database does for any made later.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] != "NULL"} {
-    $net rename "${name}_out"
-    incr renamed
-  }
-}
-utl::info FLW 966 "Renamed $renamed nets."
 
 # Nets that the repair changes are estimated from their global routes, all others are extracted.
 source $::env(GEODE_FLOW_SCRIPTS)/eco_parasitics.tcl
