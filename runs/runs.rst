@@ -22,10 +22,12 @@ r08   e3b0524      sign-off        -3.794     -188.1    -0.781    0         0   
                                                                                                   FAIL, 23 checks passed
 r09   0ccee4a      ECO             -0.401     -0.5      .         .         .      .            repair works, a new router
                                                                                                   session cannot route it
+r10   bd79c6a      sign-off, part  -1.740     -95.1     -0.673    0         n/r    .            gap behind the lower rings;
+                                                                                                  routed without the repair
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
 the tree stage's. The DRC column of r08 is the deck's count, with the SRAMs as black boxes. The WNS
-and TNS of r09 are the ECO session's own after its repair, before any routing. Std area of r08 is
-signoff's cell area. 391667b+: the working tree after that commit, with every unit present but not
-yet committed.
+and TNS of r09 are the ECO session's own after its repair, before any routing. n/r: the DRC deck
+did not run on r10. Std area of r08 is signoff's cell area. 391667b+: the working tree after that
+commit, with every unit present but not yet committed.

@@ -53,10 +53,10 @@ reason = "The flow swaps in scan flops at the floorplan and stitches the 8 chain
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.host_side.request_data[12]"]
+from = ["u_regs.host_side.host_rdata[8]"]
 to = ["scan_out[7]"]
 modes = ["func_hi", "func_lo"]
-reason = "Chain 7 ends on request_data[12] of the host side, so scan_out[7] follows a host_clk register. The port carries data only in scan_shift, where every register shifts on scan_clk, and nothing reads it in operation."
+reason = "Chain 7 ends on host_rdata[8] of the host side, so scan_out[7] follows a host_clk register. The port carries data only in scan_shift, where every register shifts on scan_clk, and nothing reads it in operation. The chains are stitched by placement, so this entry follows the placed design."
 
 # REGISTER PORT WIDTH
 [[allow]]

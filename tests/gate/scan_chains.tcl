@@ -68,9 +68,14 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     puts $order "$chain [$inst getName]"
     set net [[$inst findITerm Q] getNet]
   }
-  if {$end ne [list "scan_out\[$chain\]"]} {
+  # The last flop of a chain may also drive a functional output, as host_rdata[8] ends chain 7.
+  # The chain must reach its own scan_out and no other chain's.
+  set others [lsearch -all -inline -not -exact [lsearch -all -inline -glob $end "scan_out*"] "scan_out\[$chain\]"]
+  if {[lsearch -exact $end "scan_out\[$chain\]"] < 0 || [llength $others] > 0} {
     puts "FAIL chain $chain ends at [join $end] after $flops flops"
     incr faults
+  } elseif {[llength $end] > 1} {
+    puts "chain $chain ends at [join $end] after $flops flops"
   }
   puts $report "chain $chain flops $flops lockups $lockups"
   incr chain
