@@ -98,8 +98,9 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha
 DETAIL_INPUTS = $(STAMPS)/place.sha flow/dout_registers.tcl
 CTS_INPUTS = $(STAMPS)/detail.sha flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl \
   constraints/flow_tree.sdc
-ROUTE_INPUTS = $(STAMPS)/cts.sha flow/global_route.tcl flow/route_eco.tcl flow/eco_parasitics.tcl
-FINAL_INPUTS = $(STAMPS)/route.sha flow/final_database.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sha flow/global_route.tcl flow/net_names.tcl flow/route_eco.tcl \
+  flow/eco_parasitics.tcl
+FINAL_INPUTS = $(STAMPS)/route.sha flow/final_database.tcl flow/net_names.tcl
 
 DETAIL_SECTIONS := $(COMMON_SECTIONS)|DETAIL PLACEMENT
 CTS_SECTIONS := $(COMMON_SECTIONS)|CLOCK TREE

@@ -20,21 +20,21 @@ DR-3   medium    A pass that reads what the last pass wrote        Both branches
                  about 557 cycles, not 512.                        alternate access slots.
 DR-4   high      A constant on a clock mux select stops at the     Case analysis on the enable pin of each unused   signoff run --early in every mode (CI); the
                  first synchronizer flop, so every clock stayed    leg's gate inside the mux wrappers.              crossings check on the routed design, 23 of 23
-                 live in every mode.                                                                                (r08)
+                 live in every mode.                                                                                (r08, r10)
 DR-5   high      rst_n alone reset only the FIFO's read side, so   The FIFO is reset as one unit, each side held    bench reset runs (each reset alone in mid-traffic,
                  the reader found 13 words in an 8-word FIFO.      while either reset is asserted.                  all together at minimum length)
 DR-6   high      The MAC stream was timed on the internal core     mac_clk forwards the core clock beside the       bench run test=rate_lo at the MAC pins; the zero-
-                 clock, so a rate switch doubled or dropped        stream pins, a generated clock on the port.      delay rate switch on the routed netlist (r08)
+                 clock, so a rate switch doubled or dropped        stream pins, a generated clock on the port.      delay rate switch on the routed netlist (r10)
                  bytes at the MAC.
 DR-7   high      Saturated 4-bit soft bits gave a branch metric    Sign and 3-bit confidence, metric the sum of     bench runs test=resets, test=reset_sweep (sat_*)
                  spread beyond what 8-bit modulo metrics           disagreeing confidences, at most 14 a step.
                  resolve.
 DR-8   high      Three macros in one band left no channels for     At most two 784 um macros (or one and two 416    CI floorplan check (passes, r03); routed with no
-                 north-south routing.                              um) a band, 80 um channels, a west passage.      overflow and no router violation (r08)
-DR-9   high      The clock trunk ended short of the far ring       Trunk to the far northeast cluster, gates at     check-clock-tree on the routed design (r08), which
-                 DOUT flops, about 3.5 ns against 3.0 ns.          the taps, about 2.6 ns budgeted.                 still reads 4.57 ns at the slow corner (open)
+                 north-south routing.                              um) a band, 80 um channels, a west passage.      overflow and no router violation (r10)
+DR-9   high      The clock trunk ended short of the far ring       Trunk to the far northeast cluster, gates at     check-clock-tree on the routed design (r10), which
+                 DOUT flops, about 3.5 ns against 3.0 ns.          the taps, about 2.6 ns budgeted.                 still reads 4.36 ns at the slow corner (r10, open)
 DR-10  medium    In scan_shift the afe and host trees were about   Test muxes fed from a matching core-tree tap;    check-clock-tree in scan_shift and signoff's slack
-                 1.5 ns shorter than the core's. The slow SRAM     hold repaired at the slow corner as well.        at slow and fast on the routed design (r08); hold
+                 1.5 ns shorter than the core's. The slow SRAM     hold repaired at the slow corner as well.        at slow and fast on the routed design (r10); hold
                  Liberty asks up to 0.85 ns of hold.                                                                misses in scan_shift stay open
 R2-1   high      Despreading added a faded copy with the same      Soft values are taken from the unnormalized      bench run test=reset_sweep (fade_mcs1, bit limit)
                  weight as a good one, so repetition could make    combined value conj(H) Y, which carries the

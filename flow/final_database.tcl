@@ -1,18 +1,10 @@
 set block [ord::get_db_block]
 
 # NET NAMES
-# The clock tree script names each new net after the cell that drives it, and the core clock net
-# keeps the name mac_clk from the RTL's assign, although the port now hangs on its own buffer. Verilog
-# allows neither a net named like an instance nor an internal net named like a port, so those nets
-# are renamed here. Only names change, never a connection or a wire.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] != "NULL"} {
-    $net rename "${name}_out"
-    incr renamed
-  }
-}
+# The core clock net keeps the name mac_clk from the RTL's assign, although the port now hangs on its
+# own buffer. Verilog allows neither a net named like an instance nor an internal net named like a
+# port, so those nets are renamed here. Only names change, never a connection or a wire.
+source $::env(GEODE_FLOW_SCRIPTS)/net_names.tcl
 
 set port [$block findBTerm mac_clk]
 set core_net [$block findNet mac_clk]
@@ -21,9 +13,8 @@ if {$core_net != "NULL" && [$port getNet] ne $core_net} {
     utl::error FLW 951 "A net named core_clock exists already."
   }
   $core_net rename core_clock
-  incr renamed
+  utl::info FLW 950 "Renamed the core clock net to core_clock."
 }
-utl::info FLW 950 "Renamed $renamed nets."
 
 # SUPPLY CONNECTIONS
 # Antenna diodes and the buffers of the global-route repair join no supply net by themselves.

@@ -10,17 +10,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
 
 # NET NAMES
-# The clock tree script names each net after the cell that drives it, and a SPEF node of such a net
-# reads as a pin of that cell (STA-1652), which drops those nets' parasitics in the closing repair.
-# They are renamed here, before any route exists. Renamed inside the router's session instead, they
-# were read back by the router, which stopped on one of them (DRT-1010 on clock_mac_out).
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] != "NULL"} {
-    $net rename "${name}_out"
-    incr renamed
-  }
-}
-utl::info FLW 966 "Renamed $renamed nets."
+# A SPEF node of a net named like a cell reads as a pin of that cell (STA-1652), which drops those
+# nets' parasitics in the closing repair. They are renamed here, before any route exists. Renamed
+# inside the router's session instead, they were read back by the router, which stopped on one of
+# them (DRT-1010 on clock_mac_out).
+source $::env(GEODE_FLOW_SCRIPTS)/net_names.tcl
