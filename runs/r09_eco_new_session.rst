@@ -3,7 +3,9 @@ r09 ECO on the routed database in a new session
 
 The first closing ECO ran on the final database of r08 in a flow variant of its own (commit 0ccee4a).
 One session repaired the design on its extracted parasitics and saved it, and a second session was
-to route the changes. The repair worked, the routing did not, and the ECO moved into the router's own
+to route the changes. The repair ran from a first form of the script that held both parts, with the
+same commands. The routing attempt with the guides cleared ran from a working copy that was not
+committed. The repair worked, the routing did not, and the ECO moved into the router's own
 session (commit 59fc866).
 
 Repair
