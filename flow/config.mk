@@ -46,10 +46,10 @@ export DONT_USE_CELLS = sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
                         sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dllrq_1
 
 # FLOORPLAN
-# The core is sized from the synthesized cell area in floorplan_core.tcl.
-export GEODE_UTILIZATION = 52
-export GEODE_ASPECT_RATIO = 1.3
-export CORE_MARGIN = 32
+# The outline was sized once at RTL freeze, from 52% starting utilization at 1.3:1, and is held here so
+# that a later synthesis can't move it. The margin of 32.16 by 34.02 um holds the supply ring.
+export DIE_AREA = 0 0 2381.28 1848.42
+export CORE_AREA = 32.16 34.02 2349.12 1814.40
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_core.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl

@@ -20,8 +20,8 @@ ORIENTATIONS = {
     "deint_ram": "R0", "fft_bank0": "R0", "fft_bank1": "MX",
 }
 FLOW_SETTINGS = {
-    "GEODE_UTILIZATION": "52",
-    "GEODE_ASPECT_RATIO": "1.3",
+    "DIE_AREA": "0 0 2381.28 1848.42",
+    "CORE_AREA": "32.16 34.02 2349.12 1814.40",
     "GEODE_SCAN_CHAINS": "8",
     "MIN_ROUTING_LAYER": "Metal2",
     "MAX_ROUTING_LAYER": "Metal5",
