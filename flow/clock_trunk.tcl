@@ -132,13 +132,6 @@ if {[llength $repair_buffers] > 0} {
   remove_buffers {*}$repair_buffers
 }
 
-# The muxes drive one short net each, so the single-strength mux cells are sized up.
-foreach name [list {u_rate_mux\/leg0_gate} {u_rate_mux\/leg1_gate} {u_test_mux\/leg0_gate} {u_test_mux\/leg1_gate}] {
-  [cell_named $name] swapMaster [clock_master sg13g2_and2_2]
-}
-foreach name [list {u_rate_mux\/merge} {u_test_mux\/merge}] {
-  [cell_named $name] swapMaster [clock_master sg13g2_or2_2]
-}
 
 # SINK GROUPS
 # Each clock gate with its registers is one group; registers, latches and SRAMs on the root net are

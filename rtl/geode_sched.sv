@@ -144,12 +144,35 @@ module geode_sched
   logic        frame_seen;
   logic [15:0] cycle_count;
 
+  // SAMPLE COUNTS
+  // The counts come from the ring channel across the die, so they are registered here first. A ready
+  // flag that a new sample raises then comes one cycle later, and sample_stepped marks that cycle so
+  // that the loop count still runs from the sample. A count moves by one, so its low bit shows a step.
   logic [23:0] sample_count [4];
+  logic [23:0] sample_count_in [4];
+  logic [3:0]  sample_step;
+  logic [3:0]  sample_stepped;
 
-  assign sample_count[0] = sample_count0;
-  assign sample_count[1] = sample_count1;
-  assign sample_count[2] = sample_count2;
-  assign sample_count[3] = sample_count3;
+  assign sample_count_in[0] = sample_count0;
+  assign sample_count_in[1] = sample_count1;
+  assign sample_count_in[2] = sample_count2;
+  assign sample_count_in[3] = sample_count3;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int c = 0; c < 4; c++) begin
+        sample_count[c] <= 24'd0;
+      end
+      sample_step <= 4'd0;
+      sample_stepped <= 4'd0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        sample_count[c] <= sample_count_in[c];
+        sample_step[c] <= sample_count[c][0] ^ sample_count_in[c][0];
+      end
+      sample_stepped <= sample_step;
+    end
+  end
 
   // CHANNEL CONDITIONS
   logic [3:0] receiving;
@@ -567,7 +590,7 @@ module geode_sched
       end
 
       for (int c = 0; c < 4; c++) begin
-        if (ready_new[c]) ready_time[c] <= cycle_count;
+        if (ready_new[c]) ready_time[c] <= cycle_count - 16'(sample_stepped[c]);
 
         if (detect_accept[c]) begin
           window[c] <= detect_ltf_start + LTF_WINDOW_OFFSET;
