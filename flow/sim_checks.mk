@@ -41,21 +41,34 @@ check-four-state-selftest:
 	grep -q "^unknown mac_valid" $(GATE_BUILD)/four_state_selftest.log
 	echo "PASS four-state selftest"
 
-# The rate switch runs without cell delays. It finds short pulses that the mux logic makes, but not
-# the change of duty cycle along the clock tree.
-check-rate-switch:
-	mkdir -p $(GATE_BUILD)
-	$(PYTHON_EXE) tests/gate/rate_switch.py --odb $(RATE_SWITCH_ODB) --work $(GATE_BUILD)/rate_switch \
-	  | tee $(GATE_BUILD)/rate_switch.log
+# The rate switch runs on the final netlist with the delays of the routed layout, at the slow and the
+# fast corner. Each run takes about half an hour, so the two corners run side by side.
+RATE_SWITCH_CORNERS := slow fast
+RATE_SWITCH_TIMEOUT := 2400
 
-# A clk_lo leg enabled straight from its request, without the synchronizer, cuts a pulse short.
+$(GATE_BUILD)/rate_switch_%.log: FORCE
+	mkdir -p $(GATE_BUILD)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) tests/gate/rate_switch.py --odb $(RATE_SWITCH_ODB) --corner $* \
+	  --work $(GATE_BUILD)/rate_switch_$* --timeout $(RATE_SWITCH_TIMEOUT) > $@ 2>&1 || true
+
+check-rate-switch:
+	$(MAKE) --no-print-directory -j 2 $(foreach corner,$(RATE_SWITCH_CORNERS),$(GATE_BUILD)/rate_switch_$(corner).log)
+	cat $(foreach corner,$(RATE_SWITCH_CORNERS),$(GATE_BUILD)/rate_switch_$(corner).log)
+	for corner in $(RATE_SWITCH_CORNERS); do \
+	  grep -q "^PASS rate switch at the $$corner corner" $(GATE_BUILD)/rate_switch_$$corner.log; \
+	done
+
+# The clk_hi leg of the rate mux closes straight from its request, without its synchronizer, and cuts
+# a pulse at the first switch. The run stops after that switch.
 check-rate-switch-selftest:
 	mkdir -p $(GATE_BUILD)
-	if $(PYTHON_EXE) tests/gate/rate_switch.py --odb $(RATE_SWITCH_ODB) --work $(GATE_BUILD)/rate_switch_selftest \
-	  --unsynchronized-leg > $(GATE_BUILD)/rate_switch_selftest.log 2>&1; then \
-	  echo "FAIL the rate switch passed a mux leg without its synchronizer"; exit 1; fi
+	if FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) tests/gate/rate_switch.py --odb $(RATE_SWITCH_ODB) --corner slow \
+	  --work $(GATE_BUILD)/rate_switch_selftest --unsynchronized-leg --down-only --timeout $(RATE_SWITCH_TIMEOUT) \
+	  > $(GATE_BUILD)/rate_switch_selftest.log 2>&1; then \
+	  echo "FAIL the rate switch passed a mux leg that closes without its synchronizer"; exit 1; fi
 	cat $(GATE_BUILD)/rate_switch_selftest.log
-	grep -q "^FAIL mac_clk: shortest" $(GATE_BUILD)/rate_switch_selftest.log
+	grep -q "^FAIL u_rate_mux/merge [A-Z]*: .*high phase" $(GATE_BUILD)/rate_switch_selftest.log
+	grep -q "^FAIL mac_clk: .*high phase" $(GATE_BUILD)/rate_switch_selftest.log
 	echo "PASS rate switch selftest"
 
 sim-checks: check-scan-flush check-scan-flush-selftest check-four-state check-four-state-selftest \

@@ -46,11 +46,11 @@ def cell_models(work):
     return [str(path) for path in files]
 
 
-def run(command, log, timeout, env=None):
+def run(command, log, timeout, env=None, cwd=None):
     try:
         with open(log, "w") as output:
             result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout,
-                                    env=env)
+                                    env=env, cwd=cwd)
     except FileNotFoundError:
         raise CheckFailed(f"{command[0]} not found")
     except subprocess.TimeoutExpired:
