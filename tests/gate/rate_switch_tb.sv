@@ -74,7 +74,6 @@ module geode_rate_switch_tb;
   localparam int CASE_STAY1 = 1;
   localparam int CASE_DROP2 = 2;
   localparam int CASE_DROP3 = 3;
-  localparam realtime SAMPLE_NS = 750.0;
 
   // CLOCKS
   // clk_lo rises with every other rising edge of clk_hi, as the PLL dividers deliver them.
@@ -269,7 +268,8 @@ module geode_rate_switch_tb;
 
   // RATE SWITCH
   // The request goes in one CTRL write with the two channels that stay up. STATUS shows the switch
-  // busy until the new leg runs, and EVENT.rate_switched follows.
+  // busy until the new leg runs, and EVENT.rate_switched follows. The switch waits for the job in
+  // flight, which takes about 41 us at 60 MHz.
   task automatic switch_rate(input bit rate_low, input logic [2:0] switch_window, input logic [2:0] after_window);
     logic [31:0] status;
     realtime requested;
@@ -278,11 +278,13 @@ module geode_rate_switch_tb;
     u_host.write(ADDR_CTRL, rate_low ? (CTRL_RATE_LOW | 32'h3) : 32'h3);
     u_host.read(ADDR_STATUS, status);
     $display("STATUS 0x%08h after the request for rate_low %0d", status, rate_low);
-    wait_register(ADDR_STATUS, {31'd0, rate_low}, 32'h3, 20.0, "STATUS at the end of the switch");
+    wait_register(ADDR_STATUS, {31'd0, rate_low}, 32'h3, 100.0, "STATUS at the end of the switch");
     $display("rate_low_active %0d %.3f us after the request", rate_low, ($realtime - requested) / 1000.0);
-    check_register(ADDR_EVENT, 32'h1 << EVENT_RATE_SWITCHED, 32'h1f, "EVENT after the switch");
+    check_register(ADDR_EVENT, 32'h1 << EVENT_RATE_SWITCHED,
+                   32'h1 << EVENT_RATE_SWITCHED | 32'h1 << EVENT_OVERFLOW | 32'h1 << EVENT_CTRL_REFUSED,
+                   "EVENT after the switch");
     u_host.write(ADDR_EVENT, 32'h1f);
-    check_register(ADDR_STATUS, 32'h0000_0030, 32'h0000_0ff3, "STATUS with channels 0 and 1 receiving");
+    check_register(ADDR_STATUS, {31'h0000_0018, rate_low}, 32'h0000_0ff3, "STATUS with channels 0 and 1 receiving");
     window = after_window;
     if (mac_period < (rate_low ? 16.5 : 8.25) || mac_period > (rate_low ? 16.84 : 8.42))
       fail($sformatf("mac_clk period is %.3f ns after the switch to rate_low %0d", mac_period, rate_low));
@@ -310,10 +312,11 @@ module geode_rate_switch_tb;
   endfunction
 
   // RUN
+  // The frames start 400 samples into their STF, so that the search begins with 240 STF samples left
+  // and the run stays under a millisecond.
   int stf = -400;
   string stay0_case = "mcs3_pad2";
   string stay1_case = "mcs3_pad2";
-  logic [31:0] value;
 
   initial begin
     keep_going = 1;

@@ -4,10 +4,6 @@ from pathlib import Path
 
 from gate_sim import CheckFailed, SRAM_MACROS, kit_root, require_file
 
-# Icarus annotates a delay file by searching the whole flat module for every entry, which takes hours at
-# 100,000 cells. We therefore write the delays into the netlist itself: each cell takes its arc delays as
-# parameters of its specify paths, and each wire delay becomes a delayed assignment in front of its pin.
-
 PATH = re.compile(r"\(\s*(posedge\s+|negedge\s+)?(\w+)\s*([*=]>)\s*\(\s*(\w+)\s*:[^)]*\)\s*\)\s*=\s*\([^)]*\)\s*;")
 
 
@@ -141,6 +137,9 @@ def verilog_name(name):
     return "\\" + name + " "
 
 
+# Icarus annotates a delay file by searching the whole flat module for every entry, which takes hours at
+# 100,000 cells. The delays therefore go into the netlist itself: each cell takes its arc delays as
+# parameters of its specify paths, and each wire delay becomes a delayed assignment in front of its pin.
 def timed_netlist(netlist, sdf, target, arcs):
     cells, wires = sdf_delays(sdf)
     text = Path(netlist).read_text()
