@@ -1,0 +1,155 @@
+Rate switch at gate level
+=========================
+
+The rate switch check simulates the final netlist with the delays of the routed layout through a
+switch from clk_hi to clk_lo and back, while samples keep arriving on the two channels that stay up.
+It shows the core clock pulses at the pins that the specification's pulse limit concerns, and that no
+sample on those channels is lost. ``make check-rate-switch`` runs it at the slow and the fast corner
+side by side, on ``$(FLOW_RESULTS)/6_final.odb``.
+
+Delays
+------
+
+Each corner has an OpenROAD session of its own. It reads the final database with that corner's
+standard-cell and SRAM Liberty, extracts the parasitics with the kit's rules scaled by 1.12 at slow and
+0.88 at fast, as sign-off reads them, and writes an SDF file. No case analysis is set, so that both legs
+of each clock mux keep their arcs.
+
+Icarus reads an SDF file by searching the flat module for every entry. A first attempt with
+``$sdf_annotate`` read about 6% of the r10 file in 26 minutes at 98,000 cells, so the check writes the
+delays into a copy of the netlist instead.
+
+- Each cell model of the kit is copied with its specify paths turned into parameters, one rise and one
+  fall delay for each pair of input and output pins. Conditions are dropped, and an arc takes the
+  largest of its conditional delays. The copies have a precision of 1 ps, since the kit's 10 ps would
+  round every cell delay.
+- Each instance gets its arc delays from the SDF file, the late value of each triple. A bus pin of an
+  SRAM takes the largest delay of its bits.
+- Each wire delay becomes a delayed assignment in front of the load pin. Wire delays to output ports
+  are applied where the port is driven through an assignment (mac_clk is) and left out where a cell
+  drives the port directly (47 data outputs).
+
+Icarus runs no timing check, so a setup or hold violation shows only as a wrong value, never as an
+unknown one. The check covers pulse widths and function with delays, and leaves setup and hold to the
+timing sign-off.
+
+Sequence
+--------
+
+The testbench reuses the channelizer, host and MAC models of the top-level testbench and the cases in
+tests/cases. It is one run with five windows.
+
+=======================  ===========================================================================
+window                   what happens
+=======================  ===========================================================================
+func_hi before           reset and four channels enabled, each receiving a frame. Once STATUS shows
+                         all four receiving, a rate_low request with four channels is refused (CTRL
+                         keeps its value and EVENT.ctrl_refused is set), and channels 2 and 3 are
+                         disabled.
+switch down              CTRL = 0x103, STATUS polled until rate_low_active, EVENT.rate_switched
+func_lo                  LTF and PHR jobs of channels 0 and 1 at 60 MHz
+switch up                CTRL = 0x003, STATUS polled until rate_low_active falls
+func_hi after            PSDU jobs, both frames delivered at the MAC
+=======================  ===========================================================================
+
+The channelizer model sends each of the four channels a word every 750 ns (4/3 MS/s) through the
+whole run, channels 2 and 3 included. Channels 0 and 1 carry mcs3_pad2 (one PSDU symbol),
+channel 2 carries ch0 and channel 3 carries ch2.
+
+The frames start 400 samples into their STF, so that the search begins with 240 STF samples left and
+the simulated time stays under a millisecond. By the acquisition rules the coarse CFO is then summed
+over at most about 150 plateau samples instead of about 550. Both channels carry the same case, so a frame delivered on the wrong
+channel would pass.
+
+Clock pins and the pass rule
+----------------------------
+
+A pulse meter records every high and low phase from the end of reset to the last frame at the MAC, at
+these pins:
+
+- the rate mux output (``u_rate_mux/merge``),
+- mac_clk,
+- the clock pin of the SRAM farthest from the test mux (``u_ring_ctrl/ring1/memory`` on r10),
+- the clock pin of one flop below each of the 16 tap buffers, a free-running flop where the tap has
+  one, and of those the one farthest from its tap buffer.
+
+The phases inside both switch windows are printed one by one, and every window keeps its shortest and
+longest high and low phase. The steady state of a pin is its shortest high and low phase in func_hi
+outside the switches. A pin passes when no phase in any window is shorter than its steady state, with
+1 ps of resolution, no value is unknown, and it has pulses in every window (a gated flop only outside
+the switches). The shortest phase of each pin is also printed against the specification's 4.17 ns.
+
+A 120 MHz clock at 50% duty has phases of 4.1665 ns, already 3.5 ps under 4.17 ns, and any shift of
+the duty cycle along the clock path shortens one of them further. The check therefore judges what the
+switch adds, and the results give the duty-cycle distortion apart.
+
+Samples and frames
+------------------
+
+- The testbench counts the words of each channel at the afe_clk edge that takes them. After the bus
+  stops and the FIFO drains, the sample count register of each ring must equal that number.
+- The largest backlog between the bus and a ring is printed for each channel.
+- OVERFLOW_COUNT is 0 and EVENT.overflow is clear at the end.
+- Each frame on channels 0 and 1 arrives complete at the MAC with the case's bytes, within its bit
+  limit (0). Channels 2 and 3 deliver nothing.
+- FRAME_COUNT is 2, ABORT_COUNT 2, and HEADER_ERROR_COUNT, OVERRUN_COUNT and OUTPUT_STALL_COUNT 0.
+- STATUS shows channels 0 and 1 receiving after each switch.
+
+Every miss is a ``BENCH FAIL`` line and fails the check.
+
+Self test
+---------
+
+``make check-rate-switch-selftest`` closes the clk_hi leg of the rate mux straight from its request, in
+a copy of the netlist, through an inverter without delay. The leg then closes while clk_hi is high and
+cuts that pulse short. The run is at the slow corner and stops after the switch down, and the check
+must fail on a high phase at the rate mux output and at mac_clk.
+
+Legs that overlap were not used as the self test. clk_lo rises with every other rising edge of
+clk_hi, so the OR of the two clocks has phases of 12.5 ns and 4.17 ns, and the overlap shows only as a
+runt as wide as the skew between the legs, which the delays of the following gates may swallow. We did
+not run such a copy.
+
+Results on r10
+--------------
+
+We ran ``make check-rate-switch`` at commit 79ce357 on the routed r10 database (commit bd79c6a). Both
+corners passed. Each simulated 937.1 us, in 1,634 s at slow and 1,509 s at fast, with about 2 minutes
+before each for the netlist, the extraction, the delays and the compile.
+
+The switch added no phase shorter than the steady state at any of the 19 pins, at either corner. Every
+shortest phase in the table comes from steady func_hi operation, and the switch windows only add the
+gap, which is low and longer.
+
+=================================  ==================  ==================  ==================
+pin                                slow high / low     fast high / low     func_lo, slow
+=================================  ==================  ==================  ==================
+u_rate_mux/merge X                 4,209.0 / 4,124.0   4,184.6 / 4,148.4   8,373.9 / 8,292.1
+mac_clk                            4,276.8 / 4,056.2   4,215.5 / 4,117.5   8,441.7 / 8,224.3
+u_ring_ctrl/ring1/memory A_CLK     4,216.4 / 4,116.6   4,188.6 / 4,144.4   8,381.3 / 8,284.7
+tap 0 flop, the widest spread      4,351.2 / 3,981.8   4,244.2 / 4,088.8   8,516.1 / 8,149.9
+tap 15 flop, the narrowest         4,238.8 / 4,094.2   4,198.3 / 4,134.7   8,403.7 / 8,262.3
+=================================  ==================  ==================  ==================
+
+All figures are in ps. Against the specification's 4.17 ns, the low phase is shorter at every pin and
+both corners, by 46 ps at the rate mux output and by up to 188 ps at a flop (tap 0, slow). This is the
+duty-cycle distortion of the clock path from the clk_hi pin, which the switch does not change. The rate
+mux output already shows 85 ps of it at slow, from the clk_hi input buffer and the mux cells, and the
+tree adds up to 284 ps between the high and the low phase. The limit is therefore not met as written,
+and the check does not claim it.
+
+=====================================  ===================  ===================
+item                                   slow                 fast
+=====================================  ===================  ===================
+samples sent and written, each channel 1,242 and 1,242      1,242 and 1,242
+largest backlog, bus to ring           1 word               1 word
+OVERFLOW_COUNT                         0                    0
+frames on channels 0 and 1             11 bytes, 0 errors   11 bytes, 0 errors
+request to rate_low_active, down       0.660 us             0.640 us
+request to rate_low_active, up         0.560 us             0.580 us
+=====================================  ===================  ===================
+
+The request times include the register port's crossings. Neither switch met a job in flight on r10,
+so the drain of a running job was not exercised, and STATUS.rate_switch_busy was never read high.
+
+SELFTEST
