@@ -4,7 +4,7 @@ Geode-RXBB specification
 Geode-RXBB is the receive baseband of a smart-meter collector chip. It is an IEEE 802.15.4g MR-OFDM
 option-1 receiver that listens on four channels at once through two antennas at a 120 MHz core clock,
 and on two channels at 60 MHz when the mesh is quiet. It is one flat block, ``geode_rxbb``, in IHP
-SG13G2, with ten single-port SRAMs and about 32,000 standard cells.
+SG13G2, with ten single-port SRAMs and about 74,000 standard cells.
 
 This document is the specification. The ports, registers and resets as seen from outside are in the
 interface notes (Geode-RXBB interface, all sections). Unit sections that give the exact fixed-point
@@ -469,6 +469,23 @@ The limit is 4,000 cycles. Four aligned channels finish near 9,800 of the 14,400
 120 MHz, and two near 4,900 of 7,200 at 60 MHz. The last job reads its window about 110 samples after it
 completed, well inside the 352 samples before the writer returns.
 
+Size and outline
+----------------
+
+The planned size is about 74,000 standard cells. The flow's first synthesis at ACS_UNITS 8, the
+smallest legal count, gave 73,848 logic cells and 1.105 mm2 without the synthesis buffers (runs r01 and
+r03). The first estimate of about 32,000 cells was low mainly in the registers and in the mapping. The
+block has about 10,500 flops, which take half the standard-cell area, and every flop of the library
+has a reset pin, so a register without a reset also takes a tie cell. The synthesis script that meets
+the period maps for delay, which gives more and smaller cells than an area map. The limits hold the
+cell count to a ceiling at twice the planned size.
+
+The outline was sized once, at RTL freeze, from the synthesized area of r03. A starting utilization of
+52% for cells and macros at an aspect ratio of 1.3 gives a core of 2,316.96 x 1,780.38 um, a whole
+number of 0.48 um sites and 3.78 um rows. A margin of 67 sites and 9 rows (32.16 x 34.02 um) holds the
+supply ring and gives a die of 2,381.28 x 1,848.42 um, or 4,401,606 um2. The flow holds the die and the
+core as constants, so that a later synthesis can't move them.
+
 Clocks, resets and scan
 -----------------------
 
@@ -486,6 +503,11 @@ ports.
 - Each unit gates its datapath clock with sg13g2_slgcp_1 behind a wrapper, with the test enable driven
   by scan_en.
 - Scan uses sg13g2_sdfrbpq_1 flops, swapped in by the flow and stitched by placement into 8 chains.
+- During a shift the tester holds test_mode and scan_en high and all three resets inactive, and it
+  changes them only while scan_clk is stopped. scan_shift therefore times the chains from scan_in to
+  scan_out, the outputs that the shifting registers drive, and the handshakes of the muxes with the PLL
+  clocks. It times neither capture nor reset recovery. Capture with scan_en low is not one of the
+  signed-off modes.
 
 Clock tree as built
 -------------------

@@ -1,4 +1,4 @@
-global clock_leaves
+global clock_leaves core_pin_offset
 
 # WIRE MODEL
 # The trunk and the tree are routed on Metal4 and Metal5, so the estimate uses that layer.
@@ -45,35 +45,40 @@ proc leaf_sinks {net} {
   return $sinks
 }
 
-# The afe and host registers talk to the core only across synchronized crossings, whose paths ignore
-# clock latency, so their leaves are compared by the timer's pin arrival instead. That figure can
-# carry an offset of its own, the same for every pin of one clock.
+# Leaves are compared by the timer's pin arrival, which is quick enough for every leaf. That figure
+# carries an offset of its own, the same for every pin of one clock, so the core's offset is taken
+# once from a register whose launch arrival is known and removed. The afe and host registers talk to
+# the core only across synchronized crossings, so their figures keep the offset.
 proc pin_arrival {term} {
   return [get_property [get_pins [display_name $term]] arrival_max_rise]
 }
 
+proc core_offset {} {
+  global clock_leaves
+  foreach leaf $clock_leaves {
+    lassign $leaf domain term net
+    if {$domain ne "core" || $net eq ""} {
+      continue
+    }
+    foreach sink [leaf_sinks $net] {
+      set time [launch_arrival $sink]
+      if {$time ne ""} {
+        return [expr {[pin_arrival $sink] - $time}]
+      }
+    }
+  }
+  utl::error FLW 935 "No timed core register."
+}
+
 proc leaf_arrival {net domain} {
+  global core_pin_offset
   set sinks [leaf_sinks $net]
   set step [expr {max(1, [llength $sinks] / 4)}]
   set found {}
   for {set index 0} {$index < [llength $sinks] && [llength $found] < 4} {incr index $step} {
-    set term [lindex $sinks $index]
-    if {$domain eq "core"} {
-      set time [launch_arrival $term]
-    } else {
-      set time [pin_arrival $term]
-    }
+    set time [pin_arrival [lindex $sinks $index]]
     if {$time ne ""} {
       lappend found $time
-    }
-  }
-  if {[llength $found] == 0} {
-    foreach term $sinks {
-      set time [launch_arrival $term]
-      if {$time ne ""} {
-        lappend found $time
-        break
-      }
     }
   }
   if {[llength $found] == 0} {
@@ -83,7 +88,11 @@ proc leaf_arrival {net domain} {
   foreach time $found {
     set sum [expr {$sum + $time}]
   }
-  return [expr {$sum / [llength $found]}]
+  set arrival [expr {$sum / [llength $found]}]
+  if {$domain eq "core"} {
+    set arrival [expr {$arrival - $core_pin_offset}]
+  }
+  return $arrival
 }
 
 # PADDING
@@ -113,44 +122,75 @@ proc leaf_arrivals {domain} {
   return $arrivals
 }
 
-proc balance {domain stage_delay} {
+# A leaf is padded up to the target, or up to the latest leaf where no target is given. A leaf later
+# than the target keeps its arrival.
+proc balance {domain stage_delay {target {}}} {
   estimate_parasitics -placement
   set arrivals [leaf_arrivals $domain]
-  set latest 0.0
-  foreach entry $arrivals {
-    set latest [expr {max($latest, [lindex $entry 1])}]
+  if {$target eq ""} {
+    set target 0.0
+    foreach entry $arrivals {
+      set target [expr {max($target, [lindex $entry 1])}]
+    }
   }
   set stages 0
+  set late 0
   foreach entry $arrivals {
     lassign $entry term arrival
-    set count [expr {int(floor(($latest - $arrival) / $stage_delay + 0.3))}]
+    set count [expr {int(floor(($target - $arrival) / $stage_delay + 0.3))}]
     if {$count > 0} {
       pad_leaf $term $count
       incr stages $count
     }
+    if {$arrival > $target} {
+      incr late
+    }
   }
-  utl::info FLW 932 "Clock $domain: latest leaf at $latest ns, $stages pad stages added."
-  return $latest
+  utl::info FLW 932 "Clock $domain: target $target ns, $stages pad stages added, $late leaves later."
+  return $target
 }
 
 proc spread {domain} {
-  set arrivals [leaf_arrivals $domain]
-  set times {}
-  foreach entry $arrivals {
-    lappend times [lindex $entry 1]
-  }
-  set times [lsort -real $times]
-  utl::info FLW 933 "Clock $domain: leaves from [lindex $times 0] to [lindex $times end] ns."
+  set arrivals [lsort -real -index 1 [leaf_arrivals $domain]]
+  set times [lmap entry $arrivals { lindex $entry 1 }]
+  set first [[lindex $arrivals 0 0] getInst]
+  set last [[lindex $arrivals end 0] getInst]
+  utl::info FLW 933 "Clock $domain: leaves from [lindex $times 0] ns ([$first getName]) to [lindex $times end] ns ([$last getName])."
   return $times
 }
 
+# GATES BESIDE THEIR LEAF BUFFERS
+# The tree builder moves a leaf net's buffer toward its registers, which left the single-strength
+# gate driving up to 330 um of wire. Each gate moves beside its buffer, and the tap buffer drives the
+# longer wire instead.
+foreach leaf $clock_leaves {
+  lassign $leaf domain term net
+  set gate [$term getInst]
+  if {$domain ne "core" || ![is_clock_gate $gate]} {
+    continue
+  }
+  set buffer [[$net getFirstOutput] getInst]
+  $gate setLocation {*}[$buffer getLocation]
+}
+detailed_placement
+
+estimate_parasitics -placement
+set core_pin_offset [core_offset]
+
 # CORE AND SIDE DOMAINS
-# Two rounds, the first counting 0.15 ns a stage and the second the measured remainder.
+# Two rounds, the first counting 0.15 ns a stage and the second the measured remainder. The core is
+# balanced to a fixed target at the slow corner on placement parasitics, the side domains to their
+# latest leaf.
+set core_target $::env(GEODE_CLOCK_TARGET)
 foreach domain {core afe host} {
+  set target {}
+  if {$domain eq "core"} {
+    set target $core_target
+  }
   spread $domain
-  balance $domain 0.15
+  balance $domain 0.15 $target
   detailed_placement
-  balance $domain 0.12
+  balance $domain 0.12 $target
   detailed_placement
   spread $domain
 }
@@ -159,33 +199,16 @@ foreach domain {core afe host} {
 # In scan_shift the afe and host registers follow the core clock through the test leg of their
 # mux. The leg's pin arrival is taken relative to a core register whose launch arrival is known,
 # and the side registers' delay behind their mux from the functional input of the same mux.
-proc core_offset {} {
-  global clock_leaves
-  foreach leaf $clock_leaves {
-    lassign $leaf domain term net
-    if {$domain ne "core" || $net eq ""} {
-      continue
-    }
-    foreach sink [leaf_sinks $net] {
-      set time [launch_arrival $sink]
-      if {$time ne ""} {
-        return [expr {[pin_arrival $sink] - $time}]
-      }
-    }
-  }
-  utl::error FLW 935 "No timed core register."
-}
-
 estimate_parasitics -placement
-set core_latest [lindex [spread core] end]
-set offset [core_offset]
+spread core
+set offset $core_pin_offset
 foreach {domain mux} [list afe {u_afe_clock_mux\/mux} host {u_host_clock_mux\/mux}] {
   set side_latest [lindex [spread $domain] end]
   set leg [[cell_named $mux] findITerm A1]
   set functional [[cell_named $mux] findITerm A0]
   set leg_arrival [expr {[pin_arrival $leg] - $offset}]
   set shift_arrival [expr {$leg_arrival + $side_latest - [pin_arrival $functional]}]
-  set count [expr {int(floor(($core_latest - $shift_arrival) / 0.12 + 0.3))}]
+  set count [expr {int(floor(($core_target - $shift_arrival) / 0.12 + 0.3))}]
   utl::info FLW 934 "Test leg $domain: leg at $leg_arrival ns, registers at $shift_arrival ns in shift, $count pad stages."
   if {$count > 0} {
     pad_leaf $leg $count

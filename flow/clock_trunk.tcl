@@ -1,5 +1,5 @@
 # Hook scripts run inside a procedure, so what the procedures below share is global.
-global clock_leaves clone_count trunk_nodes trunk_nets segment branch_count branch_nets
+global clock_leaves clone_count tree_nets stage_count
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -67,25 +67,44 @@ proc input_loads {net} {
   return $loads
 }
 
+# An SRAM's clock pin lies on its bottom edge, so a sink is located by its pin, not by its cell.
 proc term_location {term} {
-  set box [[$term getInst] getBBox]
+  set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc centroid {terms} {
+proc centroid {points} {
   set x 0.0
   set y 0.0
-  foreach term $terms {
-    lassign [term_location $term] tx ty
-    set x [expr {$x + $tx}]
-    set y [expr {$y + $ty}]
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
   }
-  set count [llength $terms]
+  set count [llength $points]
   return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+proc term_centroid {terms} {
+  return [centroid [lmap term $terms { term_location $term }]]
 }
 
 proc manhattan {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc nearest {point candidates} {
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach candidate $candidates {
+    set distance [manhattan $point $candidate]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
 }
 
 # EDITS
@@ -118,7 +137,7 @@ proc clock_buffer {master_name name location input_net} {
 
 # CLEAN-UP
 # Placement repair treats the core clock as data behind the mux gates and buffers it. Those buffers
-# are taken out here, so that the trunk and the tree builder start from bare clock nets.
+# are taken out here, so that the tree starts from bare clock nets.
 set core_root [cell_named {u_test_mux\/merge}]
 set afe_root [cell_named {u_afe_clock_mux\/mux}]
 set host_root [cell_named {u_host_clock_mux\/mux}]
@@ -131,7 +150,6 @@ utl::info FLW 920 "Removing [llength $repair_buffers] buffers from the clock net
 if {[llength $repair_buffers] > 0} {
   remove_buffers {*}$repair_buffers
 }
-
 
 # SINK GROUPS
 # Each clock gate with its registers is one group; registers, latches and SRAMs on the root net are
@@ -153,281 +171,210 @@ proc sink_groups {root_net} {
   return [list $gates $free $other]
 }
 
-# GATE CLONES
-# A gate serves at most 512 sinks. Larger groups are halved across their wider side until they fit,
-# and each half gets its own gate beside the original.
-set clone_count 0
+lassign [sink_groups [output_net $core_root]] core_gates core_free core_other
 
-proc split_sinks {terms} {
-  if {[llength $terms] <= 512} {
+# LEAF CLUSTERS
+# The core is cut into cells at every macro edge, and cells wider than 400 um or taller than 300 um
+# are split again. A cell lies wholly inside a macro or wholly outside, so no cluster straddles an
+# SRAM. Cells with few sinks join a neighbour that shares an edge with them.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+proc cut_lines {low high edges span} {
+  set lines [list $low $high]
+  foreach edge $edges {
+    if {$edge > $low && $edge < $high} {
+      lappend lines $edge
+    }
+  }
+  set lines [lsort -integer -unique $lines]
+  set cuts {}
+  foreach start [lrange $lines 0 end-1] end [lrange $lines 1 end] {
+    set parts [expr {max(1, int(ceil(double($end - $start) / $span)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      lappend cuts [expr {$start + round(double($part) * ($end - $start) / $parts)}]
+    }
+  }
+  lappend cuts $high
+  return $cuts
+}
+
+proc interval_of {value cuts} {
+  for {set index 0} {$index < [llength $cuts] - 2} {incr index} {
+    if {$value < [lindex $cuts [expr {$index + 1}]]} {
+      return $index
+    }
+  }
+  return [expr {[llength $cuts] - 2}]
+}
+
+set x_edges {}
+set y_edges {}
+foreach box $macro_boxes {
+  lappend x_edges [$box xMin] [$box xMax]
+  lappend y_edges [$box yMin] [$box yMax]
+}
+set x_cuts [cut_lines [$core xMin] [$core xMax] $x_edges [expr {400 * $dbu}]]
+set y_cuts [cut_lines [$core yMin] [$core yMax] $y_edges [expr {300 * $dbu}]]
+
+set gate_sinks [dict create]
+foreach gate $core_gates {
+  dict set gate_sinks [$gate getName] [input_loads [output_net $gate]]
+}
+
+# Each sink is one entry {term location gate}, gate empty for a free sink.
+set cells [dict create]
+proc add_sink {term gate} {
+  upvar cells cells x_cuts x_cuts y_cuts y_cuts
+  set location [term_location $term]
+  set key [list [interval_of [lindex $location 0] $x_cuts] [interval_of [lindex $location 1] $y_cuts]]
+  dict lappend cells $key [list $term $location $gate]
+}
+foreach gate $core_gates {
+  foreach term [dict get $gate_sinks [$gate getName]] {
+    add_sink $term [$gate getName]
+  }
+}
+foreach term $core_free {
+  add_sink $term {}
+}
+
+# Small cells merge into the smallest neighbour that has sinks, until none is left below 40 sinks or
+# none has a neighbour.
+set merged 1
+while {$merged} {
+  set merged 0
+  foreach key [lsort [dict keys $cells]] {
+    if {![dict exists $cells $key] || [llength [dict get $cells $key]] >= 40} {
+      continue
+    }
+    lassign $key column row
+    set target {}
+    set target_size inf
+    foreach neighbour [list [list [expr {$column - 1}] $row] [list [expr {$column + 1}] $row] \
+                            [list $column [expr {$row - 1}]] [list $column [expr {$row + 1}]]] {
+      if {[dict exists $cells $neighbour] && [llength [dict get $cells $neighbour]] < $target_size} {
+        set target $neighbour
+        set target_size [llength [dict get $cells $neighbour]]
+      }
+    }
+    if {$target ne ""} {
+      dict set cells $target [concat [dict get $cells $target] [dict get $cells $key]]
+      dict unset cells $key
+      set merged 1
+    }
+  }
+}
+
+set clusters [dict values $cells]
+set taps {}
+foreach cluster $clusters {
+  lappend taps [centroid [lmap entry $cluster { lindex $entry 1 }]]
+}
+utl::info FLW 921 "Core clock: [llength $core_gates] gates, [llength $core_free] free sinks, [llength $clusters] leaf clusters."
+
+# GATES AT THE TAPS
+# Each gate gets a clone for every 64 of its registers in a cluster. The clone stands at the tap and
+# drives one buf_16, and the tree builder puts two levels of fanout 8 below that buffer. A group of
+# more than 64 is halved across its wider side until each part fits.
+proc split_sinks {terms limit} {
+  if {[llength $terms] <= $limit} {
     return [list $terms]
   }
-  set xs {}
-  set ys {}
-  foreach term $terms {
-    lassign [term_location $term] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
+  set locations [lmap term $terms { term_location $term }]
+  set xs [lsort -integer [lmap location $locations { lindex $location 0 }]]
+  set ys [lsort -integer [lmap location $locations { lindex $location 1 }]]
   set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
-  set keyed {}
-  foreach term $terms {
-    lappend keyed [list [lindex [term_location $term] $axis] $term]
-  }
-  set keyed [lsort -integer -index 0 $keyed]
+  set keyed [lsort -integer -index 0 [lmap term $terms location $locations { list [lindex $location $axis] $term }]]
   set half [expr {[llength $keyed] / 2}]
-  set lower {}
-  set upper {}
-  foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
-    lappend lower [lindex $entry 1]
-  }
-  foreach entry [lrange $keyed $half end] {
-    lappend upper [lindex $entry 1]
-  }
-  return [concat [split_sinks $lower] [split_sinks $upper]]
+  set lower [lmap entry [lrange $keyed 0 [expr {$half - 1}]] { lindex $entry 1 }]
+  set upper [lmap entry [lrange $keyed $half end] { lindex $entry 1 }]
+  return [concat [split_sinks $lower $limit] [split_sinks $upper $limit]]
 }
 
-proc clone_gate {gate} {
-  global clone_count
-  set net [output_net $gate]
-  set parts [split_sinks [input_loads $net]]
-  set gates [list $gate]
-  foreach part [lrange $parts 1 end] {
-    incr clone_count
-    set name "clock_gate_clone_$clone_count"
-    set clone [new_cell sg13g2_slgcp_1 $name [$gate getLocation]]
-    foreach pin {CLK GATE SCE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set clone_net [new_net $name]
-    [$clone findITerm GCLK] connect $clone_net
-    foreach term $part {
-      move_load $term $clone_net
-    }
-    lappend gates $clone
-  }
-  return $gates
-}
-
-lassign [sink_groups [output_net $core_root]] core_gates core_free core_other
-set gates {}
-foreach gate $core_gates {
-  lappend gates {*}[clone_gate $gate]
-}
-utl::info FLW 921 "Core clock: [llength $core_gates] gates, $clone_count clones, [llength $core_free] free sinks."
-
-# TAP CLUSTERS
-# Taps sit at the centres of k-means clusters of every core register, gated or free.
-set points {}
-foreach gate $gates {
-  foreach term [input_loads [output_net $gate]] {
-    lappend points [term_location $term]
-  }
-}
-foreach term $core_free {
-  lappend points [term_location $term]
-}
-
-set columns 4
-set rows 4
-set taps {}
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    lappend taps [list \
-      [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}] \
-      [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $rows}]]
-  }
-}
-
-proc nearest {point candidates} {
-  set best 0
-  set best_distance inf
-  set index 0
-  foreach candidate $candidates {
-    set distance [manhattan $point $candidate]
-    if {$distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  return $best
-}
-
-for {set round 0} {$round < 20} {incr round} {
-  set sums {}
-  foreach tap $taps {
-    lappend sums [list 0.0 0.0 0]
-  }
-  foreach point $points {
-    set index [nearest $point $taps]
-    lassign [lindex $sums $index] sx sy count
-    lset sums $index [list [expr {$sx + [lindex $point 0]}] [expr {$sy + [lindex $point 1]}] [expr {$count + 1}]]
-  }
-  set moved {}
-  foreach tap $taps sum $sums {
-    lassign $sum sx sy count
-    if {$count > 0} {
-      lappend moved [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
-    } else {
-      lappend moved $tap
-    }
-  }
-  set taps $moved
-}
-
-# TRUNK
-# buf_16 repeaters run from the test mux output toward the farthest tap, one every 700 um of
-# Manhattan length. Every tap hangs off the nearest trunk node.
-set root_location [term_location [$core_root findITerm X]]
-set far [lindex $taps [nearest $root_location $taps]]
-set far_distance 0
-foreach tap $taps {
-  set distance [manhattan $root_location $tap]
-  if {$distance > $far_distance} {
-    set far $tap
-    set far_distance $distance
-  }
-}
-
-set segment [expr {700 * $dbu}]
-set trunk_steps [expr {max(1, int(ceil(double($far_distance) / $segment)))}]
-set trunk_nodes {}
-set trunk_nets {}
-set driver_net [output_net $core_root]
-for {set step 0} {$step <= $trunk_steps} {incr step} {
-  set fraction [expr {double($step) / $trunk_steps}]
-  set location [list \
-    [expr {round([lindex $root_location 0] + $fraction * ([lindex $far 0] - [lindex $root_location 0]))}] \
-    [expr {round([lindex $root_location 1] + $fraction * ([lindex $far 1] - [lindex $root_location 1]))}]]
-  set driver_net [clock_buffer sg13g2_buf_16 "clock_trunk_$step" $location $driver_net]
-  lappend trunk_nodes $location
-  lappend trunk_nets $driver_net
-}
-
-# RATE SELECT
-# The rate select register feeds the leg synchronizers of the rate mux, which run on the inverted
-# port clock at the root. From a leaf of the tree its path would start 3 ns late into a half-cycle
-# window, so the register is clocked from the first trunk node and placed beside the mux. Hold
-# repair pads its few paths into the core.
-proc register_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set inst [$term getInst]
-      if {[is_buffer $inst]} {
-        return [register_driver [[$inst findITerm A] getNet]]
-      }
-      if {[$inst findITerm CLK] != "NULL"} {
-        return $inst
-      }
-    }
-  }
-  return {}
-}
-
-set early_registers {}
-foreach name [list {u_rate_mux\/leg0_request} {u_rate_mux\/leg1_request}] {
-  foreach term [[cell_named $name] getITerms] {
-    if {[$term isInputSignal] && [$term getNet] != "NULL"} {
-      set register [register_driver [$term getNet]]
-      if {$register ne "" && ![string match "u_rate_mux*" [$register getName]]} {
-        lappend early_registers $register
-      }
-    }
-  }
-}
-set early_registers [lsort -unique $early_registers]
-if {[llength $early_registers] == 0} {
-  utl::error FLW 914 "No register drives the rate mux select."
-}
-foreach register $early_registers {
-  set clock_term [$register findITerm CLK]
-  set core_free [lsearch -all -inline -not -exact $core_free $clock_term]
-  move_load $clock_term [lindex $trunk_nets 0]
-  $register setLocation {*}[[cell_named {u_rate_mux\/merge}] getLocation]
-  utl::info FLW 923 "[$register getName] clocked from the first trunk node."
-}
-
-# A branch from the nearest trunk node, with a repeater every 700 um; returns the branch's end net.
-set branch_count 0
-proc branch {location} {
-  global trunk_nodes trunk_nets segment branch_count branch_nets
-  set index [nearest $location $trunk_nodes]
-  set start [lindex $trunk_nodes $index]
-  set net [lindex $trunk_nets $index]
-  set steps [expr {int(ceil(double([manhattan $start $location]) / $segment)) - 1}]
-  for {set step 1} {$step <= $steps} {incr step} {
-    incr branch_count
-    set fraction [expr {double($step) / ($steps + 1)}]
-    set point [list \
-      [expr {round([lindex $start 0] + $fraction * ([lindex $location 0] - [lindex $start 0]))}] \
-      [expr {round([lindex $start 1] + $fraction * ([lindex $location 1] - [lindex $start 1]))}]]
-    set net [clock_buffer sg13g2_buf_16 "clock_branch_$branch_count" $point $net]
-    lappend branch_nets $net
-  }
-  return $net
-}
-
-# Loads of one tap, seven to a tap buffer, to keep every clock net within the fanout limit of 8.
-proc tap_buffers {name location input_net loads} {
-  set index 0
-  for {set first 0} {$first < [llength $loads]} {incr first 7} {
-    set net [clock_buffer sg13g2_buf_16 "${name}_$index" $location $input_net]
-    foreach term [lrange $loads $first [expr {$first + 6}]] {
-      move_load $term $net
-    }
-    incr index
-  }
-}
-
-# GATES AND FREE SINKS AT THE TAPS
-set branch_nets {}
+set clone_count 0
 set clock_leaves {}
 set tap_loads {}
-foreach tap $taps {
-  lappend tap_loads {}
-}
 
-# A gate stands at the centre of its own registers, so that the tree below it starts where its sinks
-# are, and takes its clock from the nearest tap.
-foreach gate $gates {
-  set location [centroid [input_loads [output_net $gate]]]
-  set index [nearest $location $taps]
+proc gate_leaf {gate name location terms} {
+  global clock_leaves
   $gate setLocation {*}$location
   $gate setPlacementStatus PLACED
-  lset tap_loads $index [concat [lindex $tap_loads $index] [list [$gate findITerm CLK]]]
-  lappend clock_leaves [list core [$gate findITerm CLK] [output_net $gate]]
+  set gated [output_net $gate]
+  set leaf_net [new_net $name]
+  foreach term $terms {
+    move_load $term $leaf_net
+  }
+  set buffer [new_cell sg13g2_buf_16 $name $location]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $leaf_net
+  lappend clock_leaves [list core [$gate findITerm CLK] $leaf_net]
+  return [$gate findITerm CLK]
 }
 
-set free_by_tap {}
-foreach tap $taps {
-  lappend free_by_tap {}
-}
-foreach term $core_free {
-  set index [nearest [term_location $term] $taps]
-  lset free_by_tap $index [concat [lindex $free_by_tap $index] [list $term]]
-}
+set gate_used [dict create]
+set cluster_index 0
+foreach cluster $clusters tap $taps {
+  set loads {}
+  set by_gate [dict create]
+  set free {}
+  foreach entry $cluster {
+    lassign $entry term location gate
+    if {$gate eq ""} {
+      lappend free $term
+    } else {
+      dict lappend by_gate $gate $term
+    }
+  }
 
-set tap_index 0
-foreach tap $taps free $free_by_tap {
-  if {[llength $free] > 0} {
-    set leaf_net [new_net "clock_free_$tap_index"]
-    foreach term $free {
+  foreach gate_name [lsort [dict keys $by_gate]] {
+    set gate [cell_named $gate_name]
+    foreach terms [split_sinks [dict get $by_gate $gate_name] 64] {
+      if {![dict exists $gate_used $gate_name]} {
+        dict set gate_used $gate_name 1
+        set leaf_gate $gate
+      } else {
+        incr clone_count
+        set leaf_gate [new_cell sg13g2_slgcp_1 "clock_gate_clone_$clone_count" $tap]
+        foreach pin {CLK GATE SCE} {
+          [$leaf_gate findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$leaf_gate findITerm GCLK] connect [new_net "clock_gate_clone_$clone_count"]
+      }
+      lappend loads [gate_leaf $leaf_gate "clock_leaf_${cluster_index}_[llength $loads]" $tap $terms]
+    }
+  }
+
+  set part_index 0
+  foreach terms [split_sinks $free 64] {
+    if {[llength $terms] == 0} {
+      continue
+    }
+    set name "clock_free_${cluster_index}_$part_index"
+    set leaf_net [new_net $name]
+    foreach term $terms {
       move_load $term $leaf_net
     }
-    set leaf [new_cell sg13g2_buf_16 "clock_free_$tap_index" $tap]
+    set leaf [new_cell sg13g2_buf_16 $name $tap]
     [$leaf findITerm X] connect $leaf_net
-    lset tap_loads $tap_index [concat [lindex $tap_loads $tap_index] [list [$leaf findITerm A]]]
+    lappend loads [$leaf findITerm A]
     lappend clock_leaves [list core [$leaf findITerm A] $leaf_net]
+    incr part_index
   }
-  incr tap_index
+  lappend tap_loads $loads
+  incr cluster_index
 }
 
-# The forwarded clock leaves from the tap nearest the mac_clk pin, through a buffer at the pin. The
-# port buffer that the flow put on mac_clk goes, since this buffer takes its place. The stream
-# budgets allow 40% of a period around the mean arrival, so this leaf is not padded.
+utl::info FLW 923 "Gate clones: $clone_count."
+
+# FORWARDED CLOCK
+# mac_clk leaves from the tap nearest its pin, through a buffer at the pin. The port buffer that the
+# flow put on mac_clk goes, since this buffer takes its place. The stream budgets allow 40% of a
+# period around the mean arrival, so this leaf is not padded.
 set mac_port [$block findBTerm mac_clk]
 set mac_pin [[lindex [$mac_port getBPins] 0] getBBox]
 set mac_location [list [expr {min([$mac_pin xMin], [$core xMax] - 10 * $dbu)}] [$mac_pin yMin]]
@@ -448,27 +395,153 @@ set mac_buffer [new_cell sg13g2_buf_8 clock_mac $mac_location]
 set index [nearest $mac_location $taps]
 lset tap_loads $index [concat [lindex $tap_loads $index] [list [$mac_buffer findITerm A]]]
 
-set tap_index 0
+# TAP BUFFERS
+# Every tap drives its loads through buf_16 tap buffers of eight loads each, so that each path passes
+# the same stages and no clock net exceeds the fanout limit of 8.
+set tree_nets {}
+set tap_inputs {}
+set cluster_index 0
 foreach tap $taps loads $tap_loads {
-  if {[llength $loads] > 0} {
-    tap_buffers "clock_tap_$tap_index" $tap [branch $tap] $loads
+  set tap_net [new_net "clock_tap_$cluster_index"]
+  set index 0
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set net [clock_buffer sg13g2_buf_16 "clock_tap_${cluster_index}_$index" $tap $tap_net]
+    foreach term [lrange $loads $first [expr {$first + 7}]] {
+      move_load $term $net
+    }
+    incr index
   }
-  incr tap_index
+  lappend tap_inputs $tap_net
+  incr cluster_index
 }
+
+# DISTRIBUTION TREE
+# Three levels of buf_16 carry the clock from the top of the tree to the taps. At each level the taps
+# are split four ways by halving along the wider side of their spread twice, so that every tap lies
+# three levels down and the arms of a node are alike. Each node stands at the centre of its
+# children, and the top node takes as many children as the tap count needs.
+set tree_levels 3
+set stage_count 0
+
+proc split_groups {indices taps parts} {
+  if {$parts <= 1 || [llength $indices] <= 1} {
+    return [list $indices]
+  }
+  set points [lmap index $indices { lindex $taps $index }]
+  set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set keyed [lsort -integer -index 0 [lmap index $indices { list [lindex $taps $index $axis] $index }]]
+  set lower_parts [expr {$parts / 2}]
+  set cut [expr {round(double([llength $keyed]) * $lower_parts / $parts)}]
+  set cut [expr {max(1, min([llength $keyed] - 1, $cut))}]
+  set lower [lmap entry [lrange $keyed 0 [expr {$cut - 1}]] { lindex $entry 1 }]
+  set upper [lmap entry [lrange $keyed $cut end] { lindex $entry 1 }]
+  return [concat [split_groups $lower $taps $lower_parts] [split_groups $upper $taps [expr {$parts - $lower_parts}]]]
+}
+
+# A node is {location children is_tap}; a tap node names its tap index.
+proc tree_node {indices taps depth} {
+  if {$depth == 0} {
+    set index [lindex $indices 0]
+    return [list [lindex $taps $index] $index 1]
+  }
+  set parts [expr {int(ceil(double([llength $indices]) / (4 ** ($depth - 1))))}]
+  set children {}
+  foreach group [split_groups $indices $taps $parts] {
+    lappend children [tree_node $group $taps [expr {$depth - 1}]]
+  }
+  set location [centroid [lmap child $children { lindex $child 0 }]]
+  return [list $location $children 0]
+}
+
+# Buffers from the top down; returns the input net of the node's buffer, or the tap net of a tap.
+proc build_node {node tap_inputs} {
+  global stage_count tree_nets
+  lassign $node location children is_tap
+  if {$is_tap} {
+    return [lindex $tap_inputs $children]
+  }
+  incr stage_count
+  set name "clock_tree_$stage_count"
+  set input [new_net $name]
+  set buffer [new_cell sg13g2_buf_16 $name $location]
+  set output [new_net "${name}_out"]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  lappend tree_nets $output
+  foreach child $children {
+    set child_input [build_node $child $tap_inputs]
+    foreach term [$child_input getITerms] {
+      move_load $term $output
+    }
+    odb::dbNet_destroy $child_input
+  }
+  if {[llength [$output getITerms]] > 9} {
+    utl::error FLW 915 "Tree node $name drives [expr {[llength [$output getITerms]] - 1}] loads."
+  }
+  return $input
+}
+
+set all_indices {}
+for {set index 0} {$index < [llength $taps]} {incr index} {
+  lappend all_indices $index
+}
+set top [tree_node $all_indices $taps $tree_levels]
+set top_parts [llength [lindex $top 1]]
+if {$top_parts > 8} {
+  utl::error FLW 916 "[llength $taps] taps need $top_parts arms at the top of the tree."
+}
+set top_input [build_node $top $tap_inputs]
+set top_location [lindex $top 0]
+
+# TRUNK
+# buf_16 repeaters about 1 mm apart carry the clock from the test mux at the southwest corner to the
+# top of the tree.
+set root_location [term_location [$core_root findITerm Y]]
+set segment [expr {1000 * $dbu}]
+set trunk_steps [expr {max(1, int(ceil(double([manhattan $root_location $top_location]) / $segment)))}]
+set driver_net [output_net $core_root]
+set trunk_nets {}
+for {set step 0} {$step < $trunk_steps} {incr step} {
+  set fraction [expr {double($step) / $trunk_steps}]
+  set location [list \
+    [expr {round([lindex $root_location 0] + $fraction * ([lindex $top_location 0] - [lindex $root_location 0]))}] \
+    [expr {round([lindex $root_location 1] + $fraction * ([lindex $top_location 1] - [lindex $root_location 1]))}]]
+  set driver_net [clock_buffer sg13g2_buf_16 "clock_trunk_$step" $location $driver_net]
+  lappend tree_nets $driver_net
+  lappend trunk_nets $driver_net
+}
+foreach term [$top_input getITerms] {
+  move_load $term $driver_net
+}
+odb::dbNet_destroy $top_input
 
 # TEST CLOCK LEGS
 # In scan_shift the afe and host registers shift on the core clock through the test leg of their
-# muxes, so each test leg has a tap of its own beside its mux.
+# muxes, behind the side domain's own tree. Each leg therefore takes its clock early, from the first
+# trunk node beside the muxes, through a buffer at the leg, and is padded up to the core later.
 foreach {name root} [list afe $afe_root host $host_root] {
   set leg [$root findITerm A1]
-  set location [term_location $leg]
-  tap_buffers "clock_test_$name" $location [branch $location] [list $leg]
+  set leg_net [clock_buffer sg13g2_buf_16 "clock_test_$name" [term_location $leg] [lindex $trunk_nets 0]]
+  move_load $leg $leg_net
   lappend clock_leaves [list test_$name $leg {}]
 }
 
 # SIDE DOMAINS
 # The afe and host domains get one root buffer at the centre of their registers, driving their
-# gates and a buffer for the free sinks.
+# gates and a buffer for the free sinks, seven loads to a tap buffer.
+proc tap_buffers {name location input_net loads} {
+  set index 0
+  for {set first 0} {$first < [llength $loads]} {incr first 7} {
+    set net [clock_buffer sg13g2_buf_16 "${name}_$index" $location $input_net]
+    foreach term [lrange $loads $first [expr {$first + 6}]] {
+      move_load $term $net
+    }
+    incr index
+  }
+}
+
 set side_nets {}
 foreach {name root} [list afe $afe_root host $host_root] {
   lassign [sink_groups [output_net $root]] side_gates side_free side_other
@@ -480,7 +553,7 @@ foreach {name root} [list afe $afe_root host $host_root] {
   foreach gate $side_gates {
     lappend sinks {*}[input_loads [output_net $gate]]
   }
-  set location [centroid $sinks]
+  set location [term_centroid $sinks]
   foreach gate $side_gates {
     $gate setLocation {*}$location
     $gate setPlacementStatus PLACED
@@ -503,17 +576,17 @@ foreach {name root} [list afe $afe_root host $host_root] {
 }
 
 # NON-DEFAULT RULE
-# The trunk and branches take double width and spacing on the upper routing layers.
+# The trunk and the distribution tree take double width and spacing on the upper routing layers.
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
-foreach net [concat $trunk_nets $branch_nets $side_nets] {
+foreach net [concat $tree_nets $side_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 global_connect
 
 # TREE BUILDER
-# The builder works only below the taps: on each gated net, each free-sink net and the mac_clk
-# buffer. The trunk and taps above them stay as built here.
+# The builder works only below the taps: on each gated leaf net, each free-sink net and the mac_clk
+# buffer. The trunk, the tree and the taps above them stay as built here.
 set leaf_names {}
 foreach leaf $clock_leaves {
   set net [lindex $leaf 2]
@@ -521,6 +594,6 @@ foreach leaf $clock_leaves {
     lappend leaf_names [$net getName]
   }
 }
-utl::info FLW 922 "Trunk: $trunk_steps segments, $branch_count branch repeaters, [llength $taps] taps, [llength $leaf_names] leaf nets."
+utl::info FLW 922 "Tree: $trunk_steps trunk segments, $top_parts arms at the top, [llength $taps] taps, [llength $leaf_names] leaf nets."
 set ::env(CTS_ARGS) [list -clk_nets [join $leaf_names " "] -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 100 -repair_clock_nets]
