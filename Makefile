@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 FLOW_SDC := constraints/flow.sdc constraints/func_hi.sdc
-NETLIST_INPUTS = $(DESIGN_JSON) $(RTL_FILES)
+NETLIST_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/array_registers.tcl
 SYNTH_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC)
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/floorplan_core.tcl flow/make_tracks.tcl flow/fastroute.tcl \
   flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_check.tcl \

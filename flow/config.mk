@@ -40,6 +40,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIER_SEPARATOR = /
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/array_registers.tcl
 
 # Scan replacement and the lockup latches pick these cells themselves.
 export DONT_USE_CELLS = sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
