@@ -151,6 +151,18 @@ if {[llength $repair_buffers] > 0} {
   remove_buffers {*}$repair_buffers
 }
 
+# MUXES AT THE CLOCK PINS
+# Placement spread the mux cells along the south edge, up to 330 um from the clock pins, which put
+# 0.08 pF of wire on clk_hi and 0.06 pF between the muxes. The cells of both muxes move beside the pins.
+set pin_box [[lindex [[$block findBTerm clk_hi] getBPins] 0] getBBox]
+set mux_location [list [$pin_box xMin] [expr {[$core yMin] + 4 * $dbu}]]
+foreach inst [$block getInsts] {
+  if {[string match {u_rate_mux\/*} [$inst getName]] || [string match {u_test_mux\/*} [$inst getName]]} {
+    $inst setLocation {*}$mux_location
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # SINK GROUPS
 # Each clock gate with its registers is one group; registers, latches and SRAMs on the root net are
 # the free sinks.
@@ -595,5 +607,7 @@ foreach leaf $clock_leaves {
   }
 }
 utl::info FLW 922 "Tree: $trunk_steps trunk segments, $top_parts arms at the top, [llength $taps] taps, [llength $leaf_names] leaf nets."
+# The builder's wire repair is left off. It put two repeaters on one arm of the tree and none on the
+# others, which the leaves below that arm then paid for.
 set ::env(CTS_ARGS) [list -clk_nets [join $leaf_names " "] -sink_clustering_enable -sink_clustering_size 8 \
-  -distance_between_buffers 100 -repair_clock_nets]
+  -distance_between_buffers 100]
