@@ -75,8 +75,8 @@ dict for {name sinks} $far_sinks {
   # The buffer is made in the database, since insert_buffer stops on a division by zero while it
   # places the new cell (dpl::Opendp::pointOffMacro) in this session.
   set tree_net [sta::sta_to_db_net [get_nets $name]]
-  set leaf [odb::dbInst_create $block $leaf_master clock_leaf_$leaf_index]
-  set leaf_net [odb::dbNet_create $block clock_leaf_net_$leaf_index]
+  set leaf [odb::dbInst_create $block $leaf_master clock_sink_buffer_$leaf_index]
+  set leaf_net [odb::dbNet_create $block clock_sink_net_$leaf_index]
   $leaf_net setSigType CLOCK
   foreach sink $sinks {
     set iterm [sta::sta_to_db_pin $sink]
