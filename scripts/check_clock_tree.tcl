@@ -117,6 +117,72 @@ if {[catch {
         puts [format "  %.3f ns %s" $latency $name]
     }
 
+    # SEGMENTS
+    # The path to the latest and the earliest pin is walked back to the port, and each stage is
+    # counted to the part of the tree that its cell belongs to. A stage's time is its output's arrival
+    # from the rising edge at the port, rising or falling after the NAND stages of the muxes.
+    proc pin_time {pin} {
+        global core_clock edge_time
+        set time 0.0
+        foreach edge {rise fall} {
+            set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp {^\S+ \S+ [v^]max (\S+) \^ \(clock prop\)} [$path tag] -> clock] && $clock eq $core_clock} {
+                    set time [expr {max($time, ([$path arrival] - $edge_time) * 1e9)}]
+                }
+            }
+            $paths finish
+        }
+        return $time
+    }
+    proc segment_of {cell master} {
+        foreach {pattern segment} {
+            u_rate_mux/* muxes u_test_mux/* muxes clock_trunk_* trunk clock_tree_* tree
+            clock_tap_* tap clock_pad_* pads clock_test_* test_leg clock_leaf_* leaf
+            clock_free_* leaf clock_sink_buffer_* leaf clkbuf_* below clock_mac* mac
+        } {
+            if {[string match $pattern $cell]} { return $segment }
+        }
+        if {$master eq "sg13g2_slgcp_1"} { return gate }
+        return other
+    }
+    proc segments {sink} {
+        set stages {}
+        set pin [get_pins $sink]
+        while {1} {
+            set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            if {[llength $drivers] != 1} { break }
+            set driver [lindex $drivers 0]
+            set cell [get_full_name [$driver instance]]
+            set master [get_property [$driver instance] ref_name]
+            set input ""
+            foreach candidate [get_pins -of_objects [$driver instance] -filter "direction==input"] {
+                if {[llength [get_property $candidate clocks]] > 0} { set input $candidate; break }
+            }
+            if {$input eq ""} { break }
+            set stages [linsert $stages 0 [list [segment_of $cell $master] [pin_time $driver]]]
+            set pin $input
+        }
+        set line ""
+        set previous 0.0
+        set current ""
+        set start 0.0
+        foreach stage $stages {
+            lassign $stage segment time
+            if {$segment ne $current} {
+                if {$current ne ""} { append line [format " %s %.3f" $current [expr {$previous - $start}]] }
+                set current $segment
+                set start $previous
+            }
+            set previous $time
+        }
+        if {$current ne ""} { append line [format " %s %.3f" $current [expr {$previous - $start}]] }
+        return $line
+    }
+    puts "Segments to the latest pin $latest_pin:[segments $latest_pin]"
+    puts "Segments to the earliest pin $earliest_pin:[segments $earliest_pin]"
+
     # RESULT
     set failed [expr {$skew > $skew_limit || $insertion > $insertion_limit}]
     set notes {}
