@@ -512,29 +512,57 @@ ports.
 Clock tree as built
 -------------------
 
-The flow builds the core tree in three parts, in the clock tree stage.
+The flow builds the core tree in the clock tree stage, from the leaves up.
 
-- The trunk is a chain of buf_16 repeaters, one every 700 um of Manhattan length, from the test mux
-  output toward the farthest of 16 taps. The taps sit at the centres of k-means clusters of every core
-  register. Each tap hangs off the nearest trunk node, with a repeater every 700 um, and drives at most
-  seven loads through each of its buffers, so that no clock net exceeds the kit's fanout of 8.
-- Every clock gate with more than 512 sinks is cloned, its sinks split in halves across their wider
-  side. A gate stands at the centre of its own registers and takes its clock from the nearest tap. The
-  free-running registers of a cluster hang on one buffer at the tap.
-- The tree builder works only on the gated nets and the free-sink nets below the taps. The leaves are
-  then measured at the slow corner and padded with buf_2 stages in front of their gate or buffer, until
-  each arrives with the latest. The test legs of the afe and host muxes are padded the same way, so that
-  those registers shift with the core in scan_shift.
+- Leaf clusters. The core is cut into cells at every macro edge, and cells wider than 400 um or taller
+  than 300 um are cut again. A cell lies wholly inside a macro or wholly outside, so no cluster
+  straddles an SRAM. A cell with fewer than 40 sinks joins the smallest neighbour that shares an edge
+  with it. An SRAM counts where its clock pin is, on its bottom edge.
+- Leaves. Each clock gate gets a clone at the tap for every 64 of its registers in a cluster, and the
+  free-running registers of a cluster hang on buf_16 leaves of up to 64 sinks. Each SRAM clock pin is a
+  leaf of its own. Every gate drives one buf_16, and the tree builder puts two levels of fanout 8 below
+  that buffer. Once the builder has placed its buffers, each gate moves beside its leaf buffer.
+- Taps. The tap of a cluster stands at the centre of its sinks and drives its leaves through buf_16
+  tap buffers of eight loads each, so that no clock net exceeds the kit's fanout of 8.
+- Distribution. Three levels of buf_16 reach the taps. At each level the taps are split four ways by
+  halving along the wider side of their spread twice, each node stands at the centre of its children,
+  and the top node takes as many arms as the tap count needs.
+- Trunk. Both muxes sit beside the clock pins, and buf_16 repeaters about 1 mm apart carry the clock
+  from the test mux to the top node.
 
-Two registers take their clock elsewhere. The rate select register is clocked from the first trunk
-node, since it feeds the leg synchronizers of the rate mux, which sample on the port clock at the root.
-mac_clk leaves through a buffer at its pin, fed from the tap nearest the pin. The trunk nets carry a
-rule of double width and spacing on Metal4 and Metal5, and every clock net is routed on Metal3 to
-Metal5.
+The leaves are then measured at the slow corner and padded with buf_2 stages in front of their gate
+or buffer, up to a fixed target of 2.6 ns on the flow's placement estimate (GEODE_CLOCK_TARGET). A
+leaf later than the target keeps its arrival. The test legs of the afe and host muxes take their
+clock from the first trunk node and are padded to the same target, so that those registers shift with
+the core in scan_shift. The rate select register is clocked from a leaf like every core register.
+mac_clk leaves through a buffer at its pin, fed from the nearest tap. The trunk and distribution nets
+carry a rule of double width and spacing on Metal4 and Metal5.
 
-After detailed routing, the closing repair in the router's session gives the registers of a leaf
-net that see more than 120 ps of clock slew at the slow corner a buf_16 at their centre. These are
-leaves whose buffer the tree builder left across an SRAM from its registers.
+After detailed routing, the closing repair in the router's session gives the registers of a leaf net
+that see more than 120 ps of clock slew at the slow corner a buf_16 at their centre.
+
+Clock budget
+------------
+
+The budget runs from the clock pins to the clock pin of the latest flop or SRAM, at the slow corner
+with the 1.05 late derate. The clock tree check walks the paths to the latest and the earliest pin of
+each mode and corner and gives the time spent in each segment, and each run record lists them.
+
+=========================================  ========  ===================================================
+segment                                    budget    what it holds
+=========================================  ========  ===================================================
+rate and test muxes                        0.30 ns   four nand2_2 stages beside the clock pins
+trunk                                      0.30 ns   two buf_16 repeaters to the top node
+distribution                               0.75 ns   three buf_16 levels
+tap buffer                                 0.15 ns   one buf_16 at the tap
+gate and leaf buffer                       0.40 ns   slgcp_1 beside one buf_16
+below the leaf buffer                      0.45 ns   two levels of the tree builder
+pads                                       0.35 ns   buf_2 stages up to the target, on early leaves only
+total                                      2.70 ns   against the 3.0 ns limit
+=========================================  ========  ===================================================
+
+A leaf with no gate or with few sinks arrives early, and its pads bring it up to the target. The
+spread left after padding is the skew, which the budget holds under 0.3 ns against the 0.6 ns limit.
 
 Unit notes
 ----------

@@ -202,8 +202,25 @@ foreach domain {core afe host} {
 estimate_parasitics -placement
 spread core
 set offset $core_pin_offset
+# The side registers are taken at their latest pin, not at the mean of a leaf. The mean of four sinks
+# put the host side 0.2 ns late in scan_shift, since its gated leaf spreads more than the core's.
+proc domain_latest {domain} {
+  global clock_leaves
+  set latest 0.0
+  foreach leaf $clock_leaves {
+    lassign $leaf leaf_domain term net
+    if {$leaf_domain ne $domain} {
+      continue
+    }
+    foreach sink [leaf_sinks $net] {
+      set latest [expr {max($latest, [pin_arrival $sink])}]
+    }
+  }
+  return $latest
+}
+
 foreach {domain mux} [list afe {u_afe_clock_mux\/mux} host {u_host_clock_mux\/mux}] {
-  set side_latest [lindex [spread $domain] end]
+  set side_latest [domain_latest $domain]
   set leg [[cell_named $mux] findITerm A1]
   set functional [[cell_named $mux] findITerm A0]
   set leg_arrival [expr {[pin_arrival $leg] - $offset}]

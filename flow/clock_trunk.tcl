@@ -334,35 +334,55 @@ foreach cluster $clusters tap $taps {
   set loads {}
   set by_gate [dict create]
   set free {}
+  set sram_groups {}
+  set free_srams {}
   foreach entry $cluster {
     lassign $entry term location gate
-    if {$gate eq ""} {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      lappend sram_groups [list $gate [list $term]]
+    } elseif {$gate eq ""} {
       lappend free $term
     } else {
       dict lappend by_gate $gate $term
     }
   }
 
-  foreach gate_name [lsort [dict keys $by_gate]] {
-    set gate [cell_named $gate_name]
-    foreach terms [split_sinks [dict get $by_gate $gate_name] 64] {
-      if {![dict exists $gate_used $gate_name]} {
-        dict set gate_used $gate_name 1
-        set leaf_gate $gate
-      } else {
-        incr clone_count
-        set leaf_gate [new_cell sg13g2_slgcp_1 "clock_gate_clone_$clone_count" $tap]
-        foreach pin {CLK GATE SCE} {
-          [$leaf_gate findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        [$leaf_gate findITerm GCLK] connect [new_net "clock_gate_clone_$clone_count"]
-      }
-      lappend loads [gate_leaf $leaf_gate "clock_leaf_${cluster_index}_[llength $loads]" $tap $terms]
+  # Each SRAM clock pin is a leaf of its own, so that the balance sees and pads it. Beside registers
+  # on one leaf it arrived 0.2 ns early, since the builder gives a macro its own short branch.
+  set groups {}
+  dict for {gate_name terms} $by_gate {
+    foreach part [split_sinks $terms 64] {
+      lappend groups [list $gate_name $part]
+    }
+  }
+  foreach group $sram_groups {
+    lassign $group gate_name terms
+    if {$gate_name eq ""} {
+      lappend free_srams $terms
+    } else {
+      lappend groups $group
     }
   }
 
+  foreach group [lsort -index 0 $groups] {
+    lassign $group gate_name terms
+    set gate [cell_named $gate_name]
+    if {![dict exists $gate_used $gate_name]} {
+      dict set gate_used $gate_name 1
+      set leaf_gate $gate
+    } else {
+      incr clone_count
+      set leaf_gate [new_cell sg13g2_slgcp_1 "clock_gate_clone_$clone_count" $tap]
+      foreach pin {CLK GATE SCE} {
+        [$leaf_gate findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$leaf_gate findITerm GCLK] connect [new_net "clock_gate_clone_$clone_count"]
+    }
+    lappend loads [gate_leaf $leaf_gate "clock_leaf_${cluster_index}_[llength $loads]" $tap $terms]
+  }
+
   set part_index 0
-  foreach terms [split_sinks $free 64] {
+  foreach terms [concat [split_sinks $free 64] $free_srams] {
     if {[llength $terms] == 0} {
       continue
     }

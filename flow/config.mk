@@ -86,7 +86,7 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/dout_registers.tcl
 # are balanced in clock_balance.tcl before the SDC is read again.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export GEODE_TREE_SDC = $(PROJECT_ROOT)/constraints/flow_tree.sdc
-export GEODE_CLOCK_TARGET = 2.4
+export GEODE_CLOCK_TARGET = 2.6
 export HOLD_SLACK_MARGIN = 0.03
 
 # Port budgets follow the built tree, so timing is repaired only after the tree's SDC is read.
