@@ -287,4 +287,6 @@ signoff: final
 
 include flow/checks.mk
 
+include flow/views_readback.mk
+
 include flow/sim_checks.mk
