@@ -11,6 +11,27 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(GEODE_CONSTRAINTS)/$view_mode.sdc
 set_propagated_clock [all_clocks]
 
+# VIEW HEADERS
+# Each view opens with a comment that names what it rests on. The file is rewritten through a copy,
+# since the SPEF views are about 100 MB.
+proc prepend_comment {file marker lines} {
+  set copy [open $file.comment w]
+  foreach line $lines {
+    puts $copy [string trim "$marker $line"]
+  }
+  set original [open $file]
+  fcopy $original $copy
+  close $original
+  close $copy
+  file rename -force $file.comment $file
+}
+
+set libraries [lsort [lmap library [get_libs *] {get_name $library}]]
+set sram_libraries [lsearch -all -inline $libraries RM_IHPSG13_*]
+set abstract_note [list \
+  "The extraction sees each SRAM as its LEF abstract only, so the coupling of the block's wires to the" \
+  "SRAMs' own metal is left out. Figures that rest on these parasitics are estimates near the SRAMs."]
+
 # PARASITICS
 # The rule file is nominal, and each corner scales it as sign-off does.
 define_process_corner -ext_model_index 0 X
@@ -25,19 +46,59 @@ if {$view_mode eq "func_hi"} {
 }
 write_spef $spef
 read_spef $spef
+if {$view_mode eq "func_hi"} {
+  prepend_comment $spef // [concat \
+    [list "Parasitics of geode_rxbb at the $view_corner corner, from the kit's nominal extraction rules with" \
+      "resistance and capacitance scaled by $factor."] \
+    $abstract_note \
+    [list "The antenna diodes are in it, as in the netlist view."]]
+}
 
 # TIMING VIEW
 # The model carries the tree's insertion delay, not the source latency. The clock ports take an ideal
 # edge, since the driving cell of the SDC would otherwise be counted into every arc.
 set_clock_latency -source 0 [all_clocks]
 set_input_transition 0 [get_ports {clk_hi clk_lo afe_clk host_clk scan_clk}]
-write_timing_model -library_name geode_rxbb_${view_mode}_$view_corner -cell_name geode_rxbb \
-  $views/geode_rxbb_${view_mode}_$view_corner.lib
+set model $views/geode_rxbb_${view_mode}_$view_corner.lib
+write_timing_model -library_name geode_rxbb_${view_mode}_$view_corner -cell_name geode_rxbb $model
+set model_note [concat \
+  [list "Timing model of geode_rxbb in $view_mode at the $view_corner corner, an estimate near the SRAMs." \
+    "Libraries: [join $libraries {, }]." \
+    "Parasitics: the $view_corner SPEF view."] \
+  $abstract_note]
+if {$view_corner eq "fast"} {
+  lappend model_note "The kit characterises its SRAMs at -55 C for the fast corner and its cells at -40 C."
+}
+lappend model_note "mac_clk has no arc from the clock pins in this model, and its own arcs refer to mac_clk."
+prepend_comment $model "" [concat [list "/*"] $model_note [list "*/"]]
 
 if {$view_corner eq "typ"} {
-  write_sdc -no_timestamp $views/geode_rxbb_$view_mode.sdc
+  set sdc $views/geode_rxbb_$view_mode.sdc
+  write_sdc -no_timestamp $sdc
+  prepend_comment $sdc # [list \
+    "Constraints of geode_rxbb in $view_mode, written with the clock tree built." \
+    "The port delays count from the edge at the clock ports. The sign-off constraints count them from" \
+    "the mean clock arrival at the block's registers, so the two differ by that arrival at each port."]
 }
 if {$view_mode eq "func_hi" && $view_corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $views/geode_rxbb.lef
-  write_verilog -remove_cells [find_physical_only_masters] $views/geode_rxbb.v
+  set lef $views/geode_rxbb.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  prepend_comment $lef # [list \
+    "Abstract of geode_rxbb. Signal pins are on Metal2 on the south edge and on Metal3 on the west and" \
+    "east edges. VDD and VSS are on TopMetal2. Every layer from Metal1 to TopMetal2 carries an" \
+    "obstruction over the area that the block occupies."]
+
+  # The antenna diodes stay in the netlist, since the SPEF views load their pins.
+  set left_out {}
+  foreach master [find_physical_only_masters] {
+    if {[[[ord::get_db] findMaster $master] getType] ne "CORE_ANTENNACELL"} {
+      lappend left_out $master
+    }
+  }
+  set netlist $views/geode_rxbb.v
+  write_verilog -remove_cells $left_out $netlist
+  prepend_comment $netlist // [list \
+    "Final netlist of geode_rxbb without its fill and tap cells. The antenna diodes are kept." \
+    "SRAMs: [join [lmap library $sram_libraries {regsub {_(slow|typ|fast)_.*$} $library {}}] {, }]," \
+    "the kit's macros, simulated with the kit's Verilog models."]
 }
