@@ -88,6 +88,8 @@ dict for {name direction} $liberty_pins {
   }
 }
 
+puts "RESULT pins [dict size $lef_pins] LEF, [dict size $liberty_pins] Liberty, [dict size $netlist_pins] netlist"
+
 # MODE CONSTRAINTS
 # The mode's own SDC applies at the harness ports, which carry the block's pin names. Its case analysis
 # on pins inside the block is already in the model, and current_design names the block, so those lines

@@ -103,8 +103,8 @@ for session in args.models:
     missing = require(*inputs, "geode_rxbb.v")
     constants = constant_pins(views / liberty) if not missing else set()
     faults, notes, figures = read_session(work / f"model_{session}.log", constants)
-    summary = (f"setup {figures.get('setup_slack_ns', '?')} ns, hold {figures.get('hold_slack_ns', '?')} ns "
-               f"at the harness ports")
+    summary = (f"pins {figures.get('pins', '?')}; setup {figures.get('setup_slack_ns', '?')} ns, "
+               f"hold {figures.get('hold_slack_ns', '?')} ns at the harness ports")
     record(f"model {session}", inputs, missing + faults, notes, summary)
 
 # NETLIST WITH EACH SDC AND SPEF
