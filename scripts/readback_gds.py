@@ -46,6 +46,7 @@ layout = db.Layout()
 layout.read(args.gds)
 tops = [cell.name for cell in layout.top_cells()]
 print(f"READ gds {args.gds}, {layout.cells()} cells, top cells {' '.join(tops)}, dbu {layout.dbu}")
+print(f"RESULT cells {layout.cells()}")
 if tops != ["geode_rxbb"]:
     print(f"MISSING top cell geode_rxbb alone, found {' '.join(tops) or 'none'}")
 top = layout.cell("geode_rxbb")

@@ -122,7 +122,8 @@ for session in args.netlists:
 # LAYOUT
 if args.gds:
     faults, notes, figures = read_session(work / "gds.log")
-    summary = f"extent {figures.get('extent_um', '?')}; {figures.get('sram', 'no SRAM read')}"
+    summary = (f"{figures.get('cells', '?')} cells, extent {figures.get('extent_um', '?')}; "
+               f"{figures.get('sram', 'no SRAM read')}")
     record("gds", ["geode_rxbb.gds"], require("geode_rxbb.gds") + faults, notes, summary)
 
 # FILES NAMED BY THE SDC VIEWS

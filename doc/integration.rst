@@ -1,0 +1,371 @@
+Geode-RXBB integration notes
+============================
+
+Geode-RXBB (block ``geode_rxbb``) is the two-antenna MR-OFDM receive baseband of the collector chip. It
+is one flat hard block of 2,381.28 x 1,848.42 um in IHP SG13G2, with ten single-port SRAMs inside, a
+supply ring and grid of its own, and every signal routed on Metal2 to Metal5. Samples enter on the west
+edge, decoded bytes leave on the east edge, the register port sits on the south edge, and the clocks,
+reset and scan pins stand together near the southwest corner.
+
+These notes are for the chip's integration team. What the block does at its ports, its registers and
+its resets is specified in the interface notes (Geode-RXBB interface, all sections), and these notes
+refer to them rather than repeat them. Measured figures come from run r10 (commit bd79c6a, the routed
+design without the closing repair, described in its run record) and say which parasitics they rest on.
+The design is not signed off, and the open items that matter at the chip level are named where they
+apply. The RTL has changed since r10 in the clock muxes and the scheduler's sample count input, so a
+later run moves the timing figures.
+
+Pins
+----
+
+All 185 signal pins are 0.20 by 0.72 um, on Metal2 on the south edge and on Metal3 on the west and east
+edges. The supplies are the block's TopMetal2 lines (see Power below).
+
+=========  ===============  ====  =======  ==================================================================
+side       interface        pins  layer    pins and their place along the edge (r10)
+=========  ===============  ====  =======  ==================================================================
+west       channelizer      69    Metal3   afe_data[63:0] and afe_chan[1:0] at y 1,448.6 to 1,707.3 um,
+                                           afe_valid at 1,258.7, afe_clk at 1,142.0, afe_rst_n at 1,069.7
+east       MAC stream       16    Metal3   upward from y 150.8 um at a 0.84 um pitch: mac_valid, mac_ready,
+                                           mac_first, mac_last, mac_error, mac_chan[0:1], mac_data[0:3],
+                                           mac_clk, mac_data[4:7], up to y 163.4 um
+south      register port    78    Metal2   host_*, from x 400.8 to 1,102.6 um (host_clk at 699.4)
+south      clocks, reset,   22    Metal2   eastward from x 273.1 um at a 0.96 um pitch: clk_hi, clk_lo,
+           test                            scan_clk, rst_n, test_mode, scan_en, scan_in[0:7], scan_out[0:7],
+                                           up to x 293.3 um
+=========  ===============  ====  =======  ==================================================================
+
+The pin script (flow/pins.tcl) fixes the regions and the order. The channelizer bus may stand anywhere
+from 45% of the height up to 60 um below the north edge. The MAC stream keeps its order, with mac_clk in
+the middle of the stream pins, between 150 um and 40% of the height on the east edge. The register port
+stays between 400 um and 75% of the width on the south edge, and the clock, reset and scan group keeps
+its order within 60 to 300 um of the southwest corner, beside both clock muxes inside. A later run
+places the pins again inside these regions, so the chip's routing should take the positions from the
+delivered LEF.
+
+Clocks
+------
+
+=========  ===================  ================================  ==========  =======  ==================================
+clock      pin                  source                            period      setup    clocks
+                                                                  (ns)        unc.
+=========  ===================  ================================  ==========  =======  ==================================
+clk_hi     clk_hi               the chip's PLL                    8.333       0.25     the core in func_hi (120 MHz)
+clk_lo     clk_lo               the chip's PLL, rising edges on   16.666      0.5      the core in func_lo (60 MHz)
+                                every other clk_hi rising edge
+scan_clk   scan_clk             the tester                        40.0        1.2      every register in scan_shift
+afe_clk    afe_clk              the channelizer, asynchronous     31.25       0.9375   the input FIFO's write side
+host_clk   host_clk             the register port's host,         20.0        0.6      the host side of the register port
+                                asynchronous
+mac_clk    mac_clk (output)     the core clock, forwarded         the mode's  as the   the MAC
+                                                                  core clock  core
+=========  ===================  ================================  ==========  =======  ==================================
+
+Hold uncertainty is 0.05 ns on every clock. clk_hi and clk_lo meet in the glitch-free rate mux and
+scan_clk joins through the test mux, both near the clock pins, and the mux output is the root of one
+core tree (Geode-RXBB specification, Clocks, resets and scan). The specification's limits give clk_lo as
+16.667 ns, and the constraints use 16.666 ns, exactly twice clk_hi, so that the timer finds a common
+period for the paths between them.
+
+The port budgets below count from the mean clock arrival at the block's registers. That arrival is
+measured from the clock pin:
+
+=======================  ========  ========  ========
+clock in its mode (ns)   slow      typical   fast
+=======================  ========  ========  ========
+clk_hi in func_hi        3.440     2.237     1.563
+clk_lo in func_lo        3.431     2.232     1.560
+scan_clk in scan_shift   3.096     2.024     1.420
+afe_clk in func_hi       1.357     0.876     0.596
+host_clk in func_hi      1.087     0.697     0.468
+=======================  ========  ========  ========
+
+These figures are sign-off's, on its own extraction of r10 at each corner (the kit's rules scaled by
+1.12, 1.0 and 0.88). The core tree does not meet its own limits yet. On r10 the latest core sink
+arrives 4.364 ns after clk_hi at the slow corner, against 3.0 ns, with 3.536 ns of skew against 0.6 ns
+(the clock tree check, on extracted parasitics). The chip's clock tree should take the block's clock
+pins as sinks with these delays and no more than balance them. It cannot repair skew inside the block.
+
+Port budgets
+------------
+
+Each mode's constraints (constraints/func_hi.sdc, func_lo.sdc and scan_shift.sdc) set these external
+delays, in ns. An input's delay is the time that the chip takes from its reference edge to the pin, and
+an output's delay is what the chip needs after the pin before its own capturing edge.
+
+================================================  ======================  ==========  ==========  ==========
+ports                                             reference edge          func_hi     func_lo     scan_shift
+================================================  ======================  ==========  ==========  ==========
+afe_valid, afe_chan, afe_data (in)                mean afe_clk arrival    1.0, 14.0   1.0, 14.0   0, 16.0
+host_req, host_we, host_addr, host_wdata (in)     mean host_clk arrival   0, 9.0      0, 9.0      0, 16.0
+host_ack, host_rdata, host_irq (out)              mean host_clk arrival   0, 9.0      0, 9.0      0, 16.0
+mac_ready (in)                                    mac_clk at its pin      0, 3.334    0, 6.667    0, 16.0
+mac_valid, mac_data, mac_chan, mac_first,         mac_clk at its pin      0, 3.334    0, 6.667    0, 16.0
+mac_last, mac_error (out)
+mac_clk (out)                                     mean core arrival       -3.334,     -6.667,     -16.0,
+                                                                          3.334       6.667       16.0
+rst_n, afe_rst_n, host_rst_n, scan_in (in)        mean core arrival       0, 3.334    0, 6.667    0, 16.0
+scan_en (in)                                      mean scan_clk arrival   held low    held low    0, 16.0
+scan_out (out)                                    mean core arrival       0, 3.334    0, 6.667    0, 16.0
+================================================  ======================  ==========  ==========  ==========
+
+Each cell gives the minimum and the maximum. In scan_shift every port is timed against scan_clk, and
+mac_clk forwards scan_clk. The 40% budgets are 40% of the mode's core period, and 9 ns and the
+channelizer's 1 to 14 ns are the specification's own figures.
+
+Outside these budgets the block assumes the following, in every mode.
+
+- Every input, the clock pins among them, is driven as by an sg13g2_buf_4, and every output drives
+  30 fF.
+- The clock pins take ideal edges. Jitter and the chip's own skew between clk_hi and clk_lo must fit in
+  the setup uncertainty above.
+- afe_clk and host_clk need no relation to the core clocks. Their crossings are synchronized inside,
+  and the constraints bound each crossing to one core period.
+- The resets are asynchronous. Each reset path inside is bounded to one core period from the pin, the
+  pin budget included, and has no hold relation to any clock.
+- test_mode and scan_en are held low in operation, where the constraints treat them as constants.
+  test_mode is high for the whole of a scan test.
+- The MAC is clocked from mac_clk as it leaves the pin, and samples the stream against nothing else.
+  mac_clk itself stays within 40% of a core period of the core registers' mean clock arrival.
+
+The SDC views do not carry the reference edges of the table. write_sdc drops the reference pins, so
+in the views every port delay counts from the edge at the clock pin, and the two differ by the mean
+arrival above at each port. Read back with the netlist and the slow SPEF view, the func_hi view gives
+-1.750 ns of setup slack (sign-off on its own extraction, -1.740 ns), but -3.145 ns of hold slack
+at the input ports, where the capturing register's clock arrives 3.5 ns after the edge at the pin.
+The chip's constraints should therefore take the budgets from this table, not from the SDC views.
+
+Reset and rate switch
+---------------------
+
+After power-up the chip holds rst_n, afe_rst_n and host_rst_n low for at least the minimum lengths of
+the interface notes (Geode-RXBB interface, Resets), with clk_hi, clk_lo, afe_clk and host_clk running.
+The minimums cover three cycles of the slowest clock that each reset clears and the input FIFO's release
+handshake through both of its clocks, so the clocks must run for the whole of that time. The resets may
+be released in any order, since each is synchronized in its own clock. The block then runs at 120 MHz
+with every channel disabled, and the host programs it through the register port, last of all the
+channel enables in CTRL.
+
+A rate switch is a CTRL write, carried out by the block itself.
+
+1. The host writes CTRL.rate_low high, with at most two channels enabled in the same value.
+2. STATUS.rate_switch_busy rises. The scheduler lets the job in flight finish and starts no new one.
+3. The rate mux stops the old clock and starts the new one. mac_clk stays low during the gap, which
+   lasts well under a microsecond, and no pulse is shorter than half a clk_hi period.
+4. STATUS.rate_low_active follows the new clock, EVENT.rate_switched is set, busy falls and jobs
+   resume.
+
+The switch back is the same write with rate_low low. A third channel may be enabled only once the block
+is back at 120 MHz and no longer switching.
+
+A CTRL write is judged as a whole. The block refuses one that would leave more than two channels
+enabled while 60 MHz is requested, active or being switched to. CTRL then keeps its value and
+EVENT.ctrl_refused is set, and host_irq rises if that event is enabled. The interface notes give the
+rules for requests that meet a switch (Geode-RXBB interface, Meeting requests and Rate change).
+
+For the chip this means three things.
+
+- clk_hi and clk_lo must both run through every switch, since the glitch-free mux hands over on edges
+  of both legs.
+- The channelizer keeps sending. The input FIFO covers the gap, and there is no back-pressure.
+- The MAC sees mac_clk pause low and then continue at the new rate. Its clocking must accept the pause.
+
+The zero-delay gate-level rate switch on the r10 netlist measured a shortest mac_clk pulse of
+4,166.5 ps in both directions. It has no cell delays, so it cannot show a pulse narrowed by the tree.
+
+Power
+-----
+
+The block has one supply, VDD at a nominal 1.2 V, and its ground VSS. Both pins are the block's horizontal
+TopMetal2 lines, which run across the block from x 3.16 to 2,378.12 um.
+
+=====  =====  =========================================================================================
+net    lines  shapes on TopMetal2 (r10)
+=====  =====  =========================================================================================
+VDD    25     23 straps 2.2 um wide, and the outer ring lines, 10 um wide, at y 5.02 and 1,833.4 um
+VSS    26     24 straps 2.2 um wide, and the inner ring lines, 10 um wide, at y 20.02 and 1,818.4 um
+              (from x 18.16 to 2,363.12 um)
+=====  =====  =========================================================================================
+
+The straps alternate between VDD and VSS every 37.8 um. Inside, TopMetal1 straps at a 75.6 um pitch
+and the TopMetal1 ring lines join the TopMetal2 lines to the Metal1 rails, and Metal5 stripes every
+16 um over each SRAM join its Metal4 supply pins to TopMetal1 (flow/pdn.tcl). TopMetal2 is the kit's
+top layer, so the chip's grid meets the block on TopMetal2 only, either at the ends of these lines on
+the west and east edges or with lines of the same net drawn over them.
+
+The static IR drop of r10 is 0.116% on VDD (1.40 mV, worst at clkbuf_5_2__f_clock_free_11_regs near
+x 2,017, y 1,035 um) and 0.110% on VSS (1.32 mV). Sign-off analysed the grid's own wires at 1.2 V with
+the workload's power at the typical corner (32.61 mW in func_hi, from activity without cell delays,
+about 27 mA), with an ideal supply over every TopMetal2 pin shape. No SPEF enters this figure. The SRAMs
+enter as their LEF supply pins, so the drop inside them is not in it.
+
+The specification's limit of 3% per rail covers the chip's whole drop, from the supplies to the cells,
+and the levels' drops add. The block uses 0.116% on VDD and 0.110% on VSS, and leaves 2.884% (34.6 mV)
+and 2.890% (34.7 mV) to the chip's grid, package and pads above the block's pins. The ideal supply
+along the whole of each line is the optimistic part of the block's figure. Fed only at both ends, a
+2.2 um strap of 2,375 um has about 15.7 ohm end to end, and with about 1.1 mA a line our arithmetic
+adds some 2 mV at mid-block. That figure is not measured, and the chip's own analysis should take the
+block's lines as they are fed.
+
+Routing over the block
+----------------------
+
+The LEF view obstructs every layer from Metal1 to TopMetal2 over x 0 to 2,381.28 um and y 0 to
+1,843.4 um (r10), so no chip wire crosses the block on any layer. The r10 layout routes no signal on
+TopMetal1 or TopMetal2, and the block has no feedthroughs.
+
+- The strip of 5.02 um along the north edge, above y 1,843.4 um, lies inside the outline but outside the
+  obstruction. The chip must keep it clear as well. A TopMetal2 line there would run beside the 10 um
+  VDD ring line closer than the 5 um of the kit's TM2.bR.
+- The block's 10 um ring lines stand 5.02 um inside the north and south edges. A chip TopMetal2 line
+  wider than 5 um that runs along those edges for over 50 um therefore meets TM2.bR only if it stays
+  outside the outline.
+- The signal pins are reached from outside the outline on their own layers.
+
+Scan test
+---------
+
+The flow swaps every flop for an sg13g2_sdfrbpq_1 but the clock mux legs and the synchronizers' first
+stages, and stitches 8 chains by placement, from scan_in[n] to scan_out[n].
+
+=====  ======  ========  ========================================================
+chain  length  lockups   clock roots on the chain (r10)
+=====  ======  ========  ========================================================
+0      1,301   1         the channelizer side's test mux, then the core clock
+1      1,302   0         the core clock
+2      1,301   0         the core clock
+3      1,302   0         the core clock
+4      1,302   0         the core clock
+5      1,301   0         the core clock
+6      1,302   0         the core clock
+7      1,302   1         the core clock, then the register port side's test mux
+=====  ======  ========  ========================================================
+
+The chains hold 10,413 scan flops (568 behind the channelizer side's mux, 9,798 on the core clock and 47
+behind the host side's mux). A lockup latch (sg13g2_dllrq_1) holds the bit where a chain passes from
+one clock root to another. Chain 7 ends on u_regs/host_side/host_rdata[8], so scan_out[7] also follows
+that register in operation, where nothing reads it.
+
+The test runs in scan_shift under these conditions.
+
+- test_mode is high for the whole test. It bypasses the reset synchronizers, moves the core to scan_clk
+  through the test mux, and puts the channelizer and register port sides on taps of the core tree.
+- clk_hi and clk_lo run while test_mode rises and rst_n is released, since the test mux hands over
+  from its clk_hi leg to scan_clk through the leg synchronizers, and the rate mux keeps running on them.
+- scan_en is high during the shift, which runs on scan_clk at 25 MHz. The resets are timed against
+  scan_clk like any input.
+
+The scan flush on the r10 final netlist, in simulation without delays, shifted every chain in its
+length (1,301 or 1,302 cycles) with 0 of 1,366 bits wrong in each chain. It waited 8 scan_clk cycles
+after the reset release before raising scan_en, and changed scan_in and sampled scan_out at the falling
+edge of scan_clk. The constraints hold shift only, and no capture mode is constrained.
+
+scan_shift is not closed on r10. Hold misses by 0.673 ns at the slow corner from the host side into
+u_regs (40 endpoints), recovery by 1.207 ns from rst_n to the test mux synchronizers, and those
+synchronizers sit 3.03 ns before the mean scan_clk arrival (signoff/pending).
+
+Views
+-----
+
+``make views`` writes the views from the final database into build/views. One session for each mode and
+corner writes its Liberty view, since a session with several corners would give the fast view the slow
+corner's clock-to-output times.
+
+==================  ===========================  ===========  ==========  ========================================
+view                file                         modes        corners     notes
+==================  ===========================  ===========  ==========  ========================================
+layout              geode_rxbb.gds               all          all         the kit's cell and SRAM layouts merged
+abstract            geode_rxbb.lef               all          all         pins, and obstructions on every layer
+netlist             geode_rxbb.v                 all          all         without fill and tap cells
+constraints         geode_rxbb_MODE.sdc          one each     all         written with the tree built
+parasitics          geode_rxbb_CORNER.spef       all          one each    estimate near the SRAMs
+timing              geode_rxbb_MODE_CORNER.lib   one each     one each    estimate near the SRAMs
+==================  ===========================  ===========  ==========  ========================================
+
+=======  ====================================  ================================  ===========
+corner   standard cells                        SRAMs                             RC scale
+=======  ====================================  ================================  ===========
+slow     sg13g2_stdcell_slow_1p08V_125C        RM_IHPSG13_1P_*_slow_1p08V_125C   1.12
+typ      sg13g2_stdcell_typ_1p20V_25C          RM_IHPSG13_1P_*_typ_1p20V_25C     1.0
+fast     sg13g2_stdcell_fast_1p32V_m40C        RM_IHPSG13_1P_*_fast_1p32V_m55C   0.88
+=======  ====================================  ================================  ===========
+
+Sign-off times each of func_hi, func_lo and scan_shift at all three corners. The typical corner also
+serves power and clock slew.
+
+SRAM models
+~~~~~~~~~~~
+
+The block uses four of the kit's single-port macros, RM_IHPSG13_1P_512x64, 256x32, 256x64 and 64x64
+(each _c2_bm_bist). For each the kit holds Liberty at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -55 C), a LEF abstract, a full GDS layout, a CDL netlist and a Verilog model. None of its
+timing is typical-only. What rests on an abstract follows.
+
+- The extraction sees each SRAM as its LEF abstract only. The coupling of the block's wires to the SRAMs'
+  own metal is therefore left out, and the SPEF views and the Liberty views timed over them are
+  estimates near the SRAMs.
+- The fast views pair the SRAMs at -55 C with the cells at -40 C, as the kit characterises them.
+- The IR drop figure stops at the SRAMs' LEF supply pins.
+- The GDS view carries the kit's full SRAM layouts. LVS (r10) and the DRC deck (r08) took the SRAMs as
+  black boxes, so the layout is checked outside them only, and the DRC deck has not run on r10.
+- The netlist names the SRAMs as the kit's cells, to be simulated with the kit's Verilog models.
+
+flow/views.tcl writes this in a comment at the head of each view, where the format has one (every view
+but the GDS).
+
+Views read back
+~~~~~~~~~~~~~~~
+
+``make views-readback`` reads every view once in a fresh tool session, as a chip team would, and writes
+build/views_readback/report.txt. It fails on any warning of a missing or unmatched object and on any
+session that does not finish. ``make views-readback-selftest`` plants four faults in a copy of the
+views (a LEF pin and a Liberty pin renamed, an SDC view that names a port the netlist lacks and sources
+a file, a GDS without its 64x64 SRAM) and requires each to be reported.
+
+- Each Liberty view, with the LEF and the mode's SDC view, in OpenROAD: a harness netlist instantiates
+  the block with every pin on a port of its name, and the session compares the pins of the netlist, the
+  LEF and the Liberty and times a few paths.
+- Each SDC view in OpenSTA, against the final netlist with the cell and SRAM Liberty of one corner and
+  the SPEF view of that corner (func_hi with slow, func_lo with typical, scan_shift with fast). It counts
+  unconstrained endpoints and unannotated drivers.
+- The GDS view in KLayout: its top cell, its extent against the LEF, and each SRAM placed as often as
+  the netlist has it, with the geometry of the kit's layout.
+- Each SDC view for any file that it names. The views name none, and sg13g2_buf_4 is the only library
+  cell that they name.
+
+The views of r10 read back as follows.
+
+==========================  ======  ==========================================================================
+sessions                    result  figures and faults (r10 views)
+==========================  ======  ==========================================================================
+Liberty with LEF, 9         FAIL    187 LEF pins, 187 Liberty pins and 185 netlist ports match. Each model
+                                    gives mac_clk arcs that refer to mac_clk itself and none from the clock
+                                    pins (STA-1212), so a generated mac_clk finds no path from its master
+                                    (STA-1062)
+netlist with SDC and SPEF,  FAIL    r10's netlist leaves out the 231 antenna diodes whose pins the SPEF
+3                                   views load: 1,309 warnings of a missing instance or net, 14 drivers
+                                    annotated in part. 0 unconstrained endpoints
+GDS, 1                      PASS    top cell geode_rxbb, 390 cells, extent equal to the LEF, SRAMs placed 5,
+                                    3, 1 and 1 times with the kit's geometry
+SDC files, 3                PASS    no file named
+==========================  ======  ==========================================================================
+
+flow/views.tcl now keeps the antenna diodes in the netlist. The func_hi session at the typical corner,
+rerun with it on the r10 database, wrote a netlist with 231 sg13g2_antennanp instances, and with that
+netlist all three netlist sessions pass, with 0 unconstrained endpoints and 0 drivers unannotated or
+annotated in part. The 889 drivers without loads, dummy clock loads and unread host_wdata bits among
+them, have nothing to annotate. The views that this session writes (the LEF, the netlist, the func_hi
+SDC, the typical SPEF and the func_hi typical Liberty) read back with their new head comments, and no
+reader warned of them.
+
+The read-back leaves these open, and the chip team should know them.
+
+- The Liberty views have no arc for the forwarded clock, as above. Until they do, the chip's timing of
+  the MAC stream from these models has no mac_clk latency.
+- The Liberty views carry VDD and VSS as plain input pins, where the LEF has them as supply pins.
+- The nine host_rdata bits that are constant zero (16, 18, 19, 21, 23, 27, 28, 29 and 31) have no
+  arcs in the models and read as unconstrained at the chip.
+- The SDC views count the port delays from the clock pins (Port budgets, above).
+- The GDS view draws each shape of a subcell that the four SRAM files share once for each file, up to
+  four times, from the merge of their layouts. The geometry equals the kit's, and the file is larger
+  for it (20.5 million shapes in the flattened 512x64 against the kit's 5.1 million).
