@@ -22,8 +22,8 @@ def geometry_digest(layout, index, memo):
         region = db.Region(cell.shapes(layer))
         region.merge()
         polygons = sorted(str(polygon) for polygon in region.each())
-        labels = sorted({f"{text.string} {text.trans}" for text in cell.shapes(layer).each(db.Shapes.STexts)
-                         for text in [text.text]})
+        texts = cell.shapes(layer).each(db.Shapes.STexts)
+        labels = sorted({f"{shape.text.string} {shape.text.trans}" for shape in texts})
         if polygons or labels:
             parts.append((str(layout.get_info(layer)), tuple(polygons), tuple(labels)))
     placements = set()
@@ -38,7 +38,6 @@ def geometry_digest(layout, index, memo):
 
 def count_shapes(layout, cell):
     return sum(1 for layer in layout.layer_indexes() for _ in cell.begin_shapes_rec(layer))
-
 
 
 # LAYOUT

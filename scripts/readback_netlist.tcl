@@ -52,7 +52,8 @@ foreach line [split $annotation "\n"] {
     }
     set loads 0
     if {$net ne "" && $net ne "NULL"} {
-      set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+      set pins [llength [get_pins -quiet -of_objects $net]]
+      set loads [expr {$pins + [llength [get_ports -quiet -of_objects $net]] - 1}]
     }
     if {$loads > 0} {
       incr loaded
