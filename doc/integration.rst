@@ -67,8 +67,8 @@ core tree (Geode-RXBB specification, Clocks, resets and scan). The specification
 16.667 ns, and the constraints use 16.666 ns, exactly twice clk_hi, so that the timer finds a common
 period for the paths between them.
 
-The port budgets below count from the mean clock arrival at the block's registers. That arrival is
-measured from the clock pin:
+Most port budgets below count from the mean clock arrival at the block's registers, measured from the
+clock pin:
 
 =======================  ========  ========  ========
 clock in its mode (ns)   slow      typical   fast
@@ -195,8 +195,9 @@ the west and east edges or with lines of the same net drawn over them.
 
 The static IR drop of r10 is 0.116% on VDD (1.40 mV, worst at clkbuf_5_2__f_clock_free_11_regs near
 x 2,017, y 1,035 um) and 0.110% on VSS (1.32 mV). Sign-off analysed the grid's own wires at 1.2 V with
-the workload's power at the typical corner (32.61 mW in func_hi, from activity without cell delays,
-about 27 mA), with an ideal supply over every TopMetal2 pin shape. No SPEF enters this figure. The SRAMs
+the workload's power at the typical corner (32.61 mW in func_hi, about 27 mA, from activity without
+cell delays and sign-off's own typical extraction), with an ideal supply over every TopMetal2 pin shape.
+The drop itself is solved on the grid's wires, not on a SPEF. The SRAMs
 enter as their LEF supply pins, so the drop inside them is not in it.
 
 The specification's limit of 3% per rail covers the chip's whole drop, from the supplies to the cells,
@@ -262,7 +263,8 @@ edge of scan_clk. The constraints hold shift only, and no capture mode is constr
 
 scan_shift is not closed on r10. Hold misses by 0.673 ns at the slow corner from the host side into
 u_regs (40 endpoints), recovery by 1.207 ns from rst_n to the test mux synchronizers, and those
-synchronizers sit 3.03 ns before the mean scan_clk arrival (signoff/pending).
+synchronizers sit 3.03 ns before the mean scan_clk arrival (sign-off on its own extraction, listed in
+signoff/pending).
 
 Views
 -----
