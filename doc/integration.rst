@@ -318,8 +318,8 @@ but the GDS).
 Views read back
 ~~~~~~~~~~~~~~~
 
-``make views-readback`` reads every view once in a fresh tool session, as a chip team would, and writes
-build/views_readback/report.txt. It fails on any warning of a missing or unmatched object and on any
+``make views-readback`` reads every view of build/views, as ``make views`` left them, once in a fresh
+tool session, as a chip team would, and writes build/views_readback/report.txt. It fails on any warning of a missing or unmatched object and on any
 session that does not finish. ``make views-readback-selftest`` plants four faults in a copy of the
 views (a LEF pin and a Liberty pin renamed, an SDC view that names a port the netlist lacks and sources
 a file, a GDS without its 64x64 SRAM) and requires each to be reported.
@@ -345,8 +345,8 @@ Liberty with LEF, 9         FAIL    187 LEF pins, 187 Liberty pins and 185 netli
                                     pins (STA-1212), so a generated mac_clk finds no path from its master
                                     (STA-1062)
 netlist with SDC and SPEF,  FAIL    r10's netlist leaves out the 231 antenna diodes whose pins the SPEF
-3                                   views load: 1,309 warnings of a missing instance or net, 14 drivers
-                                    annotated in part. 0 unconstrained endpoints
+3                                   views load, which gives 1,309 warnings of a missing instance or net and
+                                    14 drivers annotated in part. 0 unconstrained endpoints
 GDS, 1                      PASS    top cell geode_rxbb, 390 cells, extent equal to the LEF, SRAMs placed 5,
                                     3, 1 and 1 times with the kit's geometry
 SDC files, 3                PASS    no file named
