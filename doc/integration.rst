@@ -104,14 +104,15 @@ mac_valid, mac_data, mac_chan, mac_first,         mac_clk at its pin      0, 3.3
 mac_last, mac_error (out)
 mac_clk (out)                                     mean core arrival       -3.334,     -6.667,     -16.0,
                                                                           3.334       6.667       16.0
-rst_n, afe_rst_n, host_rst_n, scan_in (in)        mean core arrival       0, 3.334    0, 6.667    0, 16.0
-scan_en (in)                                      mean scan_clk arrival   held low    held low    0, 16.0
+rst_n, afe_rst_n, host_rst_n (in)                 mean core arrival       0, 3.334    0, 6.667    held high
+scan_in (in)                                      mean core arrival       0, 3.334    0, 6.667    0, 16.0
+scan_en, test_mode (in)                           static                  held low    held low    held high
 scan_out (out)                                    mean core arrival       0, 3.334    0, 6.667    0, 16.0
 ================================================  ======================  ==========  ==========  ==========
 
-Each cell gives the minimum and the maximum. In scan_shift every port is timed against scan_clk, and
-mac_clk forwards scan_clk. The 40% budgets are 40% of the mode's core period, and 9 ns and the
-channelizer's 1 to 14 ns are the specification's own figures.
+Each cell gives the minimum and the maximum. In scan_shift every timed port is timed against the mean
+scan_clk arrival, and mac_clk forwards scan_clk. The 40% budgets are 40% of the mode's core period, and
+9 ns and the channelizer's 1 to 14 ns are the specification's own figures.
 
 Outside these budgets the block assumes the following, in every mode.
 
@@ -124,7 +125,7 @@ Outside these budgets the block assumes the following, in every mode.
 - The resets are asynchronous. Each reset path inside is bounded to one core period from the pin, the
   pin budget included, and has no hold relation to any clock.
 - test_mode and scan_en are held low in operation, where the constraints treat them as constants.
-  test_mode is high for the whole of a scan test.
+  During a shift test_mode and scan_en are held high and the three resets inactive.
 - The MAC is clocked from mac_clk as it leaves the pin, and samples the stream against nothing else.
   mac_clk itself stays within 40% of a core period of the core registers' mean clock arrival.
 
@@ -253,18 +254,21 @@ The test runs in scan_shift under these conditions.
   through the test mux, and puts the channelizer and register port sides on taps of the core tree.
 - clk_hi and clk_lo run while test_mode rises and rst_n is released, since the test mux hands over
   from its clk_hi leg to scan_clk through the leg synchronizers, and the rate mux keeps running on them.
-- scan_en is high during the shift, which runs on scan_clk at 25 MHz. The resets are timed against
-  scan_clk like any input.
+- The tester holds test_mode and scan_en high and the three resets inactive during a shift, which runs
+  on scan_clk at 25 MHz, and it changes them only while scan_clk is stopped (Geode-RXBB specification,
+  Clocks, resets and scan).
 
 The scan flush on the r10 final netlist, in simulation without delays, shifted every chain in its
-length (1,301 or 1,302 cycles) with 0 of 1,366 bits wrong in each chain. It waited 8 scan_clk cycles
-after the reset release before raising scan_en, and changed scan_in and sampled scan_out at the falling
-edge of scan_clk. The constraints hold shift only, and no capture mode is constrained.
+length (1,301 or 1,302 cycles) with 0 of 1,366 bits wrong in each chain. It raised scan_en 8 scan_clk
+cycles after the reset release with scan_clk running, which a simulation without delays allows, and
+changed scan_in and sampled scan_out at the falling edge of scan_clk. The constraints time the shift
+only, and neither capture nor reset recovery.
 
-scan_shift is not closed on r10. Hold misses by 0.673 ns at the slow corner from the host side into
-u_regs (40 endpoints), recovery by 1.207 ns from rst_n to the test mux synchronizers, and those
-synchronizers sit 3.03 ns before the mean scan_clk arrival (sign-off on its own extraction, listed in
-signoff/pending).
+scan_shift is not closed on r10. Under the constraints of that run, hold missed by 0.673 ns at the slow
+corner from the host side into u_regs (40 endpoints) and recovery by 1.207 ns from rst_n to the test
+mux synchronizers, and those synchronizers sat 3.03 ns before the mean scan_clk arrival (sign-off on its
+own extraction, listed in signoff/pending). The present constraints hold the resets inactive in
+scan_shift, so recovery is no longer timed there.
 
 Views
 -----
