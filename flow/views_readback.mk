@@ -25,7 +25,7 @@ $(READBACK_DIR)/harness.v: FORCE
 
 $(READBACK_DIR)/model_%.log: $(READBACK_DIR)/harness.v FORCE
 	status=0; \
-	READBACK_WORK=$(READBACK_DIR) READBACK_MODE=$(call view_mode,$*) \
+	READBACK_WORK=$(READBACK_DIR) \
 	READBACK_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef READBACK_CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	READBACK_LEF=$(READBACK_VIEWS)/geode_rxbb.lef READBACK_LIB=$(READBACK_VIEWS)/geode_rxbb_$*.lib \
 	READBACK_CELL_LIB=$(call cell_liberty,$(call liberty_corner,$(call view_corner,$*))) \

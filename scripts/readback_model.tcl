@@ -1,5 +1,4 @@
 set work $::env(READBACK_WORK)
-set mode $::env(READBACK_MODE)
 
 read_lef $::env(READBACK_TECH_LEF)
 read_lef $::env(READBACK_CELL_LEF)
@@ -95,7 +94,8 @@ puts "RESULT pins [dict size $lef_pins] LEF, [dict size $liberty_pins] Liberty, 
 # on pins inside the block is already in the model, and current_design names the block, so those lines
 # are left out and counted.
 set source [open $::env(READBACK_SDC)]
-set filtered [open $work/harness_$mode.sdc w]
+set harness_sdc $work/harness_[file rootname [file tail $::env(READBACK_LIB)]].sdc
+set filtered [open $harness_sdc w]
 set skipped 0
 while {[gets $source line] >= 0} {
   if {[regexp {^\s*current_design\s} $line] || [regexp {^\s*set_case_analysis\s.*\[get_pins\s} $line]} {
@@ -110,7 +110,7 @@ while {[gets $source line] >= 0} {
 close $source
 close $filtered
 puts "READ sdc $::env(READBACK_SDC), $skipped lines left out"
-read_sdc $work/harness_$mode.sdc
+read_sdc $harness_sdc
 
 # CHECKS
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks }
