@@ -323,8 +323,8 @@ Views read back
 ~~~~~~~~~~~~~~~
 
 ``make views-readback`` reads every view of build/views, as ``make views`` left them, once in a fresh
-tool session, as a chip team would, and writes build/views_readback/report.txt. It fails on any warning of a missing or unmatched object and on any
-session that does not finish. ``make views-readback-selftest`` plants four faults in a copy of the
+tool session, as a chip team would, and writes build/views_readback/report.txt. It fails on any warning
+of a missing or unmatched object and on any session that does not finish. ``make views-readback-selftest`` plants four faults in a copy of the
 views (a LEF pin and a Liberty pin renamed, an SDC view that names a port the netlist lacks and sources
 a file, a GDS without its 64x64 SRAM) and requires each to be reported.
 
@@ -339,7 +339,7 @@ a file, a GDS without its 64x64 SRAM) and requires each to be reported.
 - Each SDC view for any file that it names. The views name none, and sg13g2_buf_4 is the only library
   cell that they name.
 
-The views of r10 read back as follows.
+The views of r10, as ``make views`` wrote them, read back as follows.
 
 ==========================  ======  ==========================================================================
 sessions                    result  figures and faults (r10 views)
@@ -356,18 +356,34 @@ GDS, 1                      PASS    top cell geode_rxbb, 390 cells, extent equal
 SDC files, 3                PASS    no file named
 ==========================  ======  ==========================================================================
 
-flow/views.tcl now keeps the antenna diodes in the netlist. The func_hi session at the typical corner,
-rerun with it on the r10 database, wrote a netlist with 231 sg13g2_antennanp instances, and with that
-netlist all three netlist sessions pass, with 0 unconstrained endpoints and 0 drivers unannotated or
-annotated in part. The 889 drivers without loads, dummy clock loads and unread host_wdata bits among
-them, have nothing to annotate. The views that this session writes (the LEF, the netlist, the func_hi
-SDC, the typical SPEF and the func_hi typical Liberty) read back with their new head comments, and no
-reader warned of them.
+Two changes to flow/views.tcl answer these failures. The netlist keeps the antenna diodes (231 on r10).
+Each timing model gives mac_clk one combinational arc from the mode's core clock (clk_hi, clk_lo or
+scan_clk), built from the model's arcs for the two edges of that clock, so that a mac_clk generated at
+the chip follows the forwarded clock's insertion delay, 2.87 ns from clk_hi at the slow corner in the
+harness. The SDC views are also written before the models' settings now. r10's SDC views carried a
+source latency of zero on every clock, which for mac_clk hid that insertion from the MAC budgets.
+
+All 18 views, rewritten from the r10 database with the present flow/views.tcl and constraints, read
+back with no fault (16 of 16 checks). In the harness the models give these worst slacks at the ports, under the SDC views' port
+delays and so subject to the difference of Port budgets above.
+
+===========  ==========================  ==========================  ==========================
+mode         slow (setup, hold ns)       typical                     fast
+===========  ==========================  ==========================  ==========================
+func_hi      -0.845, -2.968              1.171, -1.907               2.349, -1.316
+func_lo      3.917, -2.957               5.928, -1.901               7.103, -1.312
+scan_shift   17.561, -2.630              19.439, -1.700              20.543, -1.180
+===========  ==========================  ==========================  ==========================
+
+The worst setup path in func_hi at the slow corner runs from clk_hi to scan_out[4], and the two worst
+hold paths start at scan_in[1] and scan_in[3], all ports whose budgets count from the mean core clock
+arrival in the sign-off constraints. The netlist sessions read 0 unconstrained endpoints and 0 drivers
+unannotated or annotated in part. The 889 drivers without loads, dummy clock loads and unread host_wdata
+bits among them, have nothing to annotate. Every view but the GDS carries its new head comment, and no
+reader warned of one.
 
 The read-back leaves these open, and the chip team should know them.
 
-- The Liberty views have no arc for the forwarded clock, as above. Until they do, the chip's timing of
-  the MAC stream from these models has no mac_clk latency.
 - The Liberty views carry VDD and VSS as plain input pins, where the LEF has them as supply pins.
 - The nine host_rdata bits that are constant zero (16, 18, 19, 21, 23, 27, 28, 29 and 31) have no
   arcs in the models and read as unconstrained at the chip.
