@@ -324,9 +324,10 @@ Views read back
 
 ``make views-readback`` reads every view of build/views, as ``make views`` left them, once in a fresh
 tool session, as a chip team would, and writes build/views_readback/report.txt. It fails on any warning
-of a missing or unmatched object and on any session that does not finish. ``make views-readback-selftest`` plants four faults in a copy of the
-views (a LEF pin and a Liberty pin renamed, an SDC view that names a port the netlist lacks and sources
-a file, a GDS without its 64x64 SRAM) and requires each to be reported.
+of a missing or unmatched object and on any session that does not finish. ``make
+views-readback-selftest`` plants four faults in a copy of the views (a LEF pin and a Liberty pin
+renamed, an SDC view that names a port the netlist lacks and sources a file, a GDS without its 64x64
+SRAM) and requires each to be reported.
 
 - Each Liberty view, with the LEF and the mode's SDC view, in OpenROAD: a harness netlist instantiates
   the block with every pin on a port of its name, and the session compares the pins of the netlist, the
@@ -363,9 +364,9 @@ the chip follows the forwarded clock's insertion delay, 2.87 ns from clk_hi at t
 harness. The SDC views are also written before the models' settings now. r10's SDC views carried a
 source latency of zero on every clock, which for mac_clk hid that insertion from the MAC budgets.
 
-All 18 views, rewritten from the r10 database with the present flow/views.tcl and constraints, read
-back with no fault (16 of 16 checks). In the harness the models give these worst slacks at the ports, under the SDC views' port
-delays and so subject to the difference of Port budgets above.
+All 18 views, rewritten from the r10 database with the present flow/views.tcl and constraints, read back
+with no fault (16 of 16 checks). In the harness the models give these worst slacks at the ports, under
+the SDC views' port delays and so subject to the difference of Port budgets above.
 
 ===========  ==========================  ==========================  ==========================
 mode         slow (setup, hold ns)       typical                     fast
