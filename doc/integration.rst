@@ -324,8 +324,8 @@ Views read back
 
 ``make views-readback`` reads every view of build/views, as ``make views`` left them, once in a fresh
 tool session, as a chip team would, and writes build/views_readback/report.txt. It fails on any warning
-of a missing or unmatched object and on any session that does not finish. ``make
-views-readback-selftest`` plants four faults in a copy of the views (a LEF pin and a Liberty pin
+of a missing or unmatched object and on any session that does not finish.
+``make views-readback-selftest`` plants four faults in a copy of the views (a LEF pin and a Liberty pin
 renamed, an SDC view that names a port the netlist lacks and sources a file, a GDS without its 64x64
 SRAM) and requires each to be reported.
 
