@@ -12,8 +12,8 @@ its resets is specified in the interface notes (Geode-RXBB interface, all sectio
 refer to them rather than repeat them. Measured figures come from run r10 (commit bd79c6a, the routed
 design without the closing repair, described in its run record) and say which parasitics they rest on.
 The design is not signed off, and the open items that matter at the chip level are named where they
-apply. The RTL has changed since r10 in the clock muxes and the scheduler's sample count input, so a
-later run moves the timing figures.
+apply. The RTL and the flow have changed since r10 (the clock muxes, the scheduler's sample count
+input, the synthesis of flop arrays and the clock tree), so a later run moves the timing figures.
 
 Pins
 ----
