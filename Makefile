@@ -227,6 +227,38 @@ cases:
 vectors:
 	$(PYTHON_EXE) model/make_vectors.py
 
+# DATAPATH AGAINST THE MODEL
+# The whole RTL runs each case alone on channel 0, and a trace of its tone values, soft values,
+# phases, estimate writes, released bits and frames is compared with the model.
+DATAPATH_BUILD := build/unit_datapath
+DATAPATH_CASES = $(patsubst tests/cases/%.expect.hex,%,$(wildcard tests/cases/*.expect.hex))
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,512x64 256x32 256x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v)
+DATAPATH_BENCH = tb/geode_tb_pkg.sv tb/geode_tb_channelizer.sv tb/geode_tb_host.sv tb/geode_tb_mac.sv \
+  tests/unit/datapath_tb.sv
+
+$(DATAPATH_BUILD)/obj/datapath_tb: $(RTL_FILES) $(DATAPATH_BENCH)
+	mkdir -p $(DATAPATH_BUILD)
+	verilator --binary --timing -DFUNCTIONAL --timescale 1ns/1ps -O1 -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-SPECIFYIGN -Wno-UNOPTFLAT -Wno-MODDUP --x-initial unique --Mdir $(DATAPATH_BUILD)/obj -j 2 \
+	  --top-module datapath_tb -o datapath_tb $(KIT_MODELS) $(RTL_FILES) $(DATAPATH_BENCH) \
+	  > $(DATAPATH_BUILD)/build.log
+
+datapath-traces: $(DATAPATH_BUILD)/obj/datapath_tb
+	rm -f $(DATAPATH_BUILD)/*.trace
+	for name in $(DATAPATH_CASES); do $(DATAPATH_BUILD)/obj/datapath_tb +case=$$name; done
+
+datapath: datapath-traces
+	$(PYTHON_EXE) model/compare_datapath.py $(DATAPATH_BUILD)/*.trace | tee $(DATAPATH_BUILD)/compare.log
+
+# One changed value in each section of every trace, and two broken estimate updates in the model,
+# must each be reported.
+datapath-selftest: datapath-traces
+	$(PYTHON_EXE) model/compare_datapath.py --self-test $(DATAPATH_BUILD)/*.trace \
+	  | tee $(DATAPATH_BUILD)/selftest.log
+
 # FUNCTION
 # The function checks use 6 threads, so that they run beside an 8-thread flow.
 SIGNOFF_CONFIG := signoff/geode_rxbb.toml
@@ -283,7 +315,7 @@ signoff: final
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: cases vectors bench ci-function ci signoff
+.PHONY: cases vectors datapath-traces datapath datapath-selftest bench ci-function ci signoff
 
 include flow/checks.mk
 

@@ -28,25 +28,8 @@ def to_signed(value, bits):
 
 # CORDIC
 CORDIC_STEPS = 16
-ROTATE_GUARD = 2
 VECTOR_GUARD = 4
 ATAN_TABLE = [int(round(math.atan(2.0 ** -i) * phy.PHASE_TURN / (2 * math.pi))) for i in range(CORDIC_STEPS)]
-CORDIC_GAIN = float(np.prod([math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(CORDIC_STEPS)]))
-GAIN_INVERSE = int(round(2 ** 16 / CORDIC_GAIN))
-
-
-def rotate(re, im, phase):
-    """(re + j im) exp(j 2 pi phase / 2^24), 16-bit in and out, arrays."""
-    quarter = ((phase + (1 << 21)) >> 22) & 3
-    residual = to_signed(phase - (quarter << 22), 24)
-    x = np.select([quarter == 0, quarter == 1, quarter == 2], [re, -im, -re], im) << ROTATE_GUARD
-    y = np.select([quarter == 0, quarter == 1, quarter == 2], [im, re, -im], -re) << ROTATE_GUARD
-    for i in range(CORDIC_STEPS):
-        up = residual >= 0
-        x, y = np.where(up, x - (y >> i), x + (y >> i)), np.where(up, y + (x >> i), y - (x >> i))
-        residual = np.where(up, residual - ATAN_TABLE[i], residual + ATAN_TABLE[i])
-    shift = 16 + ROTATE_GUARD
-    return saturate(round_shift(x * GAIN_INVERSE, shift), 16), saturate(round_shift(y * GAIN_INVERSE, shift), 16)
 
 
 def angle(x, y):
@@ -153,11 +136,53 @@ class Derotator:
         return (self.phase + self.increment * np.arange(phy.FFT_SIZE)) % phy.PHASE_TURN
 
 
+
+# The rotation keeps the CORDIC gain K/2 in its output, and the FFT's pass 2 twiddles take it out.
+ROTATE_STEPS = 14
+ROTATE_GAIN = float(np.prod([math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(ROTATE_STEPS)]))
+
+
+def rotate(re, im, phase):
+    """(K/2) (re + j im) exp(j 2 pi phase / 2^24), 16-bit parts in and out, arrays."""
+    quarter = ((phase >> 22) + ((phase >> 21) & 1)) & 3
+    residual = to_signed(phase, 22)
+    x = np.select([quarter == 0, quarter == 1, quarter == 2], [re, -im, -re], im) << 2
+    y = np.select([quarter == 0, quarter == 1, quarter == 2], [im, re, -im], -re) << 2
+    for i in range(ROTATE_STEPS):
+        up = residual >= 0
+        x, y = np.where(up, x - (y >> i), x + (y >> i)), np.where(up, y + (x >> i), y - (x >> i))
+        residual = np.where(up, residual - ATAN_TABLE[i], residual + ATAN_TABLE[i])
+    return saturate((x + 4) >> 3, 16), saturate((y + 4) >> 3, 16)
+
+
 # FFT
-TWIDDLE_FRACTION = 14
-_turn = 2 * np.pi * np.arange(phy.FFT_SIZE) / phy.FFT_SIZE
-TWIDDLE_RE = np.round(np.cos(_turn) * 2 ** TWIDDLE_FRACTION).astype(np.int64)
-TWIDDLE_IM = np.round(-np.sin(_turn) * 2 ** TWIDDLE_FRACTION).astype(np.int64)
+# Each pass's twiddles are applied as the next pass reads its input, and pass 2's include 2/K.
+def _cosine_table(gain):
+    return [int(math.floor(gain * 16384 * math.cos(2 * math.pi * i / phy.FFT_SIZE) + 0.5)) for i in range(33)]
+
+
+COSINE = _cosine_table(1.0)
+COSINE_GAIN = _cosine_table(2 / ROTATE_GAIN)
+
+
+def twiddle(exponent, table):
+    """Parts of G W^e from a quarter-wave table."""
+    quarter, fraction = exponent // 32, exponent % 32
+    near, far = table[fraction], table[32 - fraction]
+    return ((near, -far), (-far, -near), (-near, far), (far, near))[quarter]
+
+
+def _twiddle_arrays(exponents, table):
+    pairs = [twiddle(int(e), table) for e in exponents]
+    return np.array([p[0] for p in pairs], dtype=np.int64), np.array([p[1] for p in pairs], dtype=np.int64)
+
+
+_address = np.arange(phy.FFT_SIZE)
+PASS_TWIDDLES = [
+    _twiddle_arrays((_address % 32) * (_address // 32), COSINE_GAIN),
+    _twiddle_arrays(4 * (_address % 8) * ((_address // 8) % 4), COSINE),
+    _twiddle_arrays(16 * (_address % 2) * ((_address // 2) % 4), COSINE),
+]
 
 
 def _bin_order():
@@ -169,23 +194,28 @@ def _bin_order():
 BIN_AT_POSITION = _bin_order()
 
 
+def _output(total):
+    return saturate((total + 2) >> 2, 16)
+
+
 def fft128(re, im):
-    """Radix-4, radix-4, radix-4, radix-2 DIF. Each pass rounds one bit off and saturates to 16 bits."""
-    re = np.array(re, dtype=np.int64)
-    im = np.array(im, dtype=np.int64)
-    shift = TWIDDLE_FRACTION + 1
-    for block in (128, 32, 8):
+    """Bins k = 0 to 127 of the derotated window, the DFT divided by 16 after 2/K."""
+    re = 2 * np.array(re, dtype=np.int64)
+    im = 2 * np.array(im, dtype=np.int64)
+    for number, block in enumerate((128, 32, 8)):
+        if number > 0:
+            w_re, w_im = PASS_TWIDDLES[number - 1]
+            re, im = (re * w_re - im * w_im + 4096) >> 13, (re * w_im + im * w_re + 4096) >> 13
         quarter = block // 4
-        stride = phy.FFT_SIZE // block
         base = np.arange(0, phy.FFT_SIZE, block)[:, None]
         n = np.arange(quarter)[None, :]
         index = [base + n + m * quarter for m in range(4)]
-        a_re = [re[i] for i in index]
-        a_im = [im[i] for i in index]
-        even_re, even_im = a_re[0] + a_re[2], a_im[0] + a_im[2]
-        odd_re, odd_im = a_re[1] + a_re[3], a_im[1] + a_im[3]
-        diff_re, diff_im = a_re[0] - a_re[2], a_im[0] - a_im[2]
-        cross_re, cross_im = a_re[1] - a_re[3], a_im[1] - a_im[3]
+        u_re = [re[i] for i in index]
+        u_im = [im[i] for i in index]
+        even_re, even_im = u_re[0] + u_re[2], u_im[0] + u_im[2]
+        odd_re, odd_im = u_re[1] + u_re[3], u_im[1] + u_im[3]
+        diff_re, diff_im = u_re[0] - u_re[2], u_im[0] - u_im[2]
+        cross_re, cross_im = u_re[1] - u_re[3], u_im[1] - u_im[3]
         sums = [
             (even_re + odd_re, even_im + odd_im),
             (diff_re + cross_im, diff_im - cross_re),
@@ -195,24 +225,19 @@ def fft128(re, im):
         out_re = np.empty_like(re)
         out_im = np.empty_like(im)
         for m in range(4):
-            k = (n * m * stride) % phy.FFT_SIZE
-            w_re, w_im = TWIDDLE_RE[k], TWIDDLE_IM[k]
-            s_re, s_im = sums[m]
-            out_re[index[m]] = saturate(round_shift(s_re * w_re - s_im * w_im, shift), 16)
-            out_im[index[m]] = saturate(round_shift(s_re * w_im + s_im * w_re, shift), 16)
+            out_re[index[m]] = _output(sums[m][0])
+            out_im[index[m]] = _output(sums[m][1])
         re, im = out_re, out_im
-    first_re, first_im = re[0::2], im[0::2]
-    second_re, second_im = re[1::2], im[1::2]
-    re = np.empty_like(re)
-    im = np.empty_like(im)
-    re[0::2] = saturate(round_shift(first_re + second_re, 1), 16)
-    im[0::2] = saturate(round_shift(first_im + second_im, 1), 16)
-    re[1::2] = saturate(round_shift(first_re - second_re, 1), 16)
-    im[1::2] = saturate(round_shift(first_im - second_im, 1), 16)
+    w_re, w_im = PASS_TWIDDLES[2]
+    re, im = (re * w_re - im * w_im + 4096) >> 13, (re * w_im + im * w_re + 4096) >> 13
+    out_re = np.empty_like(re)
+    out_im = np.empty_like(im)
+    out_re[0::2], out_im[0::2] = _output(re[0::2] + re[1::2]), _output(im[0::2] + im[1::2])
+    out_re[1::2], out_im[1::2] = _output(re[0::2] - re[1::2]), _output(im[0::2] - im[1::2])
     bins_re = np.empty_like(re)
     bins_im = np.empty_like(im)
-    bins_re[BIN_AT_POSITION] = re
-    bins_im[BIN_AT_POSITION] = im
+    bins_re[BIN_AT_POSITION] = out_re
+    bins_im[BIN_AT_POSITION] = out_im
     return bins_re, bins_im
 
 
@@ -251,11 +276,10 @@ def update_estimate(estimate, tones, reference, update_shift):
 
 
 # COMBINER
-COMB_SCALE = 192
-NORMAL_BITS = 14
-RECIPROCAL_BITS = 44
-WEIGHT_SHIFT = 24
-SOFT_SHIFT = 20
+# Magnitudes for exponents and shifts are one's complements, so -2^n counts as n bits.
+COMB_NORMAL_BITS = 12
+COMB_RECIPROCAL_BITS = 37
+COMB_ANGLE_GUARD = 8
 
 
 class Combined:
@@ -267,36 +291,78 @@ def despread_order(mcs):
     return [j + m * table.logical for j in range(table.logical) for m in range(table.repetition)]
 
 
-def combine(estimate, tones, s, mcs, scale=COMB_SCALE):
-    h_re, h_im = estimate[:, 0], estimate[:, 1]
-    y_re, y_im = tones[:, 0], tones[:, 1]
-    z_re = np.sum(h_re * y_re + h_im * y_im, axis=0)
-    z_im = np.sum(h_re * y_im - h_im * y_re, axis=0)
+def _magnitude(value):
+    return np.where(value < 0, -value - 1, value)
+
+
+def tone_exponent(parts):
+    """Block exponent of the four parts of a tone word, per tone: arrays (2, 2, tones) in."""
+    largest = np.max(_magnitude(parts).reshape(4, -1), axis=0)
+    return np.select([largest >= 1 << 14, largest >= 1 << 13, largest >= 1 << 12], [3, 2, 1], 0)
+
+
+def comb_angle(x, y):
+    """The combiner's vectoring CORDIC on c', as a 24-bit unsigned word."""
+    if x == 0 and y == 0:
+        return 0
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 1 << 23
+    x <<= COMB_ANGLE_GUARD
+    y <<= COMB_ANGLE_GUARD
+    for i in range(CORDIC_STEPS):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + ATAN_TABLE[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - ATAN_TABLE[i]
+    return z % phy.PHASE_TURN
+
+
+def combine(estimate, tones, s, mcs):
+    """estimate, tones: arrays (2 branches, 2 parts, 104 tones)."""
+    estimate_exponent = tone_exponent(estimate)
+    tone_value_exponent = tone_exponent(tones)
+    h = estimate >> estimate_exponent[None, None, :]
+    y = tones >> tone_value_exponent[None, None, :]
+    h_re, h_im = h[:, 0], h[:, 1]
+    y_re, y_im = y[:, 0], y[:, 1]
+    exponent = estimate_exponent + tone_value_exponent
+    v_re = np.sum(h_re * y_re + h_im * y_im, axis=0) << exponent
+    v_im = np.sum(h_re * y_im - h_im * y_re, axis=0) << exponent
 
     pilots = phy.pilot_values(s).astype(np.int64)
-    c_re = int(np.sum(pilots * z_re[phy.PILOT_ACTIVE]))
-    c_im = int(np.sum(pilots * z_im[phy.PILOT_ACTIVE]))
-    shift = max(0, max(abs(c_re), abs(c_im)).bit_length() - NORMAL_BITS)
+    c_re = int(np.sum(pilots * v_re[phy.PILOT_ACTIVE]))
+    c_im = int(np.sum(pilots * v_im[phy.PILOT_ACTIVE]))
+    length = max(int(_magnitude(c_re)), int(_magnitude(c_im))).bit_length()
+    shift = max(0, length - COMB_NORMAL_BITS)
     cn_re, cn_im = c_re >> shift, c_im >> shift
+
     power = cn_re * cn_re + cn_im * cn_im
-    reciprocal = (1 << RECIPROCAL_BITS) // power if power else 0
-    w_re = saturate(round_shift(scale * cn_re * reciprocal, WEIGHT_SHIFT), 16)
-    w_im = saturate(round_shift(-scale * cn_im * reciprocal, WEIGHT_SHIFT), 16)
+    if power <= 1 << (COMB_RECIPROCAL_BITS - 15):
+        reciprocal = (1 << 15) - 1
+    else:
+        reciprocal = (1 << COMB_RECIPROCAL_BITS) // power
+    magnitude_re = min(32767, (3 * abs(cn_re) * reciprocal) >> 13)
+    magnitude_im = min(32767, (3 * abs(cn_im) * reciprocal) >> 13)
+    w_re = -magnitude_re if cn_re < 0 else magnitude_re
+    w_im = magnitude_im if cn_im < 0 else -magnitude_im
+    if power == 0:
+        w_re, w_im = 0, 0
 
     data = np.array(phy.DATA_ACTIVE)[despread_order(mcs)]
-    zn_re = saturate(z_re[data] >> shift, 24)
-    zn_im = saturate(z_im[data] >> shift, 24)
-    soft_re = saturate(round_shift(zn_re * w_re - zn_im * w_im, SOFT_SHIFT), 8)
-    soft_im = saturate(round_shift(zn_re * w_im + zn_im * w_re, SOFT_SHIFT), 8)
-    soft_re = np.clip(soft_re, -127, 127)
-    soft_im = np.clip(soft_im, -127, 127)
+    zn_re = saturate(v_re[data] >> shift, 15)
+    zn_im = saturate(v_im[data] >> shift, 15)
+    half = 1 << 17
+    soft_re = np.clip((zn_re * w_re - zn_im * w_im + half) >> 18, -127, 127)
+    soft_im = np.clip((zn_im * w_re + zn_re * w_im + half) >> 18, -127, 127)
 
     result = Combined()
     result.c = (c_re, c_im)
     result.shift = shift
+    result.normal = (cn_re, cn_im)
     result.reciprocal = reciprocal
     result.weight = (w_re, w_im)
-    result.phi = to_signed(angle(cn_re, cn_im), 24)
+    result.phi = to_signed(comb_angle(cn_re, cn_im), 24)
     result.soft = np.stack([soft_re, soft_im], axis=1)
     return result
 
@@ -410,7 +476,7 @@ class Config:
     """Register values and the acquisition rules. The defaults are the values that decode."""
 
     def __init__(self, energy_floor=2048, integral_shift=8, proportional_shift=1, update_shift=3,
-                 track_sign=-1, fall_offset=2, latch=(4, 3), accumulate=True, comb_scale=192):
+                 track_sign=-1, fall_offset=2, latch=(4, 3), accumulate=True):
         self.energy_floor = energy_floor
         self.integral_shift = integral_shift
         self.proportional_shift = proportional_shift
@@ -419,7 +485,6 @@ class Config:
         self.fall_offset = fall_offset
         self.latch = latch
         self.accumulate = accumulate
-        self.comb_scale = comb_scale
 
     @classmethod
     def specification(cls):
@@ -487,7 +552,7 @@ def receive(bus, config=None, keep=False):
         job, tones = started
         job.symbol = s
         job.mcs = mcs
-        combined = combine(estimate, tones, s, mcs, config.comb_scale)
+        combined = combine(estimate, tones, s, mcs)
         derotator.track(combined.phi)
         soft_bits = demap(combined.soft, mcs)
         pairs = deinterleave(soft_bits)
