@@ -16,8 +16,8 @@ TRAIL = 400
 
 class Case:
     def __init__(self, name, mcs, length, purpose, snr=20.0, cfo=0.0, lead=256, rms=2048.0,
-                 taps=None, channel_name="flat", hcs_error=0, error_limit=0,
-                 total=None):
+                 taps=None, channel_name="flat", hcs_error=0, errors=(0, 0), psdu_snr=None,
+                 impulses=(), total=None):
         self.name = name
         self.mcs = mcs
         self.length = length
@@ -29,7 +29,9 @@ class Case:
         self.taps = taps
         self.channel_name = channel_name
         self.hcs_error = hcs_error
-        self.error_limit = error_limit
+        self.errors = errors
+        self.psdu_snr = psdu_snr
+        self.impulses = impulses
         self.total = total
 
 
@@ -43,17 +45,24 @@ FADE_TAPS = (
     (0.90 + 0.20j, 0.25j, 0.10),
 )
 
+# Impulses at PSDU sample offsets, clipped at the bus to a magnitude of 46,341 on both branches,
+# beyond the 39,795 that the derotator holds without saturating. Their phases are chosen so that
+# the derotation turns each one past the negative limit of a part.
+IMPULSES = ((214, 60000 - 60000j), (450, -60000 + 60000j), (553, -60000 + 60000j),
+            (787, 60000 - 60000j))
+
 CASES = [
-    Case("mcs0_pad2", 0, 5, "MCS0 with 2 pad bits, odd timing offset", cfo=8e3, lead=237,
-         taps=flat(0.9 * np.exp(0.3j), 0.6 * np.exp(-1.2j))),
+    Case("mcs0_pad2", 0, 11, "MCS0 with 2 pad bits, odd timing offset, PSDU near threshold", cfo=8e3, lead=237,
+         taps=flat(0.9 * np.exp(0.3j), 0.6 * np.exp(-1.2j)), psdu_snr=-12.0, errors=(1, 44)),
     Case("mcs1_basic", 1, 12, "MCS1 reception", cfo=-5e3, lead=250,
          taps=flat(0.7 * np.exp(2.1j), 1.0 * np.exp(0.4j))),
     Case("mcs2_basic", 2, 24, "MCS2 reception", cfo=3e3, lead=263,
          taps=flat(1.0 * np.exp(-0.8j), 0.8 * np.exp(2.9j))),
     Case("mcs3_pad2", 3, 11, "MCS3 with 2 pad bits, one symbol", cfo=12e3, lead=301,
          taps=flat(0.8 * np.exp(1.5j), 0.9 * np.exp(-2.5j))),
-    Case("mcs3_long", 3, 60, "throughput workload frame", snr=22.0, cfo=-10e3, lead=222,
-         taps=flat(1.0 * np.exp(0.2j), 0.7 * np.exp(-1.9j))),
+    Case("mcs3_long", 3, 60, "loop time frame with impulses in the PSDU", snr=22.0, cfo=-10e3,
+         lead=222, taps=flat(1.0 * np.exp(0.2j), 0.7 * np.exp(-1.9j)), psdu_snr=2.0,
+         impulses=IMPULSES),
     Case("sat_mcs0", 0, 3, "clean frame at the top of the input range", snr=None, lead=210,
          rms=4096.0, taps=flat(1.0, np.exp(1.0j))),
     Case("sat_mcs1", 1, 6, "clean frame at the top of the input range", snr=None, lead=211,
@@ -65,15 +74,16 @@ CASES = [
     Case("bad_hcs", 1, 10, "PHR with a wrong HCS, nothing reaches the MAC", cfo=2e3, lead=244,
          taps=flat(0.9 * np.exp(-0.4j), 0.8 * np.exp(1.3j)), hcs_error=0x10),
     Case("fade_mcs1", 1, 10, "frequency-selective channel, branch 0 deeply faded", snr=8.0,
-         cfo=-3e3, lead=229, taps=FADE_TAPS, channel_name="taps", error_limit=8),
+         cfo=-3e3, lead=229, rms=4096.0, taps=FADE_TAPS, channel_name="taps", psdu_snr=-8.0,
+         errors=(1, 40)),
     Case("ch0", 3, 40, "four-channel aligned workload", cfo=4e3, lead=240,
-         taps=flat(0.9 * np.exp(0.9j), 0.7 * np.exp(-0.1j))),
+         taps=flat(0.9 * np.exp(0.9j), 0.7 * np.exp(-0.1j)), psdu_snr=-2.8, errors=(1, 80)),
     Case("ch1", 2, 22, "four-channel aligned workload", cfo=-7e3, lead=240,
-         taps=flat(0.6 * np.exp(-2.2j), 1.0 * np.exp(1.1j))),
+         taps=flat(0.6 * np.exp(-2.2j), 1.0 * np.exp(1.1j)), psdu_snr=-5.0, errors=(1, 44)),
     Case("ch2", 1, 20, "four-channel aligned workload", cfo=1e3, lead=240,
-         taps=flat(1.0 * np.exp(0.5j), 0.9 * np.exp(2.4j))),
+         taps=flat(1.0 * np.exp(0.5j), 0.9 * np.exp(2.4j)), psdu_snr=-8.0, errors=(1, 40)),
     Case("ch3", 3, 31, "four-channel aligned workload", cfo=-2e3, lead=240,
-         taps=flat(0.8 * np.exp(-1.6j), 0.6 * np.exp(0.2j))),
+         rms=512.0, taps=flat(0.8 * np.exp(-1.6j), 0.6 * np.exp(0.2j)), psdu_snr=-3.0, errors=(1, 62)),
 ]
 
 
@@ -99,42 +109,58 @@ def build(case, index):
     frame, rng = frame_of(case, index)
     taps = case.taps if case.taps is not None else flat(1.0, 1.0)
     bus = phy.channel(frame, case.lead, TRAIL, taps=taps, cfo=case.cfo, snr_db=case.snr,
-                      rms=case.rms, rng=rng, total=case.total)
+                      rms=case.rms, rng=rng, total=case.total, psdu_snr_db=case.psdu_snr,
+                      impulses=case.impulses)
     return frame, bus
 
 
-def expect_lines(case, frame, bus, error_limit):
+def expect_lines(case, frame, bus, result, errors):
     outcome = 1 if case.hcs_error else 0
-    header = [frame.mcs, frame.length, len(bus), case.lead, outcome, error_limit, frame.symbols]
-    return ["%x" % value for value in header] + ["%02x" % byte for byte in frame.data]
+    header = [frame.mcs, frame.length, len(bus), case.lead, outcome, errors, frame.symbols]
+    decoded = result.data if outcome == 0 else []
+    return ["%x" % value for value in header] + ["%02x" % byte for byte in frame.data + decoded]
 
 
-def write_case(directory, case, frame, bus, error_limit):
+def write_samples(directory, case, bus):
     with open(os.path.join(directory, case.name + ".samples.hex"), "w") as handle:
         handle.write("".join("%016x\n" % word for word in phy.bus_words(bus)))
+
+
+def write_expect(directory, case, frame, bus, result, errors):
     with open(os.path.join(directory, case.name + ".expect.hex"), "w") as handle:
-        handle.write("\n".join(expect_lines(case, frame, bus, error_limit)) + "\n")
+        handle.write("\n".join(expect_lines(case, frame, bus, result, errors)) + "\n")
+
+
+def read_samples(directory, name):
+    with open(os.path.join(directory, name + ".samples.hex")) as handle:
+        return phy.words_to_bus([int(line, 16) for line in handle])
 
 
 def read_case(directory, name):
-    with open(os.path.join(directory, name + ".samples.hex")) as handle:
-        bus = phy.words_to_bus([int(line, 16) for line in handle])
     with open(os.path.join(directory, name + ".expect.hex")) as handle:
         expect = [int(line, 16) for line in handle]
-    return bus, expect
+    return read_samples(directory, name), expect
 
 
-def check(directory, name, config):
-    """Decode the written files and hold the result to the expect file."""
-    bus, expect = read_case(directory, name)
+def check(directory, case, frame, config):
+    """Decode the written samples and hold the result to the case's outcome and error range."""
+    bus = read_samples(directory, case.name)
     result = receiver.receive(bus, config)
-    errors = receiver.bit_errors(result, phy.byte_bits(expect[7:]))
-    if expect[4] == 1:
+    errors = receiver.bit_errors(result, phy.byte_bits(frame.data))
+    if case.hcs_error:
         ok = result.outcome == 1
     else:
-        ok = result.outcome == 0 and result.length == expect[1] and errors <= expect[5]
-    ok = ok and len(bus) == expect[2]
+        ok = result.outcome == 0 and result.length == frame.length
+        ok = ok and case.errors[0] <= errors <= case.errors[1]
     return result, errors, ok
+
+
+def readme_row(case, frame, errors):
+    snr = "clean" if case.snr is None else "%g" % case.snr
+    psdu = "." if case.psdu_snr is None else "%g" % case.psdu_snr
+    shown = "header" if errors is None else "%d" % errors
+    return (case.name, case.mcs, case.length, frame.pad_bits, snr, psdu, "%+g" % (case.cfo / 1e3),
+            case.lead, "%d" % case.rms, case.channel_name, shown, case.purpose)
 
 
 def readme(rows):
@@ -144,7 +170,9 @@ def readme(rows):
         "",
         "Every case is one channel's two-branch sample stream at the channelizer bus, with its",
         "expected result. The files are generated by ``model/make_cases.py`` (``make cases``) from",
-        "fixed seeds, and are not edited by hand.",
+        "fixed seeds, and are not edited by hand. The expected bytes are those that the reference",
+        "model decodes from the written samples. The model is bit-exact with the RTL, so the",
+        "testbench requires exactly these bytes, wrong bits included.",
         "",
         "Files",
         "-----",
@@ -164,9 +192,10 @@ def readme(rows):
         "2         number of lines of the samples file",
         "3         line of the first STF sample",
         "4         expected outcome, 0 frame decoded, 1 header error (nothing reaches the MAC)",
-        "5         largest number of wrong PSDU bits accepted",
+        "5         PSDU bits in which the model's decoding differs from the bytes sent",
         "6         number of PSDU symbols",
         "7 on      the L PSDU bytes that were sent, one a line",
+        "7 + L on  for outcome 0, the L PSDU bytes that the model decodes, one a line",
         "========  ======================================================================",
         "",
         "Cases",
@@ -174,11 +203,13 @@ def readme(rows):
         "",
         "SNR is per branch over the full sample rate, and RMS is the per-component RMS of the",
         "noiseless frame over both branches. CFO applies to both branches. Delay is the line of",
-        "the first STF sample.",
+        "the first STF sample. PSDU SNR adds a second noise source over the PSDU symbols only, so",
+        "that acquisition, the channel estimate and the PHR see the first SNR and the payload is",
+        "decoded near its threshold. Errors counts the model's wrong PSDU bits.",
         "",
     ]
-    header = ("name", "MCS", "L", "pad bits", "SNR (dB)", "CFO (kHz)", "delay", "RMS", "channel",
-              "limit", "purpose")
+    header = ("name", "MCS", "L", "pad bits", "SNR (dB)", "PSDU SNR", "CFO (kHz)", "delay", "RMS",
+              "channel", "errors", "purpose")
     table = [header] + rows
     widths = [max(len(str(row[k])) for row in table) for k in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
@@ -192,6 +223,9 @@ def readme(rows):
         "",
         "The ch0 to ch3 streams have the same length and the same STF start, so the testbench can",
         "send them as four aligned channels. A flat channel gives each branch its own complex gain.",
+        "mcs3_long carries four impulses, one in each of PSDU symbols 1 to 4. Each is clipped at",
+        "the bus to full scale in both parts of both branches, a magnitude of 46,341, and the",
+        "derotator turns it past the negative limit of its output.",
         "The fade_mcs1 channel has these taps at one-sample spacing:",
         "",
         "- branch 0: {0}",
@@ -206,9 +240,8 @@ def readme(rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("--no-check", action="store_true")
     parser.add_argument("--specification", action="store_true",
-                        help="check with the specification's literal acquisition and loop rules")
+                        help="decode with the specification's literal acquisition and loop rules")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     aligned_totals()
@@ -218,23 +251,19 @@ def main():
     failures = 0
     for index, case in enumerate(CASES):
         frame, bus = build(case, index)
-        error_limit = case.error_limit
-        write_case(arguments.out, case, frame, bus, error_limit)
-        status = ""
-        if not arguments.no_check:
-            result, errors, ok = check(arguments.out, case.name, config)
-            failures += 0 if ok else 1
-            timing = result.ltf_start - (case.lead + phy.STF_LENGTH) if result.detected else None
-            cfo = result.coarse_cfo - case.cfo if result.detected else float("nan")
-            tracked = float("nan")
-            if result.outcome == 0:
-                tracked = -result.final_increment * phy.SAMPLE_RATE / phy.PHASE_TURN - case.cfo
-            shown = "%d" % errors if result.outcome == 0 else "-"
-            status = "errors %s  timing %s  cfo error %.1f Hz, tracked %.1f Hz  %s" % (
-                shown, timing, cfo, tracked, "ok" if ok else "FAIL")
-        snr = "clean" if case.snr is None else "%g" % case.snr
-        rows.append((case.name, case.mcs, case.length, frame.pad_bits, snr, "%+g" % (case.cfo / 1e3),
-                     case.lead, "%d" % case.rms, case.channel_name, error_limit, case.purpose))
+        write_samples(arguments.out, case, bus)
+        result, errors, ok = check(arguments.out, case, frame, config)
+        write_expect(arguments.out, case, frame, bus, result, errors)
+        failures += 0 if ok else 1
+        timing = result.ltf_start - (case.lead + phy.STF_LENGTH) if result.detected else None
+        cfo = result.coarse_cfo - case.cfo if result.detected else float("nan")
+        tracked = float("nan")
+        if result.outcome == 0:
+            tracked = -result.final_increment * phy.SAMPLE_RATE / phy.PHASE_TURN - case.cfo
+        shown = "%d" % errors if result.outcome == 0 else "-"
+        status = "errors %s  timing %s  cfo error %.1f Hz, tracked %.1f Hz  %s" % (
+            shown, timing, cfo, tracked, "ok" if ok else "FAIL")
+        rows.append(readme_row(case, frame, errors if result.outcome == 0 else None))
         print("%-11s %5d lines  %s" % (case.name, len(bus), status))
 
     with open(os.path.join(arguments.out, "README.rst"), "w") as handle:

@@ -233,11 +233,12 @@ class Frame:
 
 # CHANNEL AND BUS
 def channel(frame, lead, trail, taps=((1.0,), (1.0,)), cfo=0.0, snr_db=None, rms=2048.0,
-            rng=None, total=None):
+            rng=None, total=None, psdu_snr_db=None, impulses=()):
     """Two-branch stream of one channel as 16-bit I/Q, shape (samples, 2 branches, 2 parts).
 
     The noiseless frame is scaled so that its per-component RMS over both branches is rms, and
-    the noise of each branch is set from that RMS at snr_db.
+    the noise of each branch is set from that RMS at snr_db. Over the PSDU, psdu_snr_db adds a
+    second noise source, and each impulse (PSDU sample, complex value) is added to both branches.
     """
     length = total if total is not None else lead + frame.samples + trail
     assert length >= lead + frame.samples + trail
@@ -255,6 +256,15 @@ def channel(frame, lead, trail, taps=((1.0,), (1.0,)), cfo=0.0, snr_db=None, rms
     if snr_db is not None:
         sigma = rms / np.sqrt(10 ** (snr_db / 10))
         streams += sigma * (rng.standard_normal((length, 2)) + 1j * rng.standard_normal((length, 2)))
+
+    psdu = lead + STF_LENGTH + LTF_LENGTH + PHR_SYMBOLS * SYMBOL_LENGTH
+    end = lead + frame.samples
+    if psdu_snr_db is not None:
+        sigma = rms / np.sqrt(10 ** (psdu_snr_db / 10))
+        shape = (end - psdu, 2)
+        streams[psdu:end] += sigma * (rng.standard_normal(shape) + 1j * rng.standard_normal(shape))
+    for offset, value in impulses:
+        streams[psdu + offset] += value
 
     bus = np.empty((length, 2, 2), dtype=np.int64)
     bus[:, :, 0] = np.clip(np.round(streams.real), -32768, 32767)
