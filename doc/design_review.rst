@@ -14,7 +14,9 @@ DR-1   high      The PHR (36 steps over three MCS0 symbols) and    Terminated tr
                  released by a 32-step traceback, so no frame      decision. The HCS is checked before the first    runs
                  could be received.                                PSDU job. A bad HCS aborts the channel.
 DR-2   high      A later job's FFT overwrote the storage half      A job's FFT starts only after the previous       bench run test=workload (FIGURE hi_symbol_cycles,
-                 while the previous job's update still read it.    job's update has read its last tone value.       four channels decoded)
+                 while the previous job's update still read it.    job's update has read its last tone value.       four channels decoded as the model decodes them);
+                                                                                                                    make datapath, every estimate write against the
+                                                                                                                    model
 DR-3   medium    A pass that reads what the last pass wrote        Both branches transformed together, in           FFT unit bench (cycles per job), FIGURE loop_cycles
                  waits for the pipeline, so a transform took       opposite directions between the banks, in
                  about 557 cycles, not 512.                        alternate access slots.

@@ -514,6 +514,48 @@ After detailed routing, the closing repair in the router's session gives the reg
 net that see more than 120 ps of clock slew at the slow corner a buf_16 at their centre. These are
 leaves whose buffer the tree builder left across an SRAM from its registers.
 
+Verification
+------------
+
+The reference model in ``model/`` is bit-exact with the RTL from the bus to the MAC: acquisition,
+derotator, FFT, estimator, combiner, demapper, deinterleaver, decoder, re-encoder and header. It
+writes the test cases in ``tests/cases``, each with the bytes that it decodes (Test cases, in
+``tests/cases/README.rst``). ``make datapath`` runs every case through the whole RTL and compares the
+tone values, soft values, phases, estimate writes and released bits of every job with the model
+(Reference model, Comparison with the RTL). That comparison is also the direct check of the
+decision-directed update, since it compares every word that an update writes.
+
+The top-level testbench in ``tb/`` is written from this specification and the interface notes. It
+has at most 12 runs and takes at most 40 seconds of simulation in all, because the mutation check
+repeats it for every mutant. Each run starts with a reset and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+=============  ==============================================================================
+run            what it covers
+=============  ==============================================================================
+workload       four aligned frames (ch0 to ch3) in func_hi, the counters, EVENT and host_irq,
+               FIGURE hi_symbol_cycles
+single         mcs3_long alone, FIGURE loop_cycles
+rate_lo        refused CTRL writes, a switch to 60 MHz and back with traffic on two channels,
+               FIGURE lo_symbol_cycles and the shortest mac_clk pulse
+registers      reset values, unused addresses, field and clear rules, the overflow count with
+               the core clock held, test mode passing scan_clk to the core and mac_clk
+resets         each reset alone in mid-traffic, with an access in the first cycle after it
+reset_sweep    all resets at their minimum length at consecutive phases of a FIFO transfer
+backpressure   MAC stalls and the output-room abort
+overflow       FIFO overflow counting and saturation, afe_rst_n with the core clock held
+frames         every MCS with pad bits side by side, and frames lost to disabled channels
+=============  ==============================================================================
+
+Every frame that reaches the MAC must carry exactly the bytes that the model decodes from its case,
+and every counter must hold the number that the interface notes give. Several cases put the PSDU
+near its decoding threshold with a second noise source over the PSDU alone, so that acquisition and
+the PHR still work and the decoder gets many close decisions. A one-bit change in the datapath
+(a branch metric, a multiplier bit, a RAM read bit, the update of an estimate) then changes the
+decoded bytes, which an error-free frame would hide. One case carries full-scale impulses that drive
+the derotator into saturation, one runs at the bottom of the input range and one at the top with a
+frequency-selective channel, so that the combiner's larger tone exponents are used.
+
 Unit notes
 ----------
 

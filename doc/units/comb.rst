@@ -152,3 +152,6 @@ soft value more than 1 away, a wrong order or count, a missing or extra soft_las
 than 3,500 units away, a missing track_valid, and requests whose bin and address disagree. The
 build command is that of the estimator's bench without the SRAM files, with ``comb`` in place of
 ``chest``.
+
+The reference model implements the arithmetic above. In the whole block every soft value and every
+phi of the 15 test cases equals the model's (Reference model, Comparison with the RTL).

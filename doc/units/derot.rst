@@ -172,6 +172,8 @@ phase_ready after job_start                       6 cycles (spans 160 and 184), 
 result                                            UNIT PASS
 ================================================  =============================================
 
-A bit-exact Python rendering of this arithmetic, run outside the repository, gives an RMS error
+A bit-exact Python rendering of this arithmetic, run outside the repository, gave an RMS error
 magnitude of 0.55 LSB against the ideal at the nominal level and 1.6 LSB at full scale (200,000
-samples each).
+samples each). The reference model now implements the same rules, and in the whole block every
+tone value that the FFT gives from the derotated samples equals the model's, impulses that drive the
+output into its negative limit included (Reference model, Comparison with the RTL).

@@ -115,7 +115,7 @@ m4``, and the pass writes it to storage address 128 + k. Branch 0 ends in bank 1
 bank 0.
 
 Accuracy. Against a direct DFT of the ideal derotated samples, divided by 16, a bit-exact Python
-rendering of these rules (run outside the repository) gives an RMS error magnitude of 1.04 LSB and
+rendering of these rules (run outside the repository) gave an RMS error magnitude of 1.04 LSB and
 at most 4.2 LSB a part (200 windows of noise and tones at the nominal level). The derotator's share
 of the RMS is about 0.55 LSB.
 
@@ -243,4 +243,6 @@ noise channel 0 at RMS 4,096           10 %      949          3.02 LSB     1.16 
 =====================================  ========  ===========  ===========  =========
 
 The result is UNIT PASS. The bins of these jobs, and of two louder jobs that saturate, were also
-compared with that Python rendering of the rules above, and all parts were equal.
+compared with that Python rendering of the rules above, and all parts were equal. The reference
+model implements the same rules, and in the whole block every tone value read from the banks on the
+15 test cases equals the model's (Reference model, Comparison with the RTL).

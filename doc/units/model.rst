@@ -2,19 +2,22 @@ Reference model
 ===============
 
 The reference model in ``model/`` is the bit-exact description of the receiver's arithmetic. It
-has three parts, all in Python 3 with NumPy:
+has four parts, all in Python 3 with NumPy:
 
 - ``phy.py`` builds frames as the specification's Waveform section defines them (IEEE Std
   802.15.4g-2012, clause 18.2, option 1, with the specification's fixed sequences), passes them
   through a two-branch channel and quantizes them at the bus.
 - ``receiver.py`` is a fixed-point receiver with the RTL's widths. It processes one channel's
   stream job by job, in the order of the specification's job sequence.
-- ``make_cases.py`` writes the test cases in ``tests/cases`` and decodes each one from the written
-  files. ``make_vectors.py`` writes reference vectors for single units under
-  ``build/model/vectors``, with a ``README.txt`` that gives their format.
+- ``make_cases.py`` writes the test cases in ``tests/cases``, decodes each one from the written
+  samples and stores the decoded bytes as the expected result. ``make_vectors.py`` writes
+  reference vectors for single units under ``build/model/vectors``, with a ``README.txt`` that
+  gives their format.
+- ``compare_datapath.py`` compares a trace of the RTL with the model, job by job (see
+  Comparison with the RTL below).
 
 ``make cases`` runs ``python3 model/make_cases.py``. It takes about two seconds, and it fails
-when a case does not give its expected outcome.
+when a case does not give its expected outcome or its range of wrong bits.
 
 Transmitter and channel
 -----------------------
@@ -29,6 +32,11 @@ detail open. None of them changes what the receiver has to do.
 - A channel is one tap list for each branch, then a common carrier offset, then white Gaussian
   noise. The noiseless frame is scaled to the requested per-component RMS over both branches.
   The SNR is per branch over the full sample rate, from that RMS.
+- A case may add a second noise source over the PSDU symbols alone, and impulses at given PSDU
+  samples on both branches. The preamble and the PHR then see only the first noise, so that
+  acquisition and the header work while the payload is decoded near its threshold. Without this,
+  acquisition fails first: below about 3 dB the plateau breaks up and T is hundreds of samples
+  early, while the PSDU of every MCS still decodes without error at 4 dB.
 - Bus values are rounded to the nearest integer and saturated to -32768 to 32767.
 
 Fixed-point conventions
@@ -43,10 +51,10 @@ Fixed-point conventions
 CORDIC
 ------
 
-Both CORDICs run 16 iterations with the table ``atan_i = round(atan(2^-i) 2^24 / (2 pi))``, so
-``atan_0`` is 2,097,152.
+The CORDICs use the table ``atan_i = round(atan(2^-i) 2^24 / (2 pi))``, so ``atan_0`` is
+2,097,152.
 
-Vectoring (angle of x + jy), used by the acquisition and the combiner:
+Vectoring (angle of x + jy) in the acquisition:
 
 1. The angle of 0 + j0 is 0.
 2. If x < 0, negate x and y and start from z = 2^23. Otherwise start from z = 0.
@@ -55,17 +63,10 @@ Vectoring (angle of x + jy), used by the acquisition and the combiner:
    Otherwise x -= y >>> i, y += x >>> i, z -= atan_i.
 5. The angle is z modulo 2^24.
 
-Rotation (the derotator), for one 16-bit sample and a phase p:
-
-1. The quarter q = ((p + 2^21) >> 22) mod 4, and the residual r = p - q 2^22 as a signed 24-bit value
-   (-2^21 to 2^21 - 1).
-2. Rotate by q quarter turns exactly: q = 1 gives (-y, x), q = 2 gives (-x, -y), q = 3 gives (y, -x).
-3. Shift left by 2 guard bits.
-4. For i = 0 to 15: if r >= 0, then x -= y >>> i, y += x >>> i, r -= atan_i. Otherwise x += y >>> i,
-   y -= x >>> i, r += atan_i.
-5. Multiply by 39,797 (round(2^16 / 1.6467602)), round by 18 bits and saturate to 16 bits.
-
-In our tests against floating point the rotation was within 1.3 LSB and the angle within 1e-4 rad.
+The combiner's vectoring is the same with 8 guard bits on the normalized pilot sum, and the
+derotator's rotation has fourteen iterations and keeps the gain K/2 in its output. Both are given
+exactly in their unit notes (Combiner, Arithmetic, and Derotator, Rotation), and the model follows
+those rules.
 
 Units
 -----
@@ -102,15 +103,11 @@ Derotator
 FFT
 ~~~
 
-- Twiddles are ``W^k = round(2^14 cos(2 pi k / 128)) - j round(2^14 sin(2 pi k / 128))``, so W^0 is
-  16,384.
-- A radix-4 pass takes x0 to x3 at stride N/4 of its block (N = 128, 32, 8) and forms
-  x0 + x1 + x2 + x3, x0 - j x1 - x2 + j x3, x0 - x1 + x2 - x3 and x0 + j x1 - x2 - j x3 exactly.
-  Output m of butterfly n is multiplied by W^(n m 128/N), rounded by 15 bits (the twiddle's 14 and
-  the pass's one) and saturated to 16 bits. Output m goes to the position of input m.
-- The radix-2 pass forms a + b and a - b of neighbouring words, rounded by 1 bit and saturated.
-- Position 32 m1 + 8 m2 + 2 m3 + m4 then holds bin m1 + 4 m2 + 16 m3 + 64 m4.
-- Against a floating-point DFT divided by 16 the output is within 3 LSB.
+The model follows the FFT note (FFT, Arithmetic). It applies the twiddles of a pass as the next
+pass reads its input, from the two quarter-wave tables, with 2/K in pass 2, and rounds each
+butterfly output as ``saturate16((S + 2) >>> 2)`` from inputs of 2 d in pass 1 and
+``(v w + 2^12) >>> 13`` in passes 2 to 4. Position 32 m1 + 8 m2 + 2 m3 + m4 then holds bin
+m1 + 4 m2 + 16 m3 + 64 m4. The tables are computed in the model and equal the RTL's constants.
 
 Channel estimator
 ~~~~~~~~~~~~~~~~~
@@ -125,16 +122,10 @@ Channel estimator
 Combiner
 ~~~~~~~~
 
-The scale ``w`` takes one reciprocal a symbol. With c the pilot sum:
-
-1. ``k = max(0, bitlength(max(|Re c|, |Im c|)) - 14)``, and ``cn = c >>> k``, so each part of cn fits
-   15 bits.
-2. ``e = Re(cn)^2 + Im(cn)^2`` and ``reciprocal = floor(2^44 / e)`` (19 bits). If e is 0, w is 0.
-3. ``w = conj(cn) 192 reciprocal``, each part rounded by 24 bits and saturated to 16 bits. Its
-   magnitude is at most 24,576.
-4. For each data tone ``zn = z >>> k``, saturated to 24 bits, and ``soft = zn w``, each part rounded
-   by 20 bits and clipped to -127 to 127.
-5. ``phi = angle(cn)``, the vectoring CORDIC on the normalized sum.
+The model follows the combiner note (Combiner, Arithmetic): 13-bit tone mantissas with one
+exponent for H and one for Y, the pilot sum c, the shift k to 13 bits, ``r = floor(2^37 / P)``
+with its limit of 32,767, the weight magnitudes ``floor(3 |c'| r / 2^13)``, z' saturated to 15
+bits, the soft values rounded at bit 18, and phi from the vectoring CORDIC on c'.
 
 Demapper, deinterleaver and decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,34 +145,56 @@ Demapper, deinterleaver and decoder
 Results
 -------
 
-All cases decode with the default configuration. Timing error is T minus the true first LTF
-sample, and the CFO errors are those of the coarse estimate and of the increment after the last
-job.
+Every case gives its expected outcome with the default configuration. Timing error is T minus the
+true first LTF sample, and the CFO errors are those of the coarse estimate and of the increment
+after the last job. The near-threshold cases decode with wrong bits, which the bench requires
+exactly as the model gives them.
 
 ==========  ==========  ===========  ===============  ===============
 case        bit errors  timing       coarse CFO (Hz)  tracked (Hz)
 ==========  ==========  ===========  ===============  ===============
-mcs0_pad2   0           -1           13.0             0.9
-mcs1_basic  0           -1           -13.9            -0.8
+mcs0_pad2   34 of 88    0            0.9              -690.2
+mcs1_basic  0           -1           -13.9            -0.9
 mcs2_basic  0           0            -4.4             -34.5
-mcs3_pad2   0           0            3.7              -1.6
-mcs3_long   0           0            0.4              23.2
-sat_mcs0    0           0            0.6              0.1
+mcs3_pad2   0           0            3.7              -1.7
+mcs3_long   0           0            0.4              -21.7
+sat_mcs0    0           0            0.6              0.2
 sat_mcs1    0           0            0.6              0.1
-sat_mcs2    0           0            0.6              0.0
-sat_mcs3    0           0            0.6              -0.1
+sat_mcs2    0           0            0.6              0.3
+sat_mcs3    0           0            0.6              0.3
 bad_hcs     header      0            1.0              .
-fade_mcs1   0           3            -24.0            -36.7
-ch0         0           0            5.7              12.3
-ch1         0           -1           -2.1             16.6
-ch2         0           0            -3.2             -5.2
-ch3         0           -1           3.8              14.3
+fade_mcs1   7 of 80     3            -24.8            -40.6
+ch0         50 of 320   0            5.7              97.5
+ch1         12 of 176   -1           -2.1             -113.3
+ch2         21 of 160   0            -3.2             -226.8
+ch3         9 of 248    -1           2.2              -47.5
 ==========  ==========  ===========  ===============  ===============
+
+Comparison with the RTL
+-----------------------
+
+``make datapath`` builds ``tests/unit/datapath_tb.sv``, which runs the whole block in func_hi with
+one case on channel 0, and writes a trace of its internal unit interfaces, sampled on the falling
+core clock edge: the job starts, every tone read of the FFT, every soft value of the combiner, every
+phase phi, every chest_ram write, every released bit and the frames at the MAC.
+``compare_datapath.py`` then runs the model on the same case and compares each list in order.
+
+On the 15 cases the two are equal in all of them: 119 jobs, 23,192 tone values, 9,984 soft values,
+104 phases, 12,376 estimate words, 2,912 released bits and 14 frames. The model as it was before
+its derotator, FFT and combiner followed the unit notes differed from the first tone value on.
+
+The estimate writes are the direct check of the decision-directed update: every word that an update
+writes is compared with the model's, and the model's update takes its references from the model's
+own decoder, re-encoder and mapping. ``make datapath-selftest`` shows that the comparison fails on
+bad input. It changes one value in each list of every trace, and it runs the model with two broken
+updates, one with a shift one bit too large and one that takes the previous symbol's references.
+Every changed value is found, and both broken updates give different estimates in all 15 cases.
 
 Findings on the specification
 -----------------------------
 
-We checked the specification's constants with the model. Four of them do not work as written.
+We checked the specification's constants with the model, before its derotator, FFT and combiner
+followed the unit notes. Four of them do not work as written.
 
 =========================  =====================================  ======================================
 rule                       figure                                 model's default
