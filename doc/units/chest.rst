@@ -122,5 +122,5 @@ gated clocks of the unit.
 The unit bench gives the update its references from a model of the re-encoder. In the whole block
 the references come from the decoder's own decisions, and there every word that the LTF pass and
 each update write is compared with the reference model, 12,376 words over the 15 test cases of
-commit f730f7c, all equal (Reference model, Comparison with the RTL). That comparison fails, as its self test shows,
-with an update shift one bit too large and with the previous symbol's references.
+commit f730f7c, all equal (Reference model, Comparison with the RTL). That comparison fails, as its
+self test shows, with an update shift one bit too large and with the previous symbol's references.

@@ -146,10 +146,9 @@ Results
 -------
 
 Every case gives its expected outcome with the default configuration (``make cases`` at commit
-f730f7c). Timing error is T minus the
-true first LTF sample, and the CFO errors are those of the coarse estimate and of the increment
-after the last job. The near-threshold cases decode with wrong bits, which the bench requires
-exactly as the model gives them.
+f730f7c). Timing error is T minus the true first LTF sample, and the CFO errors are those of the
+coarse estimate and of the increment after the last job. The near-threshold cases decode with wrong
+bits, which the bench requires exactly as the model gives them.
 
 ==========  ==========  ===========  ===============  ===============
 case        bit errors  timing       coarse CFO (Hz)  tracked (Hz)
@@ -180,9 +179,10 @@ core clock edge: the job starts, every tone read of the FFT, every soft value of
 phase phi, every chest_ram write, every released bit and the frames at the MAC.
 ``compare_datapath.py`` then runs the model on the same case and compares each list in order.
 
-On the 15 cases of commit f730f7c the two are equal in all of them: 119 jobs, 23,192 tone values, 9,984 soft values,
-104 phases, 12,376 estimate words, 2,912 released bits and 14 frames. The model as it was before
-its derotator, FFT and combiner followed the unit notes differed from the first tone value on.
+On the 15 cases of commit f730f7c the two are equal in all of them: 119 jobs, 23,192 tone values,
+9,984 soft values, 104 phases, 12,376 estimate words, 2,912 released bits and 14 frames. The model
+as it was before its derotator, FFT and combiner followed the unit notes differed from the first
+tone value on.
 
 The estimate writes are the direct check of the decision-directed update: every word that an update
 writes is compared with the model's, and the model's update takes its references from the model's
