@@ -53,10 +53,10 @@ reason = "The flow swaps in scan flops at the floorplan and stitches the 8 chain
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.host_side.host_rdata[8]"]
+from = ["u_regs.host_side.*"]
 to = ["scan_out[7]"]
 modes = ["func_hi", "func_lo"]
-reason = "Chain 7 ends on host_rdata[8] of the host side, so scan_out[7] follows a host_clk register. The port carries data only in scan_shift, where every register shifts on scan_clk, and nothing reads it in operation. The chains are stitched by placement, so this entry follows the placed design."
+reason = "The chains take the host_clk root last, so chain 7 ends on a register of the host side and scan_out[7] follows a host_clk register. Which register it is follows the placement (host_rdata[8] in one layout, request_data[12] in another). The port carries data only in scan_shift, where every register shifts on scan_clk, and nothing reads it in operation."
 
 # REGISTER PORT WIDTH
 [[allow]]
@@ -111,8 +111,9 @@ reason = "rst_n returns both muxes to leg 0. At its release the rate mux legs se
 # CHANNELIZER CROSSING
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_afe_fifo.write_gray", "u_afe_fifo.read_gray", "u_afe_fifo.overflow_gray"]
-reason = "Gray-coded FIFO pointers and drop count, each bit through a two-flop synchronizer."
+from = ["u_afe_fifo.write_gray", "u_afe_fifo.read_gray", "u_afe_fifo.overflow_gray",
+        "u_afe_fifo.read_binary[3]", "u_afe_fifo.overflow_binary[16]"]
+reason = "Gray-coded FIFO pointers and drop count, each bit through a two-flop synchronizer. The top bit of a Gray code equals the top bit of its binary count, so synthesis keeps one flop for both, and the synthesized netlist names it read_binary[3] and overflow_binary[16]."
 
 [[crossing]]
 scheme = "synchroniser"
