@@ -24,10 +24,13 @@ r09   0ccee4a      ECO             -0.401     -0.5      .         .         .   
                                                                                                   session cannot route it
 r10   bd79c6a      sign-off, part  -1.740     -95.1     -0.673    0         n/r    .            gap behind the lower rings;
                                                                                                   routed without the repair
+r11   2533a29      global place    .          .         .         .         .      1.114 mm2    flops keep the RTL's array
+                                                                                                  names; rtl check passes
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
 the tree stage's. The DRC column of r08 is the deck's count, with the SRAMs as black boxes. The WNS
 and TNS of r09 are the ECO session's own after its repair, before any routing. n/r: the DRC deck
-did not run on r10. Std area of r08 is signoff's cell area. 391667b+: the working tree after that
+did not run on r10. Std area of r08 is signoff's cell area, that of r11 the synthesized cells without
+buffers. 391667b+: the working tree after that
 commit, with every unit present but not yet committed.
