@@ -11,5 +11,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# HOLD IN SCAN_SHIFT
+# The afe and host registers and the FIFO synchronizers shift on the core tree in scan_shift, so their
+# paths into the core exist only in that mode. Its hold is repaired in the scan_shift view, and then
+# func_hi is repaired again.
+read_sdc $::env(GEODE_CONSTRAINTS)/flow_shift.sdc
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+read_sdc $::env(GEODE_CONSTRAINTS)/flow_func.sdc
+repair_timing_helper
+
 detailed_placement
 check_placement -verbose
