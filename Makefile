@@ -97,6 +97,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha
 # Each stage after global placement restarts from the database of the stage before it.
 DETAIL_INPUTS = $(STAMPS)/place.sha flow/dout_registers.tcl
 CTS_INPUTS = $(STAMPS)/detail.sha flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl \
+  constraints/flow_shift.sdc constraints/flow_func.sdc \
   constraints/flow_tree.sdc
 ROUTE_INPUTS = $(STAMPS)/cts.sha flow/global_route.tcl flow/net_names.tcl flow/route_eco.tcl \
   flow/eco_parasitics.tcl
