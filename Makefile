@@ -129,8 +129,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha
 	$(call timed,$(ORFS) do-4_1_cts do-4_cts,cts)
 	touch $@
 
-# Routing takes most of the run, so it has 10 threads and leaves room for one study beside it.
-ROUTE_CORES := 10
+# Routing takes most of the run and little else runs beside it, so it has 14 threads of its own.
+ROUTE_CORES := 14
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(ROUTE_SECTIONS), route threads $(ROUTE_CORES))
