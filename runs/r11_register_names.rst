@@ -147,9 +147,26 @@ With the new entries, the earlier netlist fails only because read_binary[3] and 
 do not exist there. The entries therefore hold for layouts built from the new synthesis. structure
 passed 7 of 7 on the new placed netlist.
 
+CI flow and own checks
+----------------------
+
+From the committed flow, ``make check-floorplan NUM_CORES=2`` rebuilt synthesis, floorplan and
+placement and passed 351 of 351 items, and ``make early NUM_CORES=2`` passed lock, exceptions,
+constrained (26 of 26) and sdc (33 of 33). The synthesis gave the same 146,527 cells, and chain 7
+again ended on request_data[12]. On that netlist and placed database (copied to 6_final.odb) the
+project's gate-level checks passed:
+
+===================  ======  ===========================================================================
+check                result  figure
+===================  ======  ===========================================================================
+four-state           PASS    8,000 samples of 7 control outputs after reset, 0 unknown
+scan flush           PASS    8 chains, 1,314 to 1,315 cycles, each equal to its scan flops, 0 bits wrong
+rate switch          PASS    shortest mac_clk high and low phase 4,166.5 ps, 477 pulses, zero delay
+===================  ======  ===========================================================================
+
 Not run
 -------
 
-The layout after placement, and every other check, did not run on the new netlist. The bench, the
-unit benches and gatesim were not run, since the RTL did not change and the rtl check proves the
-netlist against it.
+Nothing after global placement was built from the new netlist, so no routed figure exists for it,
+and signoff's layout, timing and deck checks did not run on it. The bench, the unit benches and gatesim were not run,
+since the RTL did not change and the rtl check proves the netlist against it.
