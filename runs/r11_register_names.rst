@@ -168,5 +168,5 @@ Not run
 -------
 
 Nothing after global placement was built from the new netlist, so no routed figure exists for it,
-and signoff's layout, timing and deck checks did not run on it. The bench, the unit benches and gatesim were not run,
-since the RTL did not change and the rtl check proves the netlist against it.
+and signoff's layout, timing and deck checks did not run on it. The bench, the unit benches and
+gatesim were not run, since the RTL did not change and the rtl check proves the netlist against it.
