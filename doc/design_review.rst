@@ -14,7 +14,9 @@ DR-1   high      The PHR (36 steps over three MCS0 symbols) and    Terminated tr
                  released by a 32-step traceback, so no frame      decision. The HCS is checked before the first    runs
                  could be received.                                PSDU job. A bad HCS aborts the channel.
 DR-2   high      A later job's FFT overwrote the storage half      A job's FFT starts only after the previous       bench run test=workload (FIGURE hi_symbol_cycles,
-                 while the previous job's update still read it.    job's update has read its last tone value.       four channels decoded)
+                 while the previous job's update still read it.    job's update has read its last tone value.       four channels decoded as the model decodes them);
+                                                                                                                    make datapath, every estimate write against the
+                                                                                                                    model
 DR-3   medium    A pass that reads what the last pass wrote        Both branches transformed together, in           FFT unit bench (cycles per job), FIGURE loop_cycles
                  waits for the pipeline, so a transform took       opposite directions between the banks, in
                  about 557 cycles, not 512.                        alternate access slots.
@@ -36,6 +38,26 @@ DR-9   high      The clock trunk ended short of the far ring       Trunk to the 
 DR-10  medium    In scan_shift the afe and host trees were about   Test muxes fed from a matching core-tree tap;    check-clock-tree in scan_shift and signoff's slack
                  1.5 ns shorter than the core's. The slow SRAM     hold repaired at the slow corner as well.        at slow and fast on the routed design (r10); hold
                  Liberty asks up to 0.85 ns of hold.                                                                misses in scan_shift stay open
+DR-11  high      The tree of DR-9 could not meet 3.0 ns at the     NAND-NAND mux legs beside the clock pins, a      check-clock-tree at slow and fast in every mode,
+                 slow corner. Its muxes, six trunk stages, the     trunk of two stages to a tree of three buf_16    with the time of each segment (r12)
+                 tap and gate and three levels below the gate      levels, each gate at its tap driving one buf_16
+                 came to about 3.1 ns before any spread.           with two levels below it, padded to a fixed
+                                                                   target.
+DR-12  high      The rate select register was clocked from the     Clocked from a leaf like every core register.    check-clock-tree, signoff's slack on the select
+                 first trunk node, 3 ns ahead of the latest        The shorter tree leaves its half-cycle path to   paths, the rate switch check (r12)
+                 sinks, which alone set the skew.                  the leg synchronizers room.
+DR-13  high      sample_count crossed from the ring channel to     The counts are registered at the scheduler's     signoff's setup at slow in every mode (r12), the
+                 the scheduler's ready flags in one cycle, 2.5 mm  input, and the loop count still runs from the    sched unit bench and the top bench
+                 of wire on clocks that parted at the first trunk  sample.
+                 node.
+DR-14  high      Leaf clusters from k-means straddled the wall of  Clusters are cells of a grid cut at every macro  signoff's clock-pin slew at the typical corner and
+                 SRAMs across the core, so leaf nets ran 800 to    edge, at most 400 by 300 um, with at most 64     check-clock-tree (r12)
+                 1,000 um round them with up to 433 ps of clock    sinks on a leaf buffer.
+                 slew.
+DR-15  medium    Pads of up to 2.4 ns on the near leaves left      A balanced tree whose near leaves differ from    hold at slow and fast in every mode on the routed
+                 most of the tree unshared, which costs setup OCV  the far ones by a few pads. The test legs take   design (r12)
+                 and, since pads and wire scale apart between      their clock from the first trunk node and are
+                 corners, hold margin at fast.                     padded to the core's target.
 R2-1   high      Despreading added a faded copy with the same      Soft values are taken from the unnormalized      bench run test=reset_sweep (fade_mcs1, bit limit)
                  weight as a good one, so repetition could make    combined value conj(H) Y, which carries the
                  a bit worse.                                      tone's weight S, with one scale a symbol.

@@ -4,7 +4,7 @@ Geode-RXBB specification
 Geode-RXBB is the receive baseband of a smart-meter collector chip. It is an IEEE 802.15.4g MR-OFDM
 option-1 receiver that listens on four channels at once through two antennas at a 120 MHz core clock,
 and on two channels at 60 MHz when the mesh is quiet. It is one flat block, ``geode_rxbb``, in IHP
-SG13G2, with ten single-port SRAMs and about 32,000 standard cells.
+SG13G2, with ten single-port SRAMs and about 74,000 standard cells.
 
 This document is the specification. The ports, registers and resets as seen from outside are in the
 interface notes (Geode-RXBB interface, all sections). Unit sections that give the exact fixed-point
@@ -469,6 +469,23 @@ The limit is 4,000 cycles. Four aligned channels finish near 9,800 of the 14,400
 120 MHz, and two near 4,900 of 7,200 at 60 MHz. The last job reads its window about 110 samples after it
 completed, well inside the 352 samples before the writer returns.
 
+Size and outline
+----------------
+
+The planned size is about 74,000 standard cells. The flow's first synthesis at ACS_UNITS 8, the
+smallest legal count, gave 73,848 logic cells and 1.105 mm2 without the synthesis buffers (runs r01 and
+r03). The first estimate of about 32,000 cells was low mainly in the registers and in the mapping. The
+block has about 10,500 flops, which take half the standard-cell area, and every flop of the library
+has a reset pin, so a register without a reset also takes a tie cell. The synthesis script that meets
+the period maps for delay, which gives more and smaller cells than an area map. The limits hold the
+cell count to a ceiling at twice the planned size.
+
+The outline was sized once, at RTL freeze, from the synthesized area of r03. A starting utilization of
+52% for cells and macros at an aspect ratio of 1.3 gives a core of 2,316.96 x 1,780.38 um, a whole
+number of 0.48 um sites and 3.78 um rows. A margin of 67 sites and 9 rows (32.16 x 34.02 um) holds the
+supply ring and gives a die of 2,381.28 x 1,848.42 um, or 4,401,606 um2. The flow holds the die and the
+core as constants, so that a later synthesis can't move them.
+
 Clocks, resets and scan
 -----------------------
 
@@ -486,33 +503,108 @@ ports.
 - Each unit gates its datapath clock with sg13g2_slgcp_1 behind a wrapper, with the test enable driven
   by scan_en.
 - Scan uses sg13g2_sdfrbpq_1 flops, swapped in by the flow and stitched by placement into 8 chains.
+- During a shift the tester holds test_mode and scan_en high and all three resets inactive, and it
+  changes them only while scan_clk is stopped. scan_shift therefore times the chains from scan_in to
+  scan_out, the outputs that the shifting registers drive, and the handshakes of the muxes with the PLL
+  clocks. It times neither capture nor reset recovery. Capture with scan_en low is not one of the
+  signed-off modes.
 
 Clock tree as built
 -------------------
 
-The flow builds the core tree in three parts, in the clock tree stage.
+The flow builds the core tree in the clock tree stage, from the leaves up.
 
-- The trunk is a chain of buf_16 repeaters, one every 700 um of Manhattan length, from the test mux
-  output toward the farthest of 16 taps. The taps sit at the centres of k-means clusters of every core
-  register. Each tap hangs off the nearest trunk node, with a repeater every 700 um, and drives at most
-  seven loads through each of its buffers, so that no clock net exceeds the kit's fanout of 8.
-- Every clock gate with more than 512 sinks is cloned, its sinks split in halves across their wider
-  side. A gate stands at the centre of its own registers and takes its clock from the nearest tap. The
-  free-running registers of a cluster hang on one buffer at the tap.
-- The tree builder works only on the gated nets and the free-sink nets below the taps. The leaves are
-  then measured at the slow corner and padded with buf_2 stages in front of their gate or buffer, until
-  each arrives with the latest. The test legs of the afe and host muxes are padded the same way, so that
-  those registers shift with the core in scan_shift.
+- Leaf clusters. The core is cut into cells at every macro edge, and cells wider than 400 um or taller
+  than 300 um are cut again. A cell lies wholly inside a macro or wholly outside, so no cluster
+  straddles an SRAM. A cell with fewer than 40 sinks joins the smallest neighbour that shares an edge
+  with it. An SRAM counts where its clock pin is, on its bottom edge.
+- Leaves. Each clock gate gets a clone at the tap for every 64 of its registers in a cluster, and the
+  free-running registers of a cluster hang on buf_16 leaves of up to 64 sinks. Each SRAM clock pin is a
+  leaf of its own. Every gate drives one buf_16, and the tree builder puts two levels of fanout 8 below
+  that buffer. Once the builder has placed its buffers, each gate moves beside its leaf buffer.
+- Taps. The tap of a cluster stands at the centre of its sinks and drives its leaves through buf_16
+  tap buffers of eight loads each, so that no clock net exceeds the kit's fanout of 8.
+- Distribution. Three levels of buf_16 reach the taps. At each level the taps are split four ways by
+  halving along the wider side of their spread twice, each node stands at the centre of its children,
+  and the top node takes as many arms as the tap count needs.
+- Trunk. Both muxes sit beside the clock pins, and buf_16 repeaters about 1 mm apart carry the clock
+  from the test mux to the top node.
 
-Two registers take their clock elsewhere. The rate select register is clocked from the first trunk
-node, since it feeds the leg synchronizers of the rate mux, which sample on the port clock at the root.
-mac_clk leaves through a buffer at its pin, fed from the tap nearest the pin. The trunk nets carry a
-rule of double width and spacing on Metal4 and Metal5, and every clock net is routed on Metal3 to
-Metal5.
+The leaves are then measured at the slow corner and padded with buf_2 stages in front of their gate
+or buffer, up to a fixed target of 2.6 ns on the flow's placement estimate (GEODE_CLOCK_TARGET). A
+leaf later than the target keeps its arrival. The test legs of the afe and host muxes take their
+clock from the first trunk node and are padded to the same target, so that those registers shift with
+the core in scan_shift. The rate select register is clocked from a leaf like every core register.
+mac_clk leaves through a buffer at its pin, fed from the nearest tap. The trunk and distribution nets
+carry a rule of double width and spacing on Metal4 and Metal5.
 
-After detailed routing, the closing repair in the router's session gives the registers of a leaf
-net that see more than 120 ps of clock slew at the slow corner a buf_16 at their centre. These are
-leaves whose buffer the tree builder left across an SRAM from its registers.
+After detailed routing, the closing repair in the router's session gives the registers of a leaf net
+that see more than 120 ps of clock slew at the slow corner a buf_16 at their centre.
+
+Clock budget
+------------
+
+The budget runs from the clock pins to the clock pin of the latest flop or SRAM, at the slow corner
+with the 1.05 late derate. The clock tree check walks the paths to the latest and the earliest pin of
+each mode and corner and gives the time spent in each segment, and each run record lists them.
+
+=========================================  ========  ===================================================
+segment                                    budget    what it holds
+=========================================  ========  ===================================================
+rate and test muxes                        0.30 ns   four nand2_2 stages beside the clock pins
+trunk                                      0.30 ns   two buf_16 repeaters to the top node
+distribution                               0.75 ns   three buf_16 levels
+tap buffer                                 0.15 ns   one buf_16 at the tap
+gate and leaf buffer                       0.40 ns   slgcp_1 beside one buf_16
+below the leaf buffer                      0.45 ns   two levels of the tree builder
+pads                                       0.35 ns   buf_2 stages up to the target, on early leaves only
+total                                      2.70 ns   against the 3.0 ns limit
+=========================================  ========  ===================================================
+
+A leaf with no gate or with few sinks arrives early, and its pads bring it up to the target. The
+spread left after padding is the skew, which the budget holds under 0.3 ns against the 0.6 ns limit.
+
+Verification
+------------
+
+The reference model in ``model/`` is bit-exact with the RTL from the bus to the MAC: acquisition,
+derotator, FFT, estimator, combiner, demapper, deinterleaver, decoder, re-encoder and header. It
+writes the test cases in ``tests/cases``, each with the bytes that it decodes (Test cases, in
+``tests/cases/README.rst``). ``make datapath`` runs every case through the whole RTL and compares the
+tone values, soft values, phases, estimate writes and released bits of every job with the model
+(Reference model, Comparison with the RTL). That comparison is also the direct check of the
+decision-directed update, since it compares every word that an update writes.
+
+The top-level testbench in ``tb/`` is written from this specification and the interface notes. It
+has at most 12 runs and takes at most 40 seconds of simulation in all, because the mutation check
+repeats it for every mutant. Each run starts with a reset and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+=============  ==============================================================================
+run            what it covers
+=============  ==============================================================================
+workload       four aligned frames (ch0 to ch3) in func_hi, the counters, EVENT and host_irq,
+               FIGURE hi_symbol_cycles
+single         mcs3_long alone, FIGURE loop_cycles
+rate_lo        refused CTRL writes, a switch to 60 MHz and back with traffic on two channels,
+               FIGURE lo_symbol_cycles and the shortest mac_clk pulse
+registers      reset values, unused addresses, field and clear rules, the overflow count with
+               the core clock held, test mode passing scan_clk to the core and mac_clk
+resets         each reset alone in mid-traffic, with an access in the first cycle after it
+reset_sweep    all resets at their minimum length at consecutive phases of a FIFO transfer
+backpressure   MAC stalls and the output-room abort
+overflow       FIFO overflow counting and saturation, afe_rst_n with the core clock held
+frames         every MCS with pad bits side by side, and frames lost to disabled channels
+=============  ==============================================================================
+
+Every frame that reaches the MAC must carry exactly the bytes that the model decodes from its case,
+and every counter must hold the number that the interface notes give. Several cases put the PSDU
+near its decoding threshold with a second noise source over the PSDU alone, so that acquisition and
+the PHR still work and the decoder gets many close decisions. A one-bit change in the datapath
+(a branch metric, a multiplier bit, a RAM read bit, the update of an estimate) then changes the
+decoded bytes, which an error-free frame would hide. One case carries full-scale impulses that drive
+the derotator into saturation, one runs at the bottom of the input range and one at the top with a
+frequency-selective channel, so that the combiner's larger tone exponents are used.
 
 Unit notes
 ----------

@@ -40,6 +40,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIER_SEPARATOR = /
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/array_registers.tcl
 
 # Scan replacement and the lockup latches pick these cells themselves.
 export DONT_USE_CELLS = sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
@@ -85,6 +86,7 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/dout_registers.tcl
 # are balanced in clock_balance.tcl before the SDC is read again.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export GEODE_TREE_SDC = $(PROJECT_ROOT)/constraints/flow_tree.sdc
+export GEODE_CLOCK_TARGET = 2.6
 export HOLD_SLACK_MARGIN = 0.03
 
 # Port budgets follow the built tree, so timing is repaired only after the tree's SDC is read.
