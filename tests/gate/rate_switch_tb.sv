@@ -303,12 +303,14 @@ module geode_rate_switch_tb;
       fail($sformatf("channel %0d: %0d bytes, expected %0d", channel, u_mac.record_length[channel][0], length));
       return;
     end
+    // The bytes must be exactly those that the reference model decodes from the case.
     for (int k = 0; k < length; k++)
       errors_seen += $countones(u_mac.record_byte[channel][0][k] ^ u_channelizer.expected_byte(id, k));
-    $display("frame channel %0d %s bytes %0d wrong bits %0d limit %0d", channel, u_channelizer.case_name[id],
-             length, errors_seen, u_channelizer.case_bit_limit[id]);
-    if (errors_seen > u_channelizer.case_bit_limit[id])
-      fail($sformatf("channel %0d: %0d wrong bits in %s", channel, errors_seen, u_channelizer.case_name[id]));
+    $display("frame channel %0d %s bytes %0d bits apart from the model %0d", channel, u_channelizer.case_name[id],
+             length, errors_seen);
+    if (errors_seen != 0)
+      fail($sformatf("channel %0d: %0d bits of %s differ from the model", channel, errors_seen,
+                     u_channelizer.case_name[id]));
   endfunction
 
   // RUN
