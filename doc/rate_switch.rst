@@ -152,4 +152,7 @@ request to rate_low_active, up         0.560 us             0.580 us
 The request times include the register port's crossings. Neither switch met a job in flight on r10,
 so the drain of a running job was not exercised, and STATUS.rate_switch_busy was never read high.
 
-SELFTEST
+``make check-rate-switch-selftest`` ran at the same commit on r10 and passed, in 438 s of simulation
+for 208.4 us. The cut pulse reached the rate mux output as a high phase of 3,196.7 ps against 4,209.0 ps
+in steady state, and mac_clk as 3,264.5 ps against 4,276.8 ps. 17 of the 19 pins failed. The farthest
+SRAM and the gated flop of tap 15 passed, since their gates were closed at that cycle.
