@@ -152,6 +152,14 @@ request to rate_low_active, up         0.560 us             0.580 us
 The request times include the register port's crossings. Neither switch met a job in flight on r10,
 so the drain of a running job was not exercised, and STATUS.rate_switch_busy was never read high.
 
+After main's cases were merged (commit 2dfc036), the slow corner ran again and failed. The pulses,
+the sample counts and channel 0's frame came out as above, but channel 1 delivered mcs3_pad2 with 33
+bits apart from the model's decode, where the run at 79ce357 had none. The only change of stimulus is
+on the disabled channels 2 and 3, whose cases ch0 and ch2 were regenerated, so the error depends on
+data. The cause is not found. r10 misses setup at slow by up to 1.740 ns, and its worst path runs from
+u_ring_ctrl/sample_count1 to u_sched/ready_flag[1], which serves channel 1. Icarus runs no timing
+check, so such a miss shows only as wrong data. The fast corner was not run again at 2dfc036.
+
 ``make check-rate-switch-selftest`` ran at the same commit on r10 and passed, in 438 s of simulation
 for 208.4 us. The cut pulse reached the rate mux output as a high phase of 3,196.7 ps against 4,209.0 ps
 in steady state, and mac_clk as 3,264.5 ps against 4,276.8 ps. 17 of the 19 pins failed. The farthest
