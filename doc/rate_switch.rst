@@ -160,7 +160,7 @@ data. The cause is not found. r10 misses setup at slow by up to 1.740 ns, and it
 u_ring_ctrl/sample_count1 to u_sched/ready_flag[1], which serves channel 1. Icarus runs no timing
 check, so such a miss shows only as wrong data. The fast corner was not run again at 2dfc036.
 
-``make check-rate-switch-selftest`` ran at the same commit on r10 and passed, in 438 s of simulation
+``make check-rate-switch-selftest`` ran at commit 79ce357 on r10 and passed, in 438 s of simulation
 for 208.4 us. The cut pulse reached the rate mux output as a high phase of 3,196.7 ps against 4,209.0 ps
 in steady state, and mac_clk as 3,264.5 ps against 4,276.8 ps. 17 of the 19 pins failed. The farthest
 SRAM and the gated flop of tap 15 passed, since their gates were closed at that cycle.
