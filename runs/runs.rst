@@ -26,11 +26,14 @@ r10   bd79c6a      sign-off, part  -1.740     -95.1     -0.673    0         n/r 
                                                                                                   routed without the repair
 r11   2533a29      global place    .          .         .         .         .      1.114 mm2    flops keep the RTL's array
                                                                                                   names; rtl check passes
+r12   c8822b8      routing         -0.329     .         .         0         n/r    .            leaf-cluster tree, scan_shift
+                                                                                                  hold view; routed by make
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
 the tree stage's. The DRC column of r08 is the deck's count, with the SRAMs as black boxes. The WNS
 and TNS of r09 are the ECO session's own after its repair, before any routing. n/r: the DRC deck
-did not run on r10. Std area of r08 is signoff's cell area, that of r11 the synthesized cells without
+did not run on r10 or r12. The WNS of r12 is the flow's own at global route, before the closing
+repair. Std area of r08 is signoff's cell area, that of r11 the synthesized cells without
 buffers. 391667b+: the working tree after that
 commit, with every unit present but not yet committed.
