@@ -87,3 +87,17 @@ its 0.1 ns margin, u_rate_mux/leg0_sync0. The hold repair then went from -0.243 
 to +0.051 ns with 7 buffers. No clock sink saw more than 120 ps of slew, so no clock net needed a
 sink buffer. 338 cells were new or resized, and the router took their changes in the same session
 without a stop (DRT-1010 did not recur).
+
+The router's pass over the changes came down from 13,060 violations to 78 in its first seven
+iterations and was still working on them when the session's runs were stopped, so r12 has no final
+database yet. Its fill, final report and GDS, the sign-off command's judgement, the own checks on
+the routed design, the hand-off views and the gate-level rate switch on r12 have not run. ``make
+final`` resumes from the routing stage, whose inputs are unchanged.
+
+Not yet in the flow
+-------------------
+
+- The rate select register placed beside the muxes. On this placement it brings the half-cycle
+  path to -0.009 ns at the tree stage, against -0.411 ns at global routing in r12.
+- The top node of the tree drives its five arms directly, 0.608 pF, and the arm after it took
+  0.536 ns at global routing. Each arm wants a buffer of its own at the top node.

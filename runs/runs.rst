@@ -26,7 +26,7 @@ r10   bd79c6a      sign-off, part  -1.740     -95.1     -0.673    0         n/r 
                                                                                                   routed without the repair
 r11   2533a29      global place    .          .         .         .         .      1.114 mm2    flops keep the RTL's array
                                                                                                   names; rtl check passes
-r12   c8822b8      routing         -0.329     .         .         0         n/r    .            leaf-cluster tree, scan_shift
+r12   c8822b8      routing, part   -0.329     .         .         0         n/r    .            leaf-cluster tree, scan_shift
                                                                                                   hold view; routed by make
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
