@@ -163,6 +163,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The rate select register moves beside them too. Its path into the leg synchronizers has half a
+# period, and from its placed spot two repeaters and 0.44 ns of wire left it 0.41 ns short in r12.
+set select_pin [[cell_named {u_rate_mux\/leg0_request}] findITerm A]
+set select_driver [[$select_pin getNet] getFirstOutput]
+while {$select_driver ne "NULL" && [is_buffer [$select_driver getInst]]} {
+  set select_driver [[[[$select_driver getInst] findITerm A] getNet] getFirstOutput]
+}
+if {$select_driver eq "NULL" || [[$select_driver getInst] findITerm CLK] eq "NULL"} {
+  utl::error FLW 914 "No register drives the rate mux select."
+}
+[$select_driver getInst] setLocation {*}$mux_location
+[$select_driver getInst] setPlacementStatus PLACED
+
 # SINK GROUPS
 # Each clock gate with its registers is one group; registers, latches and SRAMs on the root net are
 # the free sinks.
