@@ -5,6 +5,14 @@
 # the adjustment drops to 0.2.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
 
+# ELECTRICAL MARGINS
+# The repair after global routing works on estimated parasitics, which read short against the slow
+# corner's extraction (r12: 51 slew and 2 capacitance misses estimated, 132 and 119 extracted on the
+# routed design). It repairs slew and capacitance with 20% of margin, so that the closing repair finds
+# a residue only.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+
 # CLOCK LAYERS
 # Clock nets keep off Metal2, whose resistance is four times Metal4's.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5

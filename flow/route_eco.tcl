@@ -48,6 +48,16 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -ski
 set_false_path -hold -to [get_ports {mac_valid mac_data[*] mac_chan[*] mac_first mac_last mac_error}]
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -verbose
 
+# HOLD IN SCAN_SHIFT
+# The shift paths of the port sides and the FIFO synchronizers exist only in scan_shift, whose hold the
+# tree stage repaired on placement parasitics. The residue on the routed design is repaired in the same
+# view, and func_hi then checks setup again.
+read_sdc $::env(GEODE_CONSTRAINTS)/flow_shift.sdc
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -verbose
+read_sdc $::env(GEODE_CONSTRAINTS)/flow_func.sdc
+set_false_path -hold -to [get_ports {mac_valid mac_data[*] mac_chan[*] mac_first mac_last mac_error}]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
+
 # CLOCK LEAVES
 # Some leaf buffers of the tree stand across an SRAM from their registers, where the centre of their
 # cluster fell inside the macro, and their nets run round it (0.44 pF and 461 ps of slew at the
