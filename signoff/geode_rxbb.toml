@@ -13,6 +13,12 @@ synth = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/6_final.gds"
 
+# DECKS
+# The deck runs the kit's main rules, as a release of this size does. On r10's GDS the extra rules ran
+# single-threaded for three hours without ending, after the main rules had finished with no marker.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func_hi"
