@@ -295,17 +295,17 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# The command judges the routed design, then the project's own checks cover the targets it does not
-# measure. Every step runs, and the last line counts the failures.
-OWN_CHECKS := check-clock-tree check-clock-tree-selftest check-topmetal2 check-topmetal2-selftest \
-  check-floorplan-final check-scan-flush check-scan-flush-selftest check-four-state \
-  check-four-state-selftest check-rate-switch check-rate-switch-selftest
+# The command judges the routed design while the project's own checks cover the targets it does not
+# measure, side by side, since the command's decks take most of the run. Every step runs, and the last
+# line counts the failures.
+OWN_CHECKS := check-rate-switch check-rate-switch-selftest check-clock-tree check-clock-tree-selftest \
+  check-topmetal2 check-topmetal2-selftest check-floorplan-final check-scan-flush \
+  check-scan-flush-selftest check-four-state check-four-state-selftest
 
 signoff: final
 	mkdir -p build/signoff
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > build/signoff/run.log 2>&1 || failed=$$((failed + 1)); \
-	tail -1 build/signoff/run.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > build/signoff/run.log 2>&1 & signoff_job=$$!; \
 	for step in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then \
 	    echo "PASS $$step"; \
@@ -313,6 +313,8 @@ signoff: final
 	    echo "FAIL $$step"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	wait $$signoff_job || failed=$$((failed + 1)); \
+	tail -1 build/signoff/run.log; \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
