@@ -356,11 +356,18 @@ def synchronizer_or_leg(inst, block):
         return True
     if re.search(r"/stage0(\$.*)?$", name):
         return True
-    d_net = inst.findITerm("D").getNet()
-    if d_net is not None:
-        for iterm in d_net.getITerms():
-            if iterm.isOutputSignal() and re.search(r"/stage0(\$.*)?$", plain_name(iterm.getInst())):
-                return True
+    # Synthesis names a second stage after the synchronizer's output net, so it is found by its first
+    # stage. Hold repair may put delay cells between the two, so the D input is traced back through them.
+    net = inst.findITerm("D").getNet()
+    while net is not None:
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return False
+        source = driver.getInst()
+        if source.getMaster().getName().startswith(REPEATERS):
+            net = source.findITerm("A").getNet()
+            continue
+        return re.search(r"/stage0(\$.*)?$", plain_name(source)) is not None
     return False
 
 
