@@ -534,7 +534,8 @@ The leaves are then measured at the slow corner and padded with buf_2 stages in 
 or buffer, up to a fixed target of 2.6 ns on the flow's placement estimate (GEODE_CLOCK_TARGET). A
 leaf later than the target keeps its arrival. The test legs of the afe and host muxes take their
 clock from the first trunk node and are padded to the same target, so that those registers shift with
-the core in scan_shift. The rate select register is clocked from a leaf like every core register.
+the core in scan_shift. The rate select register is clocked from a leaf like every core register,
+and it stands beside the muxes, since its path into the leg synchronizers has half a period.
 mac_clk leaves through a buffer at its pin, fed from the nearest tap. The trunk and distribution nets
 carry a rule of double width and spacing on Metal4 and Metal5.
 
