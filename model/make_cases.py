@@ -84,6 +84,8 @@ CASES = [
          taps=flat(1.0 * np.exp(0.5j), 0.9 * np.exp(2.4j)), psdu_snr=-8.0, errors=(1, 40)),
     Case("ch3", 3, 31, "four-channel aligned workload", cfo=-2e3, lead=240,
          rms=512.0, taps=flat(0.8 * np.exp(-1.6j), 0.6 * np.exp(0.2j)), psdu_snr=-3.0, errors=(1, 62)),
+    Case("edge_mcs2", 2, 11, "decoded without error at the edge of a wrong decision", cfo=6.5e3, lead=240,
+         taps=flat(1.0 * np.exp(1.7j), 0.95 * np.exp(2.9j)), psdu_snr=-7.5, errors=(0, 0)),
 ]
 
 
