@@ -159,9 +159,11 @@ afe_rst_n the FIFO's release handshake through both clocks (three afe_clk cycles
 What each reset alone does.
 
 - rst_n. The core restarts at 120 MHz with all registers at their reset values, and all channels
-  disabled. mac_valid is low during the reset. afe_valid is ignored, and nothing is counted, until
-  both FIFO sides are released. A register request that is pending or arrives during the reset is
-  acknowledged only after the reset ends, and then acts on the reset registers.
+  disabled. mac_valid is low during the reset, and so are mac_first, mac_last, mac_error and every
+  bit of mac_data and mac_chan. The stream outputs keep these values after the reset until the
+  first entry is offered. afe_valid is ignored, and nothing is counted, until both FIFO sides are
+  released. A register request that is pending or arrives during the reset is acknowledged only
+  after the reset ends, and then acts on the reset registers.
 - afe_rst_n. The FIFO is emptied and afe_valid is ignored until both its sides are released. The core
   sees a sample gap: every channel that is receiving aborts its frame at the end of the job in flight
   (counted in ABORT_COUNT, and ended at the MAC as above if it was open), and every searching channel

@@ -142,6 +142,10 @@ Special cases
   cycle, with itself as s0, because a lost sample would leave P and R wrong. In normal traffic a
   slot is always free again long before the channel's next sample (see the worst wait above). Only
   a burst of one channel's samples a few cycles apart can cause it.
+- A sample that arrives in the cycle in which its channel's slot is picked does not find the slot
+  full. The picked sample goes on with its own index, and the new one takes the slot for the next
+  pick, so each sample enters P and R once. Two words of one channel that the FIFO delivers in
+  consecutive cycles to an idle engine, as after a hold of the core clock, meet in this way.
 - energy_floor is read in detection step 4.
 
 Clock gates

@@ -33,6 +33,8 @@ while ``mac_valid`` is high and ``mac_ready`` is low, and a transfer can happen 
 ``fifo_free`` is 32 minus the stored entries (array and output register), registered from the cycle's
 write and transfer, so it shows the state after the previous clock edge. A byte written into an empty
 FIFO appears on ``mac_valid`` two cycles after its ``byte_valid``. ``mac_valid`` is low during reset.
+The output register is reset with it, so every stream output is zero from the assertion of reset
+until the first load after it, even when an entry was offered as the reset came.
 
 Clock gating
 ------------
