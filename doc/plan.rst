@@ -590,10 +590,13 @@ rate_lo        refused CTRL writes, a switch to 60 MHz and back with traffic on 
                FIGURE lo_symbol_cycles and the shortest mac_clk pulse
 registers      reset values, unused addresses, field and clear rules, the overflow count with
                the core clock held, test mode passing scan_clk to the core and mac_clk
-resets         each reset alone in mid-traffic, with an access in the first cycle after it
-reset_sweep    all resets at their minimum length at consecutive phases of a FIFO transfer
+resets         each reset alone in mid-traffic, with an access in the first cycle after it,
+               rst_n while a first byte is offered at the MAC, edge_mcs2 after rst_n
+reset_sweep    all resets at their minimum length at consecutive phases of a FIFO transfer,
+               then pairs of one channel's words in consecutive core cycles
 backpressure   MAC stalls and the output-room abort
-overflow       FIFO overflow counting and saturation, afe_rst_n with the core clock held
+overflow       FIFO overflow counting and saturation, afe_rst_n with the core clock held, and
+               the core edge from which the FIFO takes words again
 frames         every MCS with pad bits side by side, and frames lost to disabled channels
 =============  ==============================================================================
 
@@ -605,6 +608,35 @@ the PHR still work and the decoder gets many close decisions. A one-bit change i
 decoded bytes, which an error-free frame would hide. One case carries full-scale impulses that drive
 the derotator into saturation, one runs at the bottom of the input range and one at the top with a
 frequency-selective channel, so that the combiner's larger tone exponents are used.
+
+Some checks depend on the exact cycle of an event. The bench can hold the core clock between two
+clk_lo periods and let it run again for a set number of edges.
+
+- overflow releases afe_rst_n with the core clock held, then gives two core edges and holds the
+  clock again. The read side of the FIFO is out of reset after the second edge, but read_released
+  rises only on the third, so no word may be taken or counted (Input FIFO, Resets). After four
+  edges the FIFO must take eight words and count the rest as dropped.
+- reset_sweep holds the core clock twice while channel 2 searches alone, and sends two words of
+  that channel each time, 16 samples apart. The FIFO delivers each pair in consecutive core cycles,
+  so the second word arrives as the first is picked (Acquisition, Special cases). All words reduce
+  to zero except the second of the first pair, which is at full scale. A sample that entered P
+  and R in place of the one before it would leave R about 10^6 too large, and channel 2 would then
+  miss the frame that follows.
+- resets stops the MAC in front of the first byte of a frame, so that mac_first is high when rst_n
+  asserts. Every stream output must be zero at the assertion and at the end of each rst_n
+  (interface notes, Resets).
+
+Weaknesses of the bench:
+
+- It sees the datapath only through decoded bytes and counters. A change in the last bit of a tone
+  value reaches the MAC only where it moves a soft bit across a step of its quantization and the
+  decoder's path with it, which most cases absorb. edge_mcs2 is decoded without error, but its
+  PSDU lies so close to a wrong decision that a stuck low bit in the derotator's angle sum, or an
+  inverted correction bit of one Booth row in the FFT multiplier, turns 10 of its bits. The bench
+  catches such faults only where they reach that frame. ``make datapath``, which compares every tone value with
+  the model, is the direct check of the datapath's arithmetic.
+- No port or register shows the derotator's phase or the acquisition sums, so the bench judges
+  them only through detection and decoding.
 
 Unit notes
 ----------
