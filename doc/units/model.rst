@@ -182,14 +182,17 @@ phase phi, every chest_ram write, every released bit and the frames at the MAC.
 On the 15 cases of commit f730f7c the two are equal in all of them: 119 jobs, 23,192 tone values,
 9,984 soft values, 104 phases, 12,376 estimate words, 2,912 released bits and 14 frames. The model
 as it was before its derotator, FFT and combiner followed the unit notes differed from the first
-tone value on.
+tone value on. With edge_mcs2 added, the 16 cases of commit da7f8a7 are equal as well: 125 jobs,
+24,336 tone values, 10,464 soft values, 109 phases, 13,000 estimate words, 3,042 released bits and
+15 frames.
 
 The estimate writes are the direct check of the decision-directed update: every word that an update
 writes is compared with the model's, and the model's update takes its references from the model's
 own decoder, re-encoder and mapping. ``make datapath-selftest`` shows that the comparison fails on
 bad input. It changes one value in each list of every trace, and it runs the model with two broken
 updates, one with a shift one bit too large and one that takes the previous symbol's references.
-Every changed value is found, and both broken updates give different estimates in all 15 cases.
+Every changed value is found, and both broken updates give different estimates in all 15 cases,
+and in all 16 at commit da7f8a7.
 
 Findings on the specification
 -----------------------------
