@@ -105,15 +105,6 @@ to = ["u_regs.host_side.acknowledge_reset_sync.*"]
 modes = ["func_hi", "func_lo"]
 reason = "The synchronized core reset also holds the host side acknowledge synchronizer, through a reset synchronizer of its own in host_clk, so that no acknowledge rises during rst_n."
 
-# test_mode bypasses every reset synchronizer, and the tester times the resets against scan_clk. Only
-# the clock mux legs, which still run on clk_hi and clk_lo, take rst_n asynchronously.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_rate_mux.leg*", "u_test_mux.leg0_sync*"]
-modes = ["scan_shift"]
-reason = "rst_n returns both muxes to leg 0. At its release the rate mux legs see their reset values, and the test mux, whose select test_mode is high, moves to scan_clk through its own leg synchronizers."
-
 # CHANNELIZER CROSSING
 [[crossing]]
 scheme = "synchroniser"
