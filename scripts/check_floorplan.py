@@ -27,7 +27,8 @@ FLOW_SETTINGS = {
     "MAX_ROUTING_LAYER": "Metal5",
 }
 WIDE_MACRO = 600.0
-SCAN_MASTERS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbp_1")
+# The closing repair may size a scan flop up, so both drive strengths count.
+SCAN_MASTERS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2")
 LOCKUP_MASTER = "sg13g2_dllrq_1"
 PLAIN_FLOP = re.compile(r"^sg13g2_dfrbpq?_[12]$")
 REPEATERS = ("sg13g2_buf_", "sg13g2_dlygate")
