@@ -33,29 +33,30 @@ DR-7   high      Saturated 4-bit soft bits gave a branch metric    Sign and 3-bi
                  resolve.
 DR-8   high      Three macros in one band left no channels for     At most two 784 um macros (or one and two 416    CI floorplan check (passes, r03); routed with no
                  north-south routing.                              um) a band, 80 um channels, a west passage.      overflow and no router violation (r10)
-DR-9   high      The clock trunk ended short of the far ring       Trunk to the far northeast cluster, gates at     check-clock-tree on the routed design (r10), which
-                 DOUT flops, about 3.5 ns against 3.0 ns.          the taps, about 2.6 ns budgeted.                 still reads 4.36 ns at the slow corner (r10, open)
-DR-10  medium    In scan_shift the afe and host trees were about   Test muxes fed from a matching core-tree tap;    check-clock-tree in scan_shift and signoff's slack
-                 1.5 ns shorter than the core's. The slow SRAM     hold repaired at the slow corner as well.        at slow and fast on the routed design (r10); hold
-                 Liberty asks up to 0.85 ns of hold.                                                                misses in scan_shift stay open
+DR-9   high      The clock trunk ended short of the far ring       Trunk to the far northeast cluster, gates at     check-clock-tree on the routed design: 2.893 ns at
+                 DOUT flops, about 3.5 ns against 3.0 ns.          the taps, about 2.6 ns budgeted.                 the slow corner in func_hi, 1.521 ns at fast (r13,
+                                                                                                                    closed)
+DR-10  medium    In scan_shift the afe and host trees were about   Test muxes fed from a matching core-tree tap;    check-clock-tree in scan_shift (skew 0.499 ns slow,
+                 1.5 ns shorter than the core's. The slow SRAM     hold repaired at the slow corner as well.        0.425 ns fast) and signoff's hold at every corner
+                 Liberty asks up to 0.85 ns of hold.                                                                in every mode on the routed design (r13, closed)
 DR-11  high      The tree of DR-9 could not meet 3.0 ns at the     NAND-NAND mux legs beside the clock pins, a      check-clock-tree at slow and fast in every mode,
-                 slow corner. Its muxes, six trunk stages, the     trunk of two stages to a tree of three buf_16    with the time of each segment (r12)
-                 tap and gate and three levels below the gate      levels, each gate at its tap driving one buf_16
+                 slow corner. Its muxes, six trunk stages, the     trunk of two stages to a tree of three buf_16    with the time of each segment (r12 tree stage, r13
+                 tap and gate and three levels below the gate      levels, each gate at its tap driving one buf_16  routed)
                  came to about 3.1 ns before any spread.           with two levels below it, padded to a fixed
                                                                    target.
 DR-12  high      The rate select register was clocked from the     Clocked from a leaf like every core register.    check-clock-tree, signoff's slack on the select
-                 first trunk node, 3 ns ahead of the latest        The shorter tree leaves its half-cycle path to   paths, the rate switch check (r12)
-                 sinks, which alone set the skew.                  the leg synchronizers room.
-DR-13  high      sample_count crossed from the ring channel to     The counts are registered at the scheduler's     signoff's setup at slow in every mode (r12), the
-                 the scheduler's ready flags in one cycle, 2.5 mm  input, and the loop count still runs from the    sched unit bench and the top bench
-                 of wire on clocks that parted at the first trunk  sample.
+                 first trunk node, 3 ns ahead of the latest        The shorter tree leaves its half-cycle path to   paths, the rate switch check (r13: pulses pass at
+                 sinks, which alone set the skew.                  the leg synchronizers room.                      both corners)
+DR-13  high      sample_count crossed from the ring channel to     The counts are registered at the scheduler's     signoff's setup at slow in every mode (r13: the
+                 the scheduler's ready flags in one cycle, 2.5 mm  input, and the loop count still runs from the    path passes, setup misses elsewhere), the sched
+                 of wire on clocks that parted at the first trunk  sample.                                          unit bench and the top bench
                  node.
-DR-14  high      Leaf clusters from k-means straddled the wall of  Clusters are cells of a grid cut at every macro  signoff's clock-pin slew at the typical corner and
-                 SRAMs across the core, so leaf nets ran 800 to    edge, at most 400 by 300 um, with at most 64     check-clock-tree (r12)
+DR-14  high      Leaf clusters from k-means straddled the wall of  Clusters are cells of a grid cut at every macro  signoff's clock-pin slew at the typical corner,
+                 SRAMs across the core, so leaf nets ran 800 to    edge, at most 400 by 300 um, with at most 64     48.1 ps, and check-clock-tree (r13)
                  1,000 um round them with up to 433 ps of clock    sinks on a leaf buffer.
                  slew.
 DR-15  medium    Pads of up to 2.4 ns on the near leaves left      A balanced tree whose near leaves differ from    hold at slow and fast in every mode on the routed
-                 most of the tree unshared, which costs setup OCV  the far ones by a few pads. The test legs take   design (r12)
+                 most of the tree unshared, which costs setup OCV  the far ones by a few pads. The test legs take   design (r13, closed)
                  and, since pads and wire scale apart between      their clock from the first trunk node and are
                  corners, hold margin at fast.                     padded to the core's target.
 R2-1   high      Despreading added a faded copy with the same      Soft values are taken from the unnormalized      bench run test=reset_sweep (fade_mcs1, bit limit)
