@@ -9,11 +9,16 @@ reset and scan pins stand together near the southwest corner.
 
 These notes are for the chip's integration team. What the block does at its ports, its registers and
 its resets is specified in the interface notes (Geode-RXBB interface, all sections), and these notes
-refer to them rather than repeat them. Measured figures come from run r10 (commit bd79c6a, the routed
-design without the closing repair, described in its run record) and say which parasitics they rest on.
-The design is not signed off, and the open items that matter at the chip level are named where they
-apply. The RTL and the flow have changed since r10 (the clock muxes, the scheduler's sample count
-input, the synthesis of flop arrays and the clock tree), so a later run moves the timing figures.
+refer to them rather than repeat them. Measured figures come from run r13, the layout of commit
+05bbb3b, which the sign-off command and the project's own checks judged from commit e8d6a15 on
+(described in its run record), and say which parasitics they rest on. A figure that only the earlier
+run r10 (commit bd79c6a) gives says so.
+
+The design is not signed off. On r13 sign-off misses setup in func_hi at the slow corner by 0.492 ns
+on 23 endpoints, finds slew, capacitance and fanout pins over their limits, and finds Metal2 width and
+spacing markers in the kit's DRC deck and minimum-area items in the routing check. One entry of the
+crossing check also matches nothing since scan_shift holds rst_n inactive. The open items that matter
+at the chip level are named where they apply.
 
 Pins
 ----
@@ -22,14 +27,14 @@ All 185 signal pins are 0.20 by 0.72 um, on Metal2 on the south edge and on Meta
 edges. The supplies are the block's TopMetal2 lines (see Power below).
 
 =========  ===============  ====  =======  ==================================================================
-side       interface        pins  layer    pins and their place along the edge (r10)
+side       interface        pins  layer    pins and their place along the edge (r13)
 =========  ===============  ====  =======  ==================================================================
-west       channelizer      69    Metal3   afe_data[63:0] and afe_chan[1:0] at y 1,448.6 to 1,707.3 um,
-                                           afe_valid at 1,258.7, afe_clk at 1,142.0, afe_rst_n at 1,069.7
+west       channelizer      69    Metal3   afe_data[63:0] and afe_chan[1:0] at y 1,539.3 to 1,702.3 um,
+                                           afe_valid at 1,026.1, afe_clk at 991.6, afe_rst_n at 989.1
 east       MAC stream       16    Metal3   upward from y 150.8 um at a 0.84 um pitch: mac_valid, mac_ready,
                                            mac_first, mac_last, mac_error, mac_chan[0:1], mac_data[0:3],
                                            mac_clk, mac_data[4:7], up to y 163.4 um
-south      register port    78    Metal2   host_*, from x 400.8 to 1,102.6 um (host_clk at 699.4)
+south      register port    78    Metal2   host_*, from x 400.8 to 1,090.1 um (host_clk at 1,075.7)
 south      clocks, reset,   22    Metal2   eastward from x 273.1 um at a 0.96 um pitch: clk_hi, clk_lo,
            test                            scan_clk, rst_n, test_mode, scan_en, scan_in[0:7], scan_out[0:7],
                                            up to x 293.3 um
@@ -73,18 +78,29 @@ clock pin:
 =======================  ========  ========  ========
 clock in its mode (ns)   slow      typical   fast
 =======================  ========  ========  ========
-clk_hi in func_hi        3.440     2.237     1.563
-clk_lo in func_lo        3.431     2.232     1.560
-scan_clk in scan_shift   3.096     2.024     1.420
-afe_clk in func_hi       1.357     0.876     0.596
-host_clk in func_hi      1.087     0.697     0.468
+clk_hi in func_hi        2.544     1.653     1.145
+clk_lo in func_lo        2.540     1.652     1.145
+scan_clk in scan_shift   2.394     1.559     1.081
+afe_clk in func_hi       1.335     0.859     0.583
+host_clk in func_hi      1.148     0.732     0.491
 =======================  ========  ========  ========
 
-These figures are sign-off's, on its own extraction of r10 at each corner (the kit's rules scaled by
-1.12, 1.0 and 0.88). The core tree does not meet its own limits yet. On r10 the latest core sink
-arrives 4.364 ns after clk_hi at the slow corner, against 3.0 ns, with 3.536 ns of skew against 0.6 ns
-(the clock tree check, on extracted parasitics). The chip's clock tree should take the block's clock
-pins as sinks with these delays and no more than balance them. It cannot repair skew inside the block.
+These figures are sign-off's, on its own extraction of r13 at each corner (the kit's rules scaled by
+1.12, 1.0 and 0.88). The core tree meets the specification's limits of 0.6 ns of skew and 3.0 ns of
+insertion from the clock pins in every mode at both corners. The clock tree check on r13, with
+extracted parasitics, measured these figures in ns:
+
+============  ===================  ===================
+mode          slow (skew, latest)  fast (skew, latest)
+============  ===================  ===================
+func_hi       0.492, 2.893         0.384, 1.521
+func_lo       0.492, 2.890         0.384, 1.520
+scan_shift    0.499, 2.748         0.425, 1.459
+============  ===================  ===================
+
+The latest sink in func_hi at the slow corner is u_sched/job_window[19], 0.107 ns inside the insertion
+limit. The chip's clock tree should take the block's clock pins as sinks with the mean delays above and
+no more than balance them. It cannot repair skew inside the block.
 
 Port budgets
 ------------
@@ -131,9 +147,10 @@ Outside these budgets the block assumes the following, in every mode.
 
 The SDC views do not carry the reference edges of the table. write_sdc drops the reference pins, so
 in the views every port delay counts from the edge at the clock pin, and the two differ by the mean
-arrival above at each port. Read back with the netlist and the slow SPEF view, the func_hi view gives
--1.750 ns of setup slack (sign-off on its own extraction, -1.740 ns), but -3.145 ns of hold slack
-at the input ports, where the capturing register's clock arrives 3.5 ns after the edge at the pin.
+arrival above at each port. Read back with the netlist and the slow SPEF view of r13, the func_hi view
+gives -0.498 ns of setup slack (sign-off on its own extraction, -0.492 ns), but -1.686 ns of hold slack
+at the input ports. The worst is at scan_in[4], where the capturing register's clock arrives 2.66 ns
+after the edge at the pin.
 The chip's constraints should therefore take the budgets from this table, not from the SDC views.
 
 Reset and rate switch
