@@ -188,8 +188,27 @@ For the chip this means three things.
 - The channelizer keeps sending. The input FIFO covers the gap, and there is no back-pressure.
 - The MAC sees mac_clk pause low and then continue at the new rate. Its clocking must accept the pause.
 
-The zero-delay gate-level rate switch on the r10 netlist measured a shortest mac_clk pulse of
-4,166.5 ps in both directions. It has no cell delays, so it cannot show a pulse narrowed by the tree.
+The gate-level rate switch ran on the r13 netlist with the routed delays of the final database, at
+the slow and the fast corner, with one switch in each direction and traffic on channels 0 and 1. Each
+corner simulated 937.2 us. rate_low_active rose 0.700 us (slow) and 0.660 us (fast) after the request
+and fell 0.580 us after it at both corners. Channels 0 and 1 each had 1,242 samples sent and 1,242
+written, with a backlog of one word at most. The shortest phases, in ps:
+
+===================  ==================  ==================
+pin                  slow high / low     fast high / low
+===================  ==================  ==================
+mac_clk              4,178.7 / 4,154.3   4,184.7 / 4,148.3
+u_rate_mux/merge Y   4,160.7 / 4,172.3   4,165.2 / 4,167.8
+===================  ==================  ==================
+
+No phase at any of the 74 clock pins observed came out shorter during a switch than in steady
+operation. The tree's own duty-cycle distortion already makes one phase of most pins shorter than
+4.17 ns in steady func_hi, so the check counts a pulse as short when it is shorter than that pin's
+steady phase.
+
+The same check fails on data at both corners. Channel 0's frame decodes as the model says, and
+channel 1's frame, carrying the same case, comes out 33 bits apart from the model. The cause has not
+been found, so the data of a channel that stays up across a switch is not yet verified on the layout.
 
 Power
 -----
@@ -198,7 +217,7 @@ The block has one supply, VDD at a nominal 1.2 V, and its ground VSS. Both pins 
 TopMetal2 lines, which run across the block from x 3.16 to 2,378.12 um.
 
 =====  =====  =========================================================================================
-net    lines  shapes on TopMetal2 (r10)
+net    lines  shapes on TopMetal2 (r13)
 =====  =====  =========================================================================================
 VDD    25     23 straps 2.2 um wide, and the outer ring lines, 10 um wide, at y 5.02 and 1,833.4 um
 VSS    26     24 straps 2.2 um wide, and the inner ring lines, 10 um wide, at y 20.02 and 1,818.4 um
@@ -211,26 +230,26 @@ and the TopMetal1 ring lines join the TopMetal2 lines to the Metal1 rails, and M
 top layer, so the chip's grid meets the block on TopMetal2 only, either at the ends of these lines on
 the west and east edges or with lines of the same net drawn over them.
 
-The static IR drop of r10 is 0.116% on VDD (1.40 mV, worst at clkbuf_5_2__f_clock_free_11_regs near
-x 2,017, y 1,035 um) and 0.110% on VSS (1.32 mV). Sign-off analysed the grid's own wires at 1.2 V with
-the workload's power at the typical corner (32.61 mW in func_hi, about 27 mA, from activity without
+The static IR drop of r13 is 0.156% on VDD (1.88 mV, worst at clkbuf_2_1__f_clock_free_16_0 near
+x 1,508, y 1,248 um) and 0.130% on VSS (1.55 mV). Sign-off analysed the grid's own wires at 1.2 V with
+the workload's power at the typical corner (35.88 mW in func_hi, about 30 mA, from activity without
 cell delays and sign-off's own typical extraction), with an ideal supply over every TopMetal2 pin shape.
 The drop itself is solved on the grid's wires, not on a SPEF. The SRAMs
 enter as their LEF supply pins, so the drop inside them is not in it.
 
 The specification's limit of 3% per rail covers the chip's whole drop, from the supplies to the cells,
-and the levels' drops add. The block uses 0.116% on VDD and 0.110% on VSS, and leaves 2.884% (34.6 mV)
-and 2.890% (34.7 mV) to the chip's grid, package and pads above the block's pins. The ideal supply
+and the levels' drops add. The block uses 0.156% on VDD and 0.130% on VSS, and leaves 2.844% (34.1 mV)
+and 2.870% (34.4 mV) to the chip's grid, package and pads above the block's pins. The ideal supply
 along the whole of each line is the optimistic part of the block's figure. Fed only at both ends, a
-2.2 um strap of 2,375 um has about 15.7 ohm end to end, and with about 1.1 mA a line our arithmetic
-adds some 2 mV at mid-block. That figure is not measured, and the chip's own analysis should take the
+2.2 um strap of 2,375 um has about 15.7 ohm end to end, and with about 1.2 mA a line our arithmetic
+adds some 2.4 mV at mid-block. That figure is not measured, and the chip's own analysis should take the
 block's lines as they are fed.
 
 Routing over the block
 ----------------------
 
 The LEF view obstructs every layer from Metal1 to TopMetal2 over x 0 to 2,381.28 um and y 0 to
-1,843.4 um (r10), so no chip wire crosses the block on any layer. The r10 layout routes no signal on
+1,843.4 um (r13), so no chip wire crosses the block on any layer. The r13 layout routes no signal on
 TopMetal1 or TopMetal2, and the block has no feedthroughs.
 
 - The strip of 5.02 um along the north edge, above y 1,843.4 um, lies inside the outline but outside the
@@ -248,22 +267,25 @@ The flow swaps every flop for an sg13g2_sdfrbpq_1 but the clock mux legs and the
 stages, and stitches 8 chains by placement, from scan_in[n] to scan_out[n].
 
 =====  ======  ========  ========================================================
-chain  length  lockups   clock roots on the chain (r10)
+chain  length  lockups   clock roots on the chain (roots read on r10)
 =====  ======  ========  ========================================================
-0      1,301   1         the channelizer side's test mux, then the core clock
-1      1,302   0         the core clock
-2      1,301   0         the core clock
-3      1,302   0         the core clock
-4      1,302   0         the core clock
-5      1,301   0         the core clock
-6      1,302   0         the core clock
-7      1,302   1         the core clock, then the register port side's test mux
+0      1,314   1         the channelizer side's test mux, then the core clock
+1      1,314   0         the core clock
+2      1,314   0         the core clock
+3      1,314   0         the core clock
+4      1,314   0         the core clock
+5      1,314   0         the core clock
+6      1,314   0         the core clock
+7      1,315   1         the core clock, then the register port side's test mux
 =====  ======  ========  ========================================================
 
-The chains hold 10,413 scan flops (568 behind the channelizer side's mux, 9,798 on the core clock and 47
-behind the host side's mux). A lockup latch (sg13g2_dllrq_1) holds the bit where a chain passes from
-one clock root to another. Chain 7 ends on u_regs/host_side/host_rdata[8], so scan_out[7] also follows
-that register in operation, where nothing reads it.
+Lengths and lockup latches are r13's, from the final floorplan check. The chains of r13 hold 10,513
+scan flops, and their split between the clock roots was not read. On r10 the chains held 10,413 (568
+behind the channelizer side's mux, 9,798 on the core clock and 47 behind the host side's mux), with
+lockup latches on the same two chains as on r13. A lockup latch (sg13g2_dllrq_1) holds the bit where a
+chain passes from one clock root to another. On r13 chain 7 ends on
+u_regs/host_side/request_data[12], so scan_out[7] also follows that register in operation, where
+nothing reads it.
 
 The test runs in scan_shift under these conditions.
 
