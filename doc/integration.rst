@@ -169,7 +169,8 @@ A rate switch is a CTRL write, carried out by the block itself.
 1. The host writes CTRL.rate_low high, with at most two channels enabled in the same value.
 2. STATUS.rate_switch_busy rises. The scheduler lets the job in flight finish and starts no new one.
 3. The rate mux stops the old clock and starts the new one. mac_clk stays low during the gap, which
-   lasts well under a microsecond, and no pulse is shorter than half a clk_hi period.
+   lasts well under a microsecond, and the switch makes no pulse shorter than those of steady
+   operation.
 4. STATUS.rate_low_active follows the new clock, EVENT.rate_switched is set, busy falls and jobs
    resume.
 
@@ -297,17 +298,16 @@ The test runs in scan_shift under these conditions.
   on scan_clk at 25 MHz, and it changes them only while scan_clk is stopped (Geode-RXBB specification,
   Clocks, resets and scan).
 
-The scan flush on the r10 final netlist, in simulation without delays, shifted every chain in its
-length (1,301 or 1,302 cycles) with 0 of 1,366 bits wrong in each chain. It raised scan_en 8 scan_clk
+The scan flush on the r13 final netlist, in simulation without delays, shifted every chain in its
+length (1,314 or 1,315 cycles) with 0 of 1,379 bits wrong in each chain. It raised scan_en 8 scan_clk
 cycles after the reset release with scan_clk running, which a simulation without delays allows, and
 changed scan_in and sampled scan_out at the falling edge of scan_clk. The constraints time the shift
 only, and neither capture nor reset recovery.
 
-scan_shift is not closed on r10. Under the constraints of that run, hold missed by 0.673 ns at the slow
-corner from the host side into u_regs (40 endpoints) and recovery by 1.207 ns from rst_n to the test
-mux synchronizers, and those synchronizers sat 3.03 ns before the mean scan_clk arrival (sign-off on its
-own extraction, listed in signoff/pending). The present constraints hold the resets inactive in
-scan_shift, so recovery is no longer timed there.
+On r13 the shift meets setup and hold at every corner, on sign-off's own extraction. The worst setup
+slack is 2.985 ns at the slow corner, and the worst hold slack is 0.050 ns at the slow corner and
+0.008 ns at the fast corner. The constraints hold the resets inactive in scan_shift, so recovery is
+not timed there.
 
 Views
 -----
@@ -351,8 +351,9 @@ timing is typical-only. What rests on an abstract follows.
   estimates near the SRAMs.
 - The fast views pair the SRAMs at -55 C with the cells at -40 C, as the kit characterises them.
 - The IR drop figure stops at the SRAMs' LEF supply pins.
-- The GDS view carries the kit's full SRAM layouts. LVS (r10) and the DRC deck (r08) took the SRAMs as
-  black boxes, so the layout is checked outside them only, and the DRC deck has not run on r10.
+- The GDS view carries the kit's full SRAM layouts. LVS and the DRC deck on r13 took the SRAMs as
+  black boxes, so the layout is checked outside them only. The deck ran the kit's main rules, without
+  its extra rules and density, and left 2 markers of M2.a and 7 of M2.b on the block's own Metal2.
 - The netlist names the SRAMs as the kit's cells, to be simulated with the kit's Verilog models.
 
 flow/views.tcl writes this in a comment at the head of each view, where the format has one (every view
@@ -379,48 +380,45 @@ SRAM) and requires each to be reported.
 - Each SDC view for any file that it names. The views name none, and sg13g2_buf_4 is the only library
   cell that they name.
 
-The views of r10, as ``make views`` wrote them, read back as follows.
+The 18 views written from r13 by ``make views`` read back with no fault (16 of 16 checks).
 
 ==========================  ======  ==========================================================================
-sessions                    result  figures and faults (r10 views)
+sessions                    result  figures and faults (r13 views)
 ==========================  ======  ==========================================================================
-Liberty with LEF, 9         FAIL    187 LEF pins, 187 Liberty pins and 185 netlist ports match. Each model
-                                    gives mac_clk arcs that refer to mac_clk itself and none from the clock
-                                    pins (STA-1212), so a generated mac_clk finds no path from its master
-                                    (STA-1062)
-netlist with SDC and SPEF,  FAIL    r10's netlist leaves out the 231 antenna diodes whose pins the SPEF
-3                                   views load, which gives 1,309 warnings of a missing instance or net and
-                                    14 drivers annotated in part. 0 unconstrained endpoints
-GDS, 1                      PASS    top cell geode_rxbb, 390 cells, extent equal to the LEF, SRAMs placed 5,
+Liberty with LEF, 9         PASS    187 LEF pins, 187 Liberty pins and 185 netlist ports match. Worst slacks
+                                    in the table below
+netlist with SDC and SPEF,  PASS    0 unconstrained endpoints, 0 drivers with loads unannotated or annotated
+3                                   in part, 810 drivers without loads
+GDS, 1                      PASS    top cell geode_rxbb, 391 cells, extent equal to the LEF, SRAMs placed 5,
                                     3, 1 and 1 times with the kit's geometry
 SDC files, 3                PASS    no file named
 ==========================  ======  ==========================================================================
 
-Two changes to flow/views.tcl answer these failures. The netlist keeps the antenna diodes (231 on r10).
-Each timing model gives mac_clk one combinational arc from the mode's core clock (clk_hi, clk_lo or
-scan_clk), built from the model's arcs for the two edges of that clock, so that a mac_clk generated at
-the chip follows the forwarded clock's insertion delay, 2.87 ns from clk_hi at the slow corner in the
-harness. The SDC views are also written before the models' settings now. r10's SDC views carried a
-source latency of zero on every clock, which for mac_clk hid that insertion from the MAC budgets.
+Two changes to flow/views.tcl came from the read-back of r10's views, where the Liberty and the netlist
+sessions failed. The netlist keeps the antenna diodes (363 on r13), because r10's netlist left out the
+231 whose pins the SPEF views load. Each timing model gives mac_clk one combinational arc from the mode's
+core clock (clk_hi, clk_lo or scan_clk), built from the model's arcs for the two edges of that clock, so
+that a mac_clk generated at the chip follows the forwarded clock's insertion delay, 1.87 ns from clk_hi
+at the slow corner in the harness on r13. r10's models gave mac_clk arcs to itself only (STA-1212), and
+a generated mac_clk found no path from its master (STA-1062). The SDC views are also written before the
+models' settings, since r10's SDC views carried a source latency of zero on every clock, which for
+mac_clk hid that insertion from the MAC budgets.
 
-All 18 views, rewritten from the r10 database with the present flow/views.tcl and constraints, read back
-with no fault (16 of 16 checks). In the harness the models give these worst slacks at the ports, under
-the SDC views' port delays and so subject to the difference of Port budgets above.
+In the harness the r13 models give these worst slacks at the ports, under the SDC views' port delays
+and so subject to the difference of Port budgets above.
 
 ===========  ==========================  ==========================  ==========================
 mode         slow (setup, hold ns)       typical                     fast
 ===========  ==========================  ==========================  ==========================
-func_hi      -0.845, -2.968              1.171, -1.907               2.349, -1.316
-func_lo      3.917, -2.957               5.928, -1.901               7.103, -1.312
-scan_shift   17.561, -2.630              19.439, -1.700              20.543, -1.180
+func_hi      -0.434, -1.563              1.532, -1.098               2.678, -0.800
+func_lo      4.329, -1.550               6.288, -1.091               7.431, -0.797
+scan_shift   17.770, -1.809              19.678, -1.187              20.793, -0.830
 ===========  ==========================  ==========================  ==========================
 
-The worst setup path in func_hi at the slow corner runs from clk_hi to scan_out[4], and the two worst
-hold paths start at scan_in[1] and scan_in[3], all ports whose budgets count from the mean core clock
-arrival in the sign-off constraints. The netlist sessions read 0 unconstrained endpoints and 0 drivers
-unannotated or annotated in part. The 889 drivers without loads, dummy clock loads and unread host_wdata
-bits among them, have nothing to annotate. Every view but the GDS carries its new head comment, and no
-reader warned of one.
+The worst setup path in func_hi at the slow corner runs from clk_hi to scan_out[6], and the two worst
+hold paths start at scan_in[4] and scan_in[1], all ports whose budgets count from the mean core clock
+arrival in the sign-off constraints. The 810 drivers without loads have nothing to annotate. Every
+view but the GDS carries its head comment, and no reader warned of one.
 
 The read-back leaves these open, and the chip team should know them.
 
