@@ -16,9 +16,8 @@ run r10 (commit bd79c6a) gives says so.
 
 The design is not signed off. On r13 sign-off misses setup in func_hi at the slow corner by 0.492 ns
 on 23 endpoints, finds slew, capacitance and fanout pins over their limits, and finds Metal2 width and
-spacing markers in the kit's DRC deck and minimum-area items in the routing check. One entry of the
-crossing check also matches nothing since scan_shift holds rst_n inactive. The open items that matter
-at the chip level are named where they apply.
+spacing markers in the kit's DRC deck and minimum-area items in the routing check. The open items
+that matter at the chip level are named where they apply.
 
 Pins
 ----
