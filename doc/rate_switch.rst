@@ -141,7 +141,7 @@ and the check does not claim it.
 =====================================  ===================  ===================
 item                                   slow                 fast
 =====================================  ===================  ===================
-samples sent and written, each channel 1,242 and 1,242      1,242 and 1,242
+samples sent and written               1,242 and 1,242      1,242 and 1,242
 largest backlog, bus to ring           1 word               1 word
 OVERFLOW_COUNT                         0                    0
 frames on channels 0 and 1             11 bytes, 0 errors   11 bytes, 0 errors
@@ -164,3 +164,21 @@ check, so such a miss shows only as wrong data. The fast corner was not run agai
 for 208.4 us. The cut pulse reached the rate mux output as a high phase of 3,196.7 ps against 4,209.0 ps
 in steady state, and mac_clk as 3,264.5 ps against 4,276.8 ps. 17 of the 19 pins failed. The farthest
 SRAM and the gated flop of tap 15 passed, since their gates were closed at that cycle.
+
+Results on r13
+--------------
+
+``make check-rate-switch`` ran on the final r13 database (layout commit 05bbb3b) at commit e8d6a15,
+both corners side by side, each 937.2 us of simulation, in 2,153 s at slow and 2,079 s at fast. The switch added no phase
+shorter than the steady state at any of the 74 pins, at either corner. The shortest phase at a tap
+flop rose to 4,127.8 ps at slow and 4,136.8 ps at fast, against 3,981.8 and 4,088.8 ps on r10, with
+the NAND-NAND muxes and the leaf-cluster tree. The other figures are in the r13 run record.
+
+Channels 0 and 1 each had 1,242 samples sent and written, with a backlog of one word at most, and the
+switch took rate_low_active up 0.700 us (slow) and 0.660 us (fast) after the request and down 0.580 us
+after it. Channel 0's frame decoded as the model says. Channel 1's frame came out 33 bits apart from
+the model at both corners, the same count as on r10 at slow after the cases changed, so the check
+fails. A count that does not change between corners and layouts points away from timing. The cause is
+not found, and the same sequence has not been simulated on the RTL.
+
+The self test ran on r13 too and passed, with the cut pulse at 67 of the 74 pins.
