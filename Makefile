@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/floorplan_core.tcl flow/make_tracks.
   flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_check.tcl \
   flow/supply_check.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_check.tcl \
-  flow/supply_check.tcl
+  flow/supply_check.tcl flow/layer_rc.tcl
 
 # The settings of a stage are the sections of flow/config.mk that it reads.
 COMMON_SECTIONS := DESIGN|SRAM MACROS|CORNERS
@@ -145,6 +145,21 @@ $(STAMPS)/final.sha: $(STAMPS)/route.done FORCE
 $(STAMPS)/final.done: $(STAMPS)/final.sha
 	$(call timed,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,final)
 	touch $@
+
+# WIRE CALIBRATION
+# flow/layer_rc.tcl is fitted to the routed database of a run before its closing repair, and
+# committed. `make calibrate-rc CALIBRATE_SOURCE="..."` writes it again after a run.
+CALIBRATE_DIR := build/calibrate
+CALIBRATE_SOURCE ?= the routed database before its closing repair
+
+.PHONY: calibrate-rc
+calibrate-rc:
+	mkdir -p $(CALIBRATE_DIR)
+	CALIBRATE_ODB=$(FLOW_RESULTS)/5_2_route_unrepaired.odb CALIBRATE_SPEF=$(abspath $(CALIBRATE_DIR))/nominal.spef \
+	  CALIBRATE_CSV=$(abspath $(CALIBRATE_DIR))/wires.csv FLOW_HOME=$(FLOW_HOME) \
+	  openroad -threads 4 -exit -no_init -no_splash flow/calibrate_rc.tcl > $(CALIBRATE_DIR)/calibrate.log 2>&1
+	$(PYTHON_EXE) flow/calibrate_rc.py $(CALIBRATE_DIR)/wires.csv $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  flow/layer_rc.tcl "$(CALIBRATE_SOURCE)"
 
 # HAND-OFF VIEWS
 # One session for each mode and corner writes its Liberty view. The typical func_hi session also writes

@@ -159,6 +159,42 @@ proc spread {domain} {
   return $times
 }
 
+# LEAF FANOUT
+# The tree builder left up to 16 loads on the first buffer of some leaf nets, against the kit's
+# fanout of 8. Such loads are split by position into groups of at most eight, each behind a buf_16
+# of its own, so that every load of the net keeps the same number of stages.
+set crowded {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "clkbuf_*" [$inst getName]] && [is_buffer $inst]
+      && [llength [input_loads [output_net $inst]]] > 8} {
+    lappend crowded $inst
+  }
+}
+set split_count 0
+foreach inst $crowded {
+  set net [output_net $inst]
+  set loads [input_loads $net]
+  set xs [lmap term $loads { lindex [term_location $term] 0 }]
+  set ys [lmap term $loads { lindex [term_location $term] 1 }]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keys [expr {$x_span >= $y_span ? $xs : $ys}]
+  set order [lsort -real -index 1 [lmap term $loads key $keys { list $term $key }]]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lmap entry [lrange $order [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      lindex $entry 0
+    }]
+    set output [clock_buffer sg13g2_buf_16 "clkbuf_split_$split_count" [term_centroid $members] $net]
+    foreach term $members {
+      move_load $term $output
+    }
+    incr split_count
+  }
+}
+utl::info FLW 936 "Split [llength $crowded] crowded tree buffers behind $split_count new buffers."
+
 # GATES BESIDE THEIR LEAF BUFFERS
 # The tree builder moves a leaf net's buffer toward its registers, which left the single-strength
 # gate driving up to 330 um of wire. Each gate moves beside its buffer, and the tap buffer drives the

@@ -67,6 +67,10 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_check.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Every stage from placement on estimates wires with layer values fitted to this design's own
+# extraction. The kit's file gives Metal5 less than half the capacitance that extraction finds there,
+# so the repair before routing left long Metal5 nets unbuffered in r13.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # The placer's routability loop left its congestion estimate where it started (from 487 to 457 in seven
 # rounds) at a cost of five minutes, so it is off. Congestion is judged by global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0

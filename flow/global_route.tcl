@@ -13,6 +13,13 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 
+# SETUP MARGIN AND SCAN FLOP SIZES
+# The repair here works on global-route parasitics, and routed nets still differ from their estimate
+# by about a tenth on long nets. Setup is repaired with 0.2 ns of margin. The flow sets its
+# unusable cells again after this script, so the larger scan flop leaves that list here.
+set ::env(SETUP_SLACK_MARGIN) 0.2
+set ::env(DONT_USE_CELLS) [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) sg13g2_sdfrbpq_2]
+
 # CLOCK LAYERS
 # Clock nets keep off Metal2, whose resistance is four times Metal4's.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5

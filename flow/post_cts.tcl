@@ -2,6 +2,11 @@
 set_propagated_clock [all_clocks]
 source $::env(GEODE_FLOW_SCRIPTS)/clock_balance.tcl
 
+# SCAN FLOP SIZES
+# A scan flop of the smallest size drove up to 246 fF on the worst setup paths of r13. The repair may
+# size scan flops up to sdfrbpq_2, which keeps the pins and function that scan stitching relies on.
+unset_dont_use [get_lib_cells */sg13g2_sdfrbpq_2]
+
 # PORT BUDGETS ON THE BUILT TREE
 # The tree's SDC is read once the tree exists, so that the port delays count from the mean clock
 # arrival, and only then is timing repaired. The flow unsets SDC_FILE by this stage.

@@ -13,6 +13,40 @@ estimate_parasitics -global_routing
 read_extracted 5_2_route_unrepaired
 report_closure routed
 
+# NEED FOR A REPAIR
+# The router's pass over repaired nets left minimum-area and Metal2 spacing items in r13 that the
+# database before it did not have. The repair runs only where the routed design needs it: a setup or
+# hold miss in func_hi or scan_shift, a slew, capacitance or fanout miss, or a clock pin over 120 ps.
+proc closure_misses {} {
+  set misses [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
+  incr misses [sta::max_slew_violation_count]
+  incr misses [sta::max_capacitance_violation_count]
+  incr misses [sta::max_fanout_violation_count]
+  return $misses
+}
+# With both corners loaded, mac_clk, generated at a combinational output, takes the slow corner's
+# latency at the fast corner too. The MAC outputs then show hold misses of about 1.2 ns that sign-off,
+# one corner at a time, does not see, so their hold is left out of this session only.
+set mac_outputs [get_ports {mac_valid mac_data[*] mac_chan[*] mac_first mac_last mac_error}]
+set_false_path -hold -to $mac_outputs
+set misses [closure_misses]
+read_sdc $::env(GEODE_CONSTRAINTS)/flow_shift.sdc
+if {[sta::worst_slack -min] < 0} {
+  incr misses
+}
+read_sdc $::env(GEODE_CONSTRAINTS)/flow_func.sdc
+set_false_path -hold -to $mac_outputs
+foreach pin [all_registers -clock_pins] {
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.120} {
+    incr misses
+  }
+}
+if {$misses == 0} {
+  utl::info FLW 966 "The routed design meets timing and the electrical limits, so no repair runs."
+  return
+}
+utl::info FLW 967 "$misses misses on the routed design, so the closing repair runs."
+
 # Net signatures show afterwards which nets were rewired.
 proc net_signatures { block } {
   set signatures [dict create]
@@ -42,10 +76,6 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
 
-# With both corners loaded, mac_clk, generated at a combinational output, takes the slow corner's
-# latency at the fast corner too. The MAC outputs then show hold misses of about 1.2 ns that sign-off,
-# one corner at a time, does not see, so their hold is left out of this session's repair only.
-set_false_path -hold -to [get_ports {mac_valid mac_data[*] mac_chan[*] mac_first mac_last mac_error}]
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -verbose
 
 # HOLD IN SCAN_SHIFT
@@ -55,7 +85,7 @@ repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -verbo
 read_sdc $::env(GEODE_CONSTRAINTS)/flow_shift.sdc
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -skip_pin_swap -verbose
 read_sdc $::env(GEODE_CONSTRAINTS)/flow_func.sdc
-set_false_path -hold -to [get_ports {mac_valid mac_data[*] mac_chan[*] mac_first mac_last mac_error}]
+set_false_path -hold -to $mac_outputs
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
 
 # CLOCK LEAVES
