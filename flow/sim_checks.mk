@@ -6,7 +6,7 @@ FOUR_STATE_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
 RATE_SWITCH_ODB = $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: check-scan-flush check-scan-flush-selftest check-four-state check-four-state-selftest \
-  check-rate-switch check-rate-switch-selftest sim-checks
+  check-rate-switch check-rate-switch-selftest check-rate-switch-rtl check-rate-switch-rtl-selftest sim-checks
 
 check-scan-flush:
 	mkdir -p $(GATE_BUILD)
@@ -71,5 +71,35 @@ check-rate-switch-selftest:
 	grep -q "^FAIL mac_clk: .*high phase" $(GATE_BUILD)/rate_switch_selftest.log
 	echo "PASS rate switch selftest"
 
+# The same sequence on the RTL, at zero delay in Verilator, from an all-zero start and from a random one.
+# It judges samples and frames, and leaves the pulses to the gate-level run.
+RATE_SWITCH_RTL_TIMEOUT := 300
+
+check-rate-switch-rtl:
+	mkdir -p $(GATE_BUILD)
+	$(PYTHON_EXE) tests/gate/rate_switch_rtl.py --work $(GATE_BUILD)/rate_switch_rtl \
+	  --timeout $(RATE_SWITCH_RTL_TIMEOUT) | tee $(GATE_BUILD)/rate_switch_rtl.log
+
+# Channel 1 expects byte 0 of its decoded PSDU inverted, and must fail on those 8 bits alone. In a
+# second run it receives its case with one PHR sample left out, and must fail on its frame while
+# channel 0's frame stays exact.
+RATE_SWITCH_RTL_SELFTEST := $(GATE_BUILD)/rate_switch_rtl_selftest
+
+check-rate-switch-rtl-selftest:
+	mkdir -p $(RATE_SWITCH_RTL_SELFTEST)
+	for fault in flip-expected drop-sample; do \
+	  if $(PYTHON_EXE) tests/gate/rate_switch_rtl.py --work $(RATE_SWITCH_RTL_SELFTEST)/$$fault --$$fault \
+	    --seeds --timeout $(RATE_SWITCH_RTL_TIMEOUT) > $(RATE_SWITCH_RTL_SELFTEST)/$$fault.log 2>&1; then \
+	    echo "FAIL the RTL rate switch passed with $$fault"; exit 1; fi; \
+	  cat $(RATE_SWITCH_RTL_SELFTEST)/$$fault.log; \
+	  grep -q "^FAIL rate switch on the RTL: [0-9]* bench failures" $(RATE_SWITCH_RTL_SELFTEST)/$$fault.log; \
+	  grep -q "^BENCH FAIL .*channel 1: " $(RATE_SWITCH_RTL_SELFTEST)/$$fault.log; \
+	  grep -q "^frame channel 0 .* apart from the model 0$$" $(RATE_SWITCH_RTL_SELFTEST)/$$fault.log; \
+	done
+	grep -q "^frame channel 1 .* apart from the model 8$$" $(RATE_SWITCH_RTL_SELFTEST)/flip-expected.log
+	if grep "^BENCH FAIL" $(RATE_SWITCH_RTL_SELFTEST)/flip-expected.log | grep -v "channel 1: 8 bits"; then \
+	  echo "FAIL the flipped byte changed more than channel 1's frame"; exit 1; fi
+	echo "PASS rate switch RTL selftest"
+
 sim-checks: check-scan-flush check-scan-flush-selftest check-four-state check-four-state-selftest \
-  check-rate-switch check-rate-switch-selftest
+  check-rate-switch check-rate-switch-selftest check-rate-switch-rtl check-rate-switch-rtl-selftest

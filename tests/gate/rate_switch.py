@@ -175,7 +175,7 @@ def check():
 
     # Results
     for line in log.splitlines():
-        if line.startswith(("four channels", "STATUS", "rate_low_active", "samples", "frame", "simulated",
+        if line.startswith(("four channels", "two channels", "STATUS", "rate_low_active", "samples", "frame", "simulated",
                             "BENCH FAIL")):
             print(line)
     failed, meters = judge_pulses(log)

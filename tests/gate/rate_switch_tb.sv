@@ -197,7 +197,8 @@ module geode_rate_switch_tb;
 
   // PROBES
   // probe.svh, written from the database, holds a pulse meter for each probed clock pin and the
-  // sample count registers of the ring controller.
+  // sample count registers of the ring controller. The RTL run reads the counts by their RTL names
+  // and has no pin to probe.
   logic [2:0]  window = 3'd7;
 
   geode_pulse_meter #(.NAME("mac_clk")) mac_clock_meter (.clock(mac_clk), .window(window));
@@ -209,7 +210,11 @@ module geode_rate_switch_tb;
     mac_period = $realtime - mac_rise;
     mac_rise = $realtime;
   end
+`ifdef RTL_RUN
+  `include "rate_switch_rtl.svh"
+`else
   `include "probe.svh"
+`endif
 
   function automatic int ring_count(int channel);
     case (channel)
@@ -319,16 +324,24 @@ module geode_rate_switch_tb;
   int stf = -400;
   string stay0_case = "mcs3_pad2";
   string stay1_case = "mcs3_pad2";
+  string drop2_case = "ch0";
+  string drop3_case = "ch2";
+
+  // With +drop_idle, channels 2 and 3 are enabled and disabled as usual but carry only noise.
+  bit drop_idle = 0;
 
   initial begin
     keep_going = 1;
     void'($value$plusargs("stf=%d", stf));
     void'($value$plusargs("stay0=%s", stay0_case));
     void'($value$plusargs("stay1=%s", stay1_case));
+    void'($value$plusargs("drop2=%s", drop2_case));
+    void'($value$plusargs("drop3=%s", drop3_case));
+    drop_idle = $test$plusargs("drop_idle");
     u_channelizer.load(CASE_STAY0, stay0_case);
     u_channelizer.load(CASE_STAY1, stay1_case);
-    u_channelizer.load(CASE_DROP2, "ch0");
-    u_channelizer.load(CASE_DROP3, "ch2");
+    u_channelizer.load(CASE_DROP2, drop2_case);
+    u_channelizer.load(CASE_DROP3, drop3_case);
 
     // reset and four channels searching at 120 MHz
     #2.0;
@@ -346,15 +359,21 @@ module geode_rate_switch_tb;
     u_host.write(ADDR_CTRL, 32'hf);
     for (int c = 0; c < 4; c++) begin
       u_channelizer.channel_on[c] = 1;
-      u_channelizer.place(c, c, stf - u_channelizer.case_stf[c]);
+      if (c < 2 || !drop_idle)
+        u_channelizer.place(c, c, stf - u_channelizer.case_stf[c]);
     end
     u_channelizer.running = 1;
     window = 3'd0;
 
     // four channels receiving, then two disabled and a refused request
     wait_index(stf + 600);
-    wait_register(ADDR_STATUS, 32'h0000_00f0, 32'h0000_0ff3, 200.0, "STATUS with four channels receiving");
-    $display("four channels receiving at stream index %0d", u_channelizer.index);
+    if (drop_idle) begin
+      wait_register(ADDR_STATUS, 32'h0000_0c30, 32'h0000_0ff3, 200.0, "STATUS with channels 0 and 1 receiving");
+      $display("two channels receiving and two searching at stream index %0d", u_channelizer.index);
+    end else begin
+      wait_register(ADDR_STATUS, 32'h0000_00f0, 32'h0000_0ff3, 200.0, "STATUS with four channels receiving");
+      $display("four channels receiving at stream index %0d", u_channelizer.index);
+    end
     u_host.write(ADDR_CTRL, CTRL_RATE_LOW | 32'hf);
     check_register(ADDR_CTRL, 32'h00f, 32'h10f, "CTRL after a rate_low request with four channels");
     check_register(ADDR_EVENT, 32'h1 << EVENT_CTRL_REFUSED, 32'h1f, "EVENT after the refused request");
@@ -402,7 +421,7 @@ module geode_rate_switch_tb;
         fail($sformatf("channel %0d: %0d frames at the MAC after it was disabled", c, u_mac.records[c]));
     check_register(ADDR_OVERFLOW_COUNT, 32'h0, 32'hffff, "OVERFLOW_COUNT");
     check_register(ADDR_FRAME_COUNT, 32'h2, 32'hffff, "FRAME_COUNT");
-    check_register(ADDR_ABORT_COUNT, 32'h2, 32'hffff, "ABORT_COUNT");
+    check_register(ADDR_ABORT_COUNT, drop_idle ? 32'h0 : 32'h2, 32'hffff, "ABORT_COUNT");
     check_register(ADDR_HEADER_ERROR_COUNT, 32'h0, 32'hffff, "HEADER_ERROR_COUNT");
     check_register(ADDR_OVERRUN_COUNT, 32'h0, 32'hffff, "OVERRUN_COUNT");
     check_register(ADDR_OUTPUT_STALL_COUNT, 32'h0, 32'hffff, "OUTPUT_STALL_COUNT");
