@@ -296,6 +296,16 @@ module geode_rate_switch_tb;
   endtask
 
   // FRAMES
+  // Icarus returns wrong counts from $countones of an expression (the XOR of two equal bytes can
+  // count 3), so the differing bits are counted one at a time. An unknown bit counts as differing.
+  function automatic int bits_apart(logic [7:0] received, logic [7:0] expected);
+    int count = 0;
+    for (int b = 0; b < 8; b++)
+      if (received[b] !== expected[b])
+        count++;
+    return count;
+  endfunction
+
   function automatic void check_frame(int channel, int id);
     int errors_seen = 0;
     int length = u_channelizer.case_length[id];
@@ -310,7 +320,7 @@ module geode_rate_switch_tb;
     end
     // The bytes must be exactly those that the reference model decodes from the case.
     for (int k = 0; k < length; k++)
-      errors_seen += $countones(u_mac.record_byte[channel][0][k] ^ u_channelizer.expected_byte(id, k));
+      errors_seen += bits_apart(u_mac.record_byte[channel][0][k], u_channelizer.expected_byte(id, k));
     $display("frame channel %0d %s bytes %0d bits apart from the model %0d", channel, u_channelizer.case_name[id],
              length, errors_seen);
     if (errors_seen != 0)
