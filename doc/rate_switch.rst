@@ -5,7 +5,8 @@ The rate switch check simulates the final netlist with the delays of the routed 
 switch from clk_hi to clk_lo and back, while samples keep arriving on the two channels that stay up.
 It shows the core clock pulses at the pins that the specification's pulse limit concerns, and that no
 sample on those channels is lost. ``make check-rate-switch`` runs it at the slow and the fast corner
-side by side, on ``$(FLOW_RESULTS)/6_final.odb``.
+side by side, on ``$(FLOW_RESULTS)/6_final.odb``. ``make check-rate-switch-rtl`` runs the same
+sequence on the RTL at zero delay, for the samples and the frames.
 
 Delays
 ------
@@ -54,7 +55,9 @@ func_hi after            PSDU jobs, both frames delivered at the MAC
 
 The channelizer model sends each of the four channels a word every 750 ns (4/3 MS/s) through the
 whole run, channels 2 and 3 included. Channels 0 and 1 carry mcs3_pad2 (one PSDU symbol),
-channel 2 carries ch0 and channel 3 carries ch2.
+channel 2 carries ch0 and channel 3 carries ch2. The plusargs ``+stay0=``, ``+stay1=``, ``+drop2=`` and
+``+drop3=`` name other cases, and ``+drop_idle`` sends channels 2 and 3 noise alone, so that they are
+still searching when they are disabled and ABORT_COUNT stays 0.
 
 The frames start 400 samples into their STF, so that the search begins with 240 STF samples left and
 the simulated time stays under a millisecond. By the acquisition rules the coarse CFO is then summed
@@ -90,8 +93,9 @@ Samples and frames
   stops and the FIFO drains, the sample count register of each ring must equal that number.
 - The largest backlog between the bus and a ring is printed for each channel.
 - OVERFLOW_COUNT is 0 and EVENT.overflow is clear at the end.
-- Each frame on channels 0 and 1 arrives complete at the MAC with the case's bytes, within its bit
-  limit (0). Channels 2 and 3 deliver nothing.
+- Each frame on channels 0 and 1 arrives complete at the MAC with exactly the bytes that the
+  reference model decodes from its case. The bits are compared one at a time, and an unknown bit
+  counts as a difference. Channels 2 and 3 deliver nothing.
 - FRAME_COUNT is 2, ABORT_COUNT 2, and HEADER_ERROR_COUNT, OVERRUN_COUNT and OUTPUT_STALL_COUNT 0.
 - STATUS shows channels 0 and 1 receiving after each switch.
 
@@ -109,6 +113,40 @@ Legs that overlap were not used as the self test. clk_lo rises with every other 
 clk_hi, so the OR of the two clocks has phases of 12.5 ns and 4.17 ns, and the overlap shows only as a
 runt as wide as the skew between the legs, which the delays of the following gates may swallow. We did
 not run such a copy.
+
+RTL run
+-------
+
+``make check-rate-switch-rtl`` builds the same testbench with the RTL of design.json, the kit's
+behavioural SRAM models and the kit's cell models for the clock muxes and clock gates, in Verilator at
+zero delay. The build defines ``RTL_RUN``, which reads the sample counts of the ring controller by
+their RTL names and leaves out the pin probes. One build serves two runs, one from an all-zero start
+and one from a random start (seed 1), in which every register that the reset does not set starts at a
+random value. Verilator gives every word of one memory the same random value.
+Each run must finish with no ``BENCH FAIL`` line, and the log repeats the gate-level check's lines
+for STATUS, the switch times, the samples and the frames.
+
+The pulse widths are printed by the meter but not judged. Without cell and wire delays every phase is
+a whole number of half periods of clk_hi or clk_lo, so the pulse check stays with the gate-level run.
+
+Two details of the build are not obvious.
+
+- Verilator skips specify blocks, so the nets that drive the kit flops through their timing checks
+  (``delayed_CLK``, ``delayed_RESET_B``) are never driven, and a kit flop with a reset stays in reset.
+  The rate mux then never switches. The build uses a copy of the kit's cell models in which each such
+  net is driven from its own pin.
+- Six RTL assertions (two in the deinterleaver, four in the decoder) have no reset term and fail
+  during reset from a random start. The RTL build turns the assertions off until the first reset ends.
+
+``make check-rate-switch-rtl-selftest`` runs the sequence twice with a bad input, from the all-zero
+start. In the first run channel 1 expects byte 0 of its decoded PSDU inverted, and the check must fail
+on exactly 8 bits of channel 1's frame with channel 0's frame exact. In the second run channel 1's case
+lacks one sample of its first PHR symbol, and the check must fail on channel 1 with channel 0's frame
+exact.
+
+Icarus could not serve the RTL run. It does not parse the RTL's assertions with an implication
+followed by a comparison, and with them removed it does not elaborate the decoder's structured
+arrays.
 
 Results on r10
 --------------
@@ -156,9 +194,10 @@ After main's cases were merged (commit 2dfc036), the slow corner ran again and f
 the sample counts and channel 0's frame came out as above, but channel 1 delivered mcs3_pad2 with 33
 bits apart from the model's decode, where the run at 79ce357 had none. The only change of stimulus is
 on the disabled channels 2 and 3, whose cases ch0 and ch2 were regenerated, so the error depends on
-data. The cause is not found. r10 misses setup at slow by up to 1.740 ns, and its worst path runs from
+data. r10 misses setup at slow by up to 1.740 ns, and its worst path runs from
 u_ring_ctrl/sample_count1 to u_sched/ready_flag[1], which serves channel 1. Icarus runs no timing
-check, so such a miss shows only as wrong data. The fast corner was not run again at 2dfc036.
+check, so such a miss shows only as wrong data. The fast corner was not run again at 2dfc036. The
+cause turned out to be the bench's bit count under Icarus (see Channel 1's frame below).
 
 ``make check-rate-switch-selftest`` ran at commit 79ce357 on r10 and passed, in 438 s of simulation
 for 208.4 us. The cut pulse reached the rate mux output as a high phase of 3,196.7 ps against 4,209.0 ps
@@ -178,7 +217,46 @@ Channels 0 and 1 each had 1,242 samples sent and written, with a backlog of one 
 switch took rate_low_active up 0.700 us (slow) and 0.660 us (fast) after the request and down 0.580 us
 after it. Channel 0's frame decoded as the model says. Channel 1's frame came out 33 bits apart from
 the model at both corners, the same count as on r10 at slow after the cases changed, so the check
-fails. A count that does not change between corners and layouts points away from timing. The cause is
-not found, and the same sequence has not been simulated on the RTL.
+fails. A count that does not change between corners and layouts points away from timing.
 
 The self test ran on r13 too and passed, with the cut pulse at 67 of the 74 pins.
+
+Channel 1's frame
+-----------------
+
+The 33 bits came from the testbench, not from the design or the layout. The block delivered channel 1's
+frame exactly as the model decodes it, and the bench miscounted the differing bits.
+
+The frame check counted them as ``$countones(received ^ expected)`` for each byte. Icarus 13 computes
+``$countones`` of an expression in a scratch word whose unused upper bits keep stale data from earlier
+operations, so for an 8-bit operand the count depends on what the simulator computed before. A
+standalone Icarus run gives 3 for ``$countones(x ^ y)`` with x and y both 8'h4b, where Verilator gives 0.
+Two equal frames loaded from mcs3_pad2 into the MAC model and compared in Icarus came out 44 bits apart
+on each channel. The stale bits follow the rest of the simulation, which is why the count moved when
+the cases of the disabled channels changed and stayed put between corners.
+
+We found it by narrowing the difference down from the RTL:
+
+===========================================  ===================  ====================================
+run                                          channel 1's frame    what it showed
+===========================================  ===================  ====================================
+RTL, Verilator, zero and random start        0 bits apart         the design and the model agree
+RTL, channels 2 and 3 idle, swapped, or      0 bits apart         no state of channels 2 and 3
+with their cases before commit f730f7c                            reaches channel 1
+r13 netlist, Icarus, zero delay, old bench   33 bits apart        not a timing effect
+r13 netlist against RTL, access traces       identical            all 33,986 SRAM accesses, the 260
+                                                                  decoded bits into the header unit,
+                                                                  and the 22 bytes at the MAC port
+r13 netlist, Icarus, zero delay, new bench   0 bits apart         the count was the fault
+===========================================  ===================  ====================================
+
+In the trace comparison the netlist's accesses came up to 16 core cycles later than the RTL's, since
+the crossings resolve differently at zero delay, but in the same order and with the same addresses and
+data. The only read data that differed were 192 reads of ring words not yet written at the start of
+the search, which are unknown in the netlist and zero in the RTL.
+
+The bench now counts the differing bits of each byte one at a time, and counts an unknown bit as a
+difference. The gate-level check's decision on the same stimulus changes with it, from a failure on
+channel 1's frame to a pass, because the old count was wrong and the bytes were right. Nothing else
+in the check changed. The four-state and scan flush benches use no ``$countones``.
+

@@ -175,8 +175,8 @@ def check():
 
     # Results
     for line in log.splitlines():
-        if line.startswith(("four channels", "two channels", "STATUS", "rate_low_active", "samples", "frame", "simulated",
-                            "BENCH FAIL")):
+        if line.startswith(("four channels", "two channels", "STATUS", "rate_low_active", "samples", "frame",
+                            "simulated", "BENCH FAIL")):
             print(line)
     failed, meters = judge_pulses(log)
     if meters != probe_count + 1:

@@ -129,7 +129,7 @@ def check():
 
     # Runs
     # Verilator has two states. The first run starts from zeros, the others from random values in
-    # every register and memory word that the reset does not set.
+    # every register that the reset does not set. All words of one memory get the same value.
     starts = [("all zero", [])]
     starts += [(f"random, seed {seed}", ["+verilator+rand+reset+2", f"+verilator+seed+{seed}"])
                for seed in arguments.seeds]
