@@ -135,8 +135,9 @@ Two details of the build are not obvious.
   (``delayed_CLK``, ``delayed_RESET_B``) are never driven, and a kit flop with a reset stays in reset.
   The rate mux then never switches. The build uses a copy of the kit's cell models in which each such
   net is driven from its own pin.
-- Six RTL assertions (two in the deinterleaver, four in the decoder) have no reset term and fail
-  during reset from a random start. The RTL build turns the assertions off until the first reset ends.
+- Five RTL assertions (two in the deinterleaver, three in the decoder) have no reset term. From
+  random starts (seeds 1 and 3) two of the decoder's failed at the first clock edge in reset. The RTL
+  build turns the assertions off until the first reset ends.
 
 ``make check-rate-switch-rtl-selftest`` runs the sequence twice with a bad input, from the all-zero
 start. In the first run channel 1 expects byte 0 of its decoded PSDU inverted, and the check must fail

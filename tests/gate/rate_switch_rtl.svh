@@ -6,7 +6,7 @@ wire [23:0] ring_count_3 = dut.u_ring_ctrl.sample_count3;
 task automatic report_probes();
 endtask
 
-// Six of the RTL's assertions have no reset term and fail in reset from a random start, so the
+// Five of the RTL's assertions have no reset term and can fail in reset from a random start, so the
 // assertions wait for the end of the first reset.
 initial begin
   $assertoff;
