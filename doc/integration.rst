@@ -84,8 +84,8 @@ afe_clk in func_hi       1.335     0.859     0.583
 host_clk in func_hi      1.148     0.732     0.491
 =======================  ========  ========  ========
 
-These figures are sign-off's, on its own extraction of r13 at each corner (the kit's rules scaled by
-1.12, 1.0 and 0.88). The core tree meets the specification's limits of 0.6 ns of skew and 3.0 ns of
+These figures are sign-off's, on its own extraction of r13 at each corner (the kit's rules with their
+capacitance scaled by 1.12, 1.0 and 0.88). The core tree meets the specification's limits of 0.6 ns of skew and 3.0 ns of
 insertion from the clock pins in every mode at both corners. The clock tree check on r13, with
 extracted parasitics, measured these figures in ns:
 
@@ -326,13 +326,13 @@ parasitics          geode_rxbb_CORNER.spef       all          one each    estima
 timing              geode_rxbb_MODE_CORNER.lib   one each     one each    estimate near the SRAMs
 ==================  ===========================  ===========  ==========  ========================================
 
-=======  ====================================  ================================  ===========
-corner   standard cells                        SRAMs                             RC scale
-=======  ====================================  ================================  ===========
+=======  ====================================  ================================  ================
+corner   standard cells                        SRAMs                             capacitance scale
+=======  ====================================  ================================  ================
 slow     sg13g2_stdcell_slow_1p08V_125C        RM_IHPSG13_1P_*_slow_1p08V_125C   1.12
 typ      sg13g2_stdcell_typ_1p20V_25C          RM_IHPSG13_1P_*_typ_1p20V_25C     1.0
 fast     sg13g2_stdcell_fast_1p32V_m40C        RM_IHPSG13_1P_*_fast_1p32V_m55C   0.88
-=======  ====================================  ================================  ===========
+=======  ====================================  ================================  ================
 
 Sign-off times each of func_hi, func_lo and scan_shift at all three corners. The typical corner also
 serves power and clock slew.

@@ -11,8 +11,8 @@ Delays
 ------
 
 Each corner has an OpenROAD session of its own. It reads the final database with that corner's
-standard-cell and SRAM Liberty, extracts the parasitics with the kit's rules scaled by 1.12 at slow and
-0.88 at fast, as sign-off reads them, and writes an SDF file. No case analysis is set, so that both legs
+standard-cell and SRAM Liberty, extracts the parasitics with the kit's rules, their capacitance
+scaled by 1.12 at slow and 0.88 at fast as sign-off reads them, and writes an SDF file. No case analysis is set, so that both legs
 of each clock mux keep their arcs.
 
 Icarus reads an SDF file by searching the flat module for every entry. A first attempt with

@@ -1,7 +1,7 @@
 # EXTRACTED PARASITICS
-# The kit has one nominal rule file, and sign-off reads the one extraction it gives at every corner.
-# The repair reads the same, so that it works on the paths that sign-off reports. r13 scaled the slow
-# corner by 1.12 and read -2.011 ns where sign-off read -0.492 ns.
+# The rule file is nominal. Sign-off scales its capacitance by 1.12 at slow and 0.88 at fast and
+# keeps its resistance, and the repair reads the same. r13 scaled both and read -2.011 ns of setup
+# where sign-off read -0.492 ns.
 define_process_corner -ext_model_index 0 X
 
 # Via3 has no resistance in the technology LEF, and sign-off gives it 20 ohms a cut like Via2 and Via4.
@@ -11,8 +11,11 @@ proc read_extracted { name } {
   set slow_spef $::env(OBJECTS_DIR)/${name}_slow.spef
   set fast_spef $::env(OBJECTS_DIR)/${name}_fast.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
   write_spef $slow_spef
-  file copy -force $slow_spef $fast_spef
+  set factor [expr {0.88 / 1.12}]
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  write_spef $fast_spef
   read_spef -corner slow $slow_spef
   read_spef -corner fast $fast_spef
 }

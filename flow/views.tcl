@@ -33,11 +33,11 @@ set abstract_note [list \
   "SRAMs' own metal is left out. Figures that rest on these parasitics are estimates near the SRAMs."]
 
 # PARASITICS
-# The rule file is nominal, and each corner scales it as sign-off does.
+# The rule file is nominal, and each corner scales its capacitance as sign-off does.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set factor [dict get $factors $view_corner]
-adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
 # The func_hi session writes the corner's SPEF view, and the others keep theirs aside.
 if {$view_mode eq "func_hi"} {
   set spef $views/geode_rxbb_$view_corner.spef
@@ -49,7 +49,7 @@ read_spef $spef
 if {$view_mode eq "func_hi"} {
   prepend_comment $spef // [concat \
     [list "Parasitics of geode_rxbb at the $view_corner corner, from the kit's nominal extraction rules with" \
-      "resistance and capacitance scaled by $factor."] \
+      "capacitance scaled by $factor."] \
     $abstract_note \
     [list "The antenna diodes are in it, as in the netlist view."]]
 }

@@ -32,11 +32,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.030 [all_outputs]
 
 # PARASITICS
-# The rule file is nominal, and each corner scales it as sign-off does.
+# The rule file is nominal, and each corner scales its capacitance as sign-off does.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set factor [dict get {slow 1.12 fast 0.88} $corner]
-adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
 write_spef $::env(GATE_SPEF)
 read_spef $::env(GATE_SPEF)
 
