@@ -5,7 +5,6 @@
 # still holds the routes it made. No net may be renamed here, since the router then reads the
 # renamed net's routes back as in a new session and stops the same way.
 set block [ord::get_db_block]
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
 # Nets that the repair changes are estimated from their global routes, all others are extracted.
 source $::env(GEODE_FLOW_SCRIPTS)/eco_parasitics.tcl
@@ -202,5 +201,5 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 
-read_extracted 5_2_route
+read_extracted 5_2_route_repaired
 report_closure eco
