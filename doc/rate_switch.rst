@@ -242,8 +242,10 @@ We found it by narrowing the difference down from the RTL:
 run                                          channel 1's frame    what it showed
 ===========================================  ===================  ====================================
 RTL, Verilator, zero and random start        0 bits apart         the design and the model agree
-RTL, channels 2 and 3 idle, swapped, or      0 bits apart         no state of channels 2 and 3
-with their cases before commit f730f7c                            reaches channel 1
+RTL, channels 2 and 3 idle or swapped        0 bits apart         no state of channels 2 and 3
+                                                                  reaches channel 1
+RTL, channels 2 and 3 with older cases       0 bits apart         the same with ch0 and ch2 as they
+                                                                  were before commit f730f7c
 r13 netlist, Icarus, zero delay, old bench   33 bits apart        not a timing effect
 r13 netlist against RTL, access traces       identical            all 33,986 SRAM accesses, the 260
                                                                   decoded bits into the header unit,
