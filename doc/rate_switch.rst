@@ -146,8 +146,8 @@ lacks one sample of its first PHR symbol, and the check must fail on channel 1 w
 exact.
 
 Icarus could not serve the RTL run. It does not parse the RTL's assertions with an implication
-followed by a comparison, and with them removed it does not elaborate the decoder's structured
-arrays.
+followed by a comparison, and with them removed it still stops at three array and structure
+assignments in the decoder.
 
 Results on r10
 --------------
