@@ -263,3 +263,38 @@ difference. The gate-level check's decision on the same stimulus changes with it
 channel 1's frame to a pass, because the old count was wrong and the bytes were right. Nothing else
 in the check changed. The four-state and scan flush benches use no ``$countones``.
 
+
+Results on r13 with the bit count fixed
+---------------------------------------
+
+The gate-level check ran again on the final r13 database (layout commit 05bbb3b) at commit ccba9bb,
+both corners side by side, each 937.2 us of simulation, in 1,927 s at slow and 1,777 s at fast, with
+the extraction scaled as commit 0027ba3 reads it. Both corners passed. The switch added no phase
+shorter than the steady state at any of the 74 pins, and both frames decoded as the model says.
+
+====================================  ==================  ==================
+item                                  slow                fast
+====================================  ==================  ==================
+samples sent and written, each        1,242 and 1,242     1,242 and 1,242
+channel
+largest backlog, bus to ring          1 word              1 word
+frames on channels 0 and 1            11 bytes, 0 bits    11 bytes, 0 bits
+                                      apart               apart
+request to rate_low_active, down      0.700 us            0.660 us
+request to rate_low_active, up        0.580 us            0.580 us
+mac_clk high / low                    4,176.2 / 4,156.8   4,182.0 / 4,151.0
+u_rate_mux/merge Y high / low         4,160.7 / 4,172.3   4,165.1 / 4,167.9
+shortest at a tap flop                4,125.5 (high)      4,137.6 (low)
+====================================  ==================  ==================
+
+Phases are in ps. An earlier run at slow, at commit ca90219 with the extraction before 0027ba3
+(resistance scaled as well), gave the same samples, frames and switch times, and the pulse figures of
+the r13 run at e8d6a15.
+
+``make check-rate-switch-rtl`` passed at commit ccba9bb in 23 s, 21 s of it for the Verilator build
+and about 1 s of simulation for each start. Both starts gave 1,242 samples sent and written on every
+channel, a backlog of one word at most, both frames 0 bits apart from the model, and rate_low_active
+0.660 us after the request down and 0.620 us after the request up. ``make
+check-rate-switch-rtl-selftest`` passed in 48 s. The flipped byte failed on exactly 8 bits of channel
+1's frame, and the dropped sample cost channel 1 its frame through a header error (HEADER_ERROR_COUNT
+1, ABORT_COUNT 3), with channel 0's frame exact in both runs.
