@@ -291,10 +291,10 @@ Phases are in ps. An earlier run at slow, at commit ca90219 with the extraction 
 (resistance scaled as well), gave the same samples, frames and switch times, and the pulse figures of
 the r13 run at e8d6a15.
 
-``make check-rate-switch-rtl`` passed at commit ccba9bb in 23 s, 21 s of it for the Verilator build
-and about 1 s of simulation for each start. Both starts gave 1,242 samples sent and written on every
+``make check-rate-switch-rtl`` passed at commit 264979c in 29 s, 25 s of it for the Verilator build
+and about 2 s of simulation for each start. Both starts gave 1,242 samples sent and written on every
 channel, a backlog of one word at most, both frames 0 bits apart from the model, and rate_low_active
 0.660 us after the request down and 0.620 us after the request up. ``make
-check-rate-switch-rtl-selftest`` passed in 48 s. The flipped byte failed on exactly 8 bits of channel
+check-rate-switch-rtl-selftest`` passed in 58 s. The flipped byte failed on exactly 8 bits of channel
 1's frame, and the dropped sample cost channel 1 its frame through a header error (HEADER_ERROR_COUNT
 1, ABORT_COUNT 3), with channel 0's frame exact in both runs.
