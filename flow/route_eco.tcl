@@ -16,11 +16,26 @@ report_closure routed
 # The router's pass over repaired nets left minimum-area and Metal2 spacing items in r13 that the
 # database before it did not have. The repair runs only where the routed design needs it: a setup or
 # hold miss in func_hi or scan_shift, a slew, capacitance or fanout miss, or a clock pin over 120 ps.
+# The timer's fanout count stops this session with a segmentation fault (sta::CheckFanouts), so
+# signal nets with more than the kit's 8 loads are counted in the database.
 proc closure_misses {} {
   set misses [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
   incr misses [sta::max_slew_violation_count]
   incr misses [sta::max_capacitance_violation_count]
-  incr misses [sta::max_fanout_violation_count]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      incr misses
+    }
+  }
   return $misses
 }
 # With both corners loaded, mac_clk, generated at a combinational output, takes the slow corner's
