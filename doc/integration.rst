@@ -206,9 +206,9 @@ operation. The tree's own duty-cycle distortion already makes one phase of most 
 4.17 ns in steady func_hi, so the check counts a pulse as short when it is shorter than that pin's
 steady phase.
 
-The same check fails on data at both corners. Channel 0's frame decodes as the model says, and
-channel 1's frame, carrying the same case, comes out 33 bits apart from the model. The cause has not
-been found, so the data of a channel that stays up across a switch is not yet verified on the layout.
+Every sample sent on channels 0 and 1 is written, and both frames decode as the model says at both
+corners. An earlier count of 33 bits apart on channel 1 came from the simulator's bit count in the
+testbench, not from the block (the rate switch note, Channel 1's frame).
 
 Power
 -----
