@@ -47,16 +47,16 @@ DR-11  high      The tree of DR-9 could not meet 3.0 ns at the     NAND-NAND mux
 DR-12  high      The rate select register was clocked from the     Clocked from a leaf like every core register.    check-clock-tree, signoff's slack on the select
                  first trunk node, 3 ns ahead of the latest        The shorter tree leaves its half-cycle path to   paths, the rate switch check (r13: pulses pass at
                  sinks, which alone set the skew.                  the leg synchronizers room.                      both corners)
-DR-13  high      sample_count crossed from the ring channel to     The counts are registered at the scheduler's     signoff's setup at slow in every mode (r13: the
-                 the scheduler's ready flags in one cycle, 2.5 mm  input, and the loop count still runs from the    path passes, setup misses elsewhere), the sched
-                 of wire on clocks that parted at the first trunk  sample.                                          unit bench and the top bench
+DR-13  high      sample_count crossed from the ring channel to     The counts are registered at the scheduler's     signoff's setup at slow in every mode (r14, closed:
+                 the scheduler's ready flags in one cycle, 2.5 mm  input, and the loop count still runs from the    +0.054 ns in func_hi, +0.654 ns in func_lo), the
+                 of wire on clocks that parted at the first trunk  sample.                                          sched unit bench and the top bench
                  node.
 DR-14  high      Leaf clusters from k-means straddled the wall of  Clusters are cells of a grid cut at every macro  signoff's clock-pin slew at the typical corner,
                  SRAMs across the core, so leaf nets ran 800 to    edge, at most 400 by 300 um, with at most 64     48.1 ps, and check-clock-tree (r13)
                  1,000 um round them with up to 433 ps of clock    sinks on a leaf buffer.
                  slew.
 DR-15  medium    Pads of up to 2.4 ns on the near leaves left      A balanced tree whose near leaves differ from    hold at slow and fast in every mode on the routed
-                 most of the tree unshared, which costs setup OCV  the far ones by a few pads. The test legs take   design (r13, closed)
+                 most of the tree unshared, which costs setup OCV  the far ones by a few pads. The test legs take   design (r13 and r14, closed; r14 +0.052 ns at fast)
                  and, since pads and wire scale apart between      their clock from the first trunk node and are
                  corners, hold margin at fast.                     padded to the core's target.
 R2-1   high      Despreading added a faded copy with the same      Soft values are taken from the unnormalized      bench run test=reset_sweep (fade_mcs1, bit limit)

@@ -14,10 +14,13 @@ refer to them rather than repeat them. Measured figures come from run r13, the l
 (described in its run record), and say which parasitics they rest on. A figure that only the earlier
 run r10 (commit bd79c6a) gives says so.
 
-The design is not signed off. On r13 sign-off misses setup in func_hi at the slow corner by 0.492 ns
-on 23 endpoints, finds slew, capacitance and fanout pins over their limits, and finds Metal2 width and
-spacing markers in the kit's DRC deck and minimum-area items in the routing check. The open items
-that matter at the chip level are named where they apply.
+The design is not signed off. The layout that ``make final`` builds now is run r14 (layout commit
+ae8a82f), and its run record gives its sign-off figures. On r14 sign-off passes setup and hold in
+every mode at every corner (+0.054 ns of setup in func_hi at the slow corner), the routing check and
+the kit's DRC deck, and finds one pin over its slew limit, the pm_ram data input A_DIN[59] at
+0.982 ns against 0.595 ns at the slow corner. The pins, budgets, supplies and scan figures below are
+r13's. The hand-off views in build/views are written from whichever layout the build holds. The
+open items that matter at the chip level are named where they apply.
 
 Pins
 ----

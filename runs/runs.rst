@@ -30,6 +30,9 @@ r12   c8822b8      routing, part   -0.329     .         .         0         n/r 
                                                                                                   hold view; routed by make
 r13   05bbb3b      sign-off        -0.492     -3.0      +0.008    0         9      1.606 mm2    whole run FAIL, 24 passed;
                                                                                                   hold and clocks closed
+r14   ae8a82f      sign-off        +0.054     0         +0.052    0         0      1.611 mm2    whole run FAIL on one slew
+                                                                                                  pin, 28 passed; setup,
+                                                                                                  routing and DRC closed
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -37,5 +40,5 @@ the tree stage's. The DRC column of r08 is the deck's count, with the SRAMs as b
 and TNS of r09 are the ECO session's own after its repair, before any routing. n/r: the DRC deck
 did not run on r10 or r12. The WNS of r12 is the flow's own at global route, before the closing
 repair. Std area of r08 is signoff's cell area, that of r11 the synthesized cells without
-buffers, that of r13 signoff's cell area. 391667b+: the working tree after that
+buffers, those of r13 and r14 signoff's cell area. 391667b+: the working tree after that
 commit, with every unit present but not yet committed.
