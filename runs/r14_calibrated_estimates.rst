@@ -171,3 +171,31 @@ Next steps
 - The tree's estimate at the slow corner now puts its latest leaf at 2.841 ns, over the 2.6 ns
   target. The target is to be set from the fitted estimate, and the routed insertion read against
   it in check-clock-tree.
+
+Clock tree on the routed design
+-------------------------------
+
+``make check-clock-tree`` on the final database, one session for each mode and corner, with
+extracted parasitics:
+
+==================  ==========  ==========  ================================================
+mode, corner        skew        insertion   latest pin
+==================  ==========  ==========  ================================================
+func_hi slow        0.496 ns    2.809 ns    u_sched/window[70]
+func_hi fast        0.341 ns    1.445 ns    u_sched/window[70]
+func_lo slow        0.496 ns    2.821 ns    u_sched/window[70]
+func_lo fast        0.341 ns    1.449 ns    u_sched/window[70]
+scan_shift slow     0.501 ns    2.653 ns    u_sched/window[70]
+scan_shift fast     0.386 ns    1.379 ns    u_sched/window[70]
+==================  ==========  ==========  ================================================
+
+Every mode and corner passes its 0.6 ns of skew and 3.0 ns of insertion. The latest pin arrives
+0.08 ns earlier than r13's at slow, although the tree's estimate put the latest leaf 0.17 ns later.
+The final floorplan check passes 351 of 351 items, with 8 chains of 1,314 and 1,315 flops.
+
+Own checks
+----------
+
+Every own check and its self test passed on r14: check-rate-switch (above), check-clock-tree (above),
+check-topmetal2, check-floorplan-final, check-scan-flush and check-four-state. The views written
+from r14 read back 16 of 16. runs/routed.png is r14's final layout.
