@@ -312,7 +312,7 @@ ci:
 # SIGN-OFF
 # The command judges the routed design while the project's own checks cover the targets it does not
 # measure, side by side, since the command's decks take most of the run. Every step runs, and the last
-# line counts the failures.
+# line counts the failures. The command writes its figures to runs/signoff.csv for the run record.
 OWN_CHECKS := check-rate-switch check-rate-switch-selftest check-rate-switch-rtl check-rate-switch-rtl-selftest \
   check-clock-tree check-clock-tree-selftest \
   check-topmetal2 check-topmetal2-selftest check-floorplan-final check-scan-flush \
@@ -321,7 +321,7 @@ OWN_CHECKS := check-rate-switch check-rate-switch-selftest check-rate-switch-rtl
 signoff: final
 	mkdir -p build/signoff
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > build/signoff/run.log 2>&1 & signoff_job=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(NUM_CORES) > build/signoff/run.log 2>&1 & signoff_job=$$!; \
 	for step in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then \
 	    echo "PASS $$step"; \
