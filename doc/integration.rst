@@ -9,18 +9,21 @@ reset and scan pins stand together near the southwest corner.
 
 These notes are for the chip's integration team. What the block does at its ports, its registers and
 its resets is specified in the interface notes (Geode-RXBB interface, all sections), and these notes
-refer to them rather than repeat them. Measured figures come from run r13, the layout of commit
-05bbb3b, which the sign-off command and the project's own checks judged from commit e8d6a15 on
-(described in its run record), and say which parasitics they rest on. A figure that only the earlier
-run r10 (commit bd79c6a) gives says so.
+refer to them rather than repeat them. Measured figures come from run r14, the layout of commit
+ae8a82f, which the sign-off command and the project's own checks judged from commit aa2ea44 on
+(described in its run record), and say which parasitics they rest on. A figure that only an earlier
+run gives names that run. The run record of the next layout will replace these figures.
 
-The design is not signed off. The layout that ``make final`` builds now is run r14 (layout commit
-ae8a82f), and its run record gives its sign-off figures. On r14 sign-off passes setup and hold in
-every mode at every corner (+0.054 ns of setup in func_hi at the slow corner), the routing check and
-the kit's DRC deck, and finds one pin over its slew limit, the pm_ram data input A_DIN[59] at
-0.982 ns against 0.595 ns at the slow corner. The pins, budgets, supplies and scan figures below are
-r13's. The hand-off views in build/views are written from whichever layout the build holds. The
-open items that matter at the chip level are named where they apply.
+The design is not signed off. On r14 sign-off passes setup and hold in every mode at every corner
+(+0.054 ns of setup in func_hi at the slow corner), the routing check and the kit's DRC deck. It
+finds one pin over its slew limit in each mode, the pm_ram data input A_DIN[59], at 0.982 ns against
+0.595 ns at the slow corner and 0.588 ns against 0.476 ns at the typical corner. Its driver
+(fanout40726, a buf_1 that the closing repair inserted) stands below pm_ram at x 2,137, y 930 um. It
+drives the pin at x 2,261, y 1,013 um on pm_ram's upper edge and four loads in the ACS channel above,
+so its route runs round the macro. The flow now repairs in rounds on the legal positions of its
+buffers, and the layout is being built again. The hand-off views in build/views are written from
+whichever layout the build holds. The open items that matter at the chip level are named where they
+apply.
 
 Pins
 ----
@@ -29,7 +32,7 @@ All 185 signal pins are 0.20 by 0.72 um, on Metal2 on the south edge and on Meta
 edges. The supplies are the block's TopMetal2 lines (see Power below).
 
 =========  ===============  ====  =======  ==================================================================
-side       interface        pins  layer    pins and their place along the edge (r13)
+side       interface        pins  layer    pins and their place along the edge (r14)
 =========  ===============  ====  =======  ==================================================================
 west       channelizer      69    Metal3   afe_data[63:0] and afe_chan[1:0] at y 1,539.3 to 1,702.3 um,
                                            afe_valid at 1,026.1, afe_clk at 991.6, afe_rst_n at 989.1
@@ -80,28 +83,28 @@ clock pin:
 =======================  ========  ========  ========
 clock in its mode (ns)   slow      typical   fast
 =======================  ========  ========  ========
-clk_hi in func_hi        2.544     1.653     1.145
-clk_lo in func_lo        2.540     1.652     1.145
-scan_clk in scan_shift   2.394     1.559     1.081
-afe_clk in func_hi       1.335     0.859     0.583
-host_clk in func_hi      1.148     0.732     0.491
+clk_hi in func_hi        2.452     1.616     1.132
+clk_lo in func_lo        2.464     1.622     1.136
+scan_clk in scan_shift   2.291     1.514     1.063
+afe_clk in func_hi       1.355     0.870     0.589
+host_clk in func_hi      1.195     0.759     0.506
 =======================  ========  ========  ========
 
-These figures are sign-off's, on its own extraction of r13 at each corner (the kit's rules with their
+These figures are sign-off's, on its own extraction of r14 at each corner (the kit's rules with their
 capacitance scaled by 1.12, 1.0 and 0.88). The core tree meets the specification's limits of 0.6 ns of skew and 3.0 ns of
-insertion from the clock pins in every mode at both corners. The clock tree check on r13, with
+insertion from the clock pins in every mode at both corners. The clock tree check on r14, with
 extracted parasitics, measured these figures in ns:
 
 ============  ===================  ===================
 mode          slow (skew, latest)  fast (skew, latest)
 ============  ===================  ===================
-func_hi       0.492, 2.893         0.384, 1.521
-func_lo       0.492, 2.890         0.384, 1.520
-scan_shift    0.499, 2.748         0.425, 1.459
+func_hi       0.496, 2.809         0.341, 1.445
+func_lo       0.496, 2.821         0.341, 1.449
+scan_shift    0.501, 2.653         0.386, 1.379
 ============  ===================  ===================
 
-The latest sink in func_hi at the slow corner is u_sched/job_window[19], 0.107 ns inside the insertion
-limit. The chip's clock tree should take the block's clock pins as sinks with the mean delays above and
+The latest sink in every mode and corner is u_sched/window[70], 0.179 ns inside the insertion limit
+in func_lo at the slow corner. The chip's clock tree should take the block's clock pins as sinks with the mean delays above and
 no more than balance them. It cannot repair skew inside the block.
 
 Port budgets
@@ -149,10 +152,10 @@ Outside these budgets the block assumes the following, in every mode.
 
 The SDC views do not carry the reference edges of the table. write_sdc drops the reference pins, so
 in the views every port delay counts from the edge at the clock pin, and the two differ by the mean
-arrival above at each port. Read back with the netlist and the slow SPEF view of r13, the func_hi view
-gives -0.498 ns of setup slack (sign-off on its own extraction, -0.492 ns), but -1.686 ns of hold slack
-at the input ports. The worst is at scan_in[4], where the capturing register's clock arrives 2.66 ns
-after the edge at the pin.
+arrival above at each port. Read back with the netlist and the slow SPEF view of r14, the func_hi view
+gives +0.006 ns of setup slack at scan_out[4] (sign-off on its own extraction, +0.054 ns inside the
+block), but -1.617 ns of hold slack at the input ports. The worst is at scan_in[4], where the capturing
+register's clock arrives 2.56 ns after the edge at the pin.
 The chip's constraints should therefore take the budgets from this table, not from the SDC views.
 
 Reset and rate switch
