@@ -194,26 +194,29 @@ For the chip this means three things.
 - The channelizer keeps sending. The input FIFO covers the gap, and there is no back-pressure.
 - The MAC sees mac_clk pause low and then continue at the new rate. Its clocking must accept the pause.
 
-The gate-level rate switch ran on the r13 netlist with the routed delays of the final database, at
-the slow and the fast corner, with one switch in each direction and traffic on channels 0 and 1. Each
-corner simulated 937.2 us. rate_low_active rose 0.700 us (slow) and 0.660 us (fast) after the request
-and fell 0.580 us after it at both corners. Channels 0 and 1 each had 1,242 samples sent and 1,242
-written, with a backlog of one word at most. The shortest phases, in ps:
+The gate-level rate switch ran on the r14 netlist with the routed delays of the final database, at
+the slow and the fast corner, with one switch in each direction, samples on all four channels and a
+frame on each of channels 0 and 1. Each corner simulated 937.2 us. rate_low_active rose 0.700 us (slow)
+and 0.660 us (fast) after the request and fell 0.640 us (slow) and 0.580 us (fast) after it. Each
+channel had 1,242 samples sent and 1,242 written, with a backlog of one word at most. The shortest
+phases, in ps:
 
 ===================  ==================  ==================
 pin                  slow high / low     fast high / low
 ===================  ==================  ==================
-mac_clk              4,178.7 / 4,154.3   4,184.7 / 4,148.3
-u_rate_mux/merge Y   4,160.7 / 4,172.3   4,165.2 / 4,167.8
+mac_clk              4,199.6 / 4,133.4   4,186.0 / 4,147.0
+u_rate_mux/merge Y   4,168.4 / 4,164.6   4,168.8 / 4,164.2
 ===================  ==================  ==================
 
-No phase at any of the 74 clock pins observed came out shorter during a switch than in steady
+No phase at any of the 72 clock pins observed came out shorter during a switch than in steady
 operation. The tree's own duty-cycle distortion already makes one phase of most pins shorter than
 4.17 ns in steady func_hi, so the check counts a pulse as short when it is shorter than that pin's
 steady phase.
 
-Every sample sent on channels 0 and 1 is written, and both frames decode as the model says at both
-corners. An earlier count of 33 bits apart on channel 1 came from the simulator's bit count in the
+Every sample sent is written, and both frames decode as the model says at both corners. The same
+sequence on the RTL, from an all-zero and from a random start, gives the same sample counts and
+frames. Its switch takes 0.660 us down and 0.620 us up, and pulse widths are left to the gate-level
+run. An earlier count of 33 bits apart on channel 1 came from the simulator's bit count in the
 testbench, not from the block (the rate switch note, Channel 1's frame).
 
 Power
@@ -223,7 +226,7 @@ The block has one supply, VDD at a nominal 1.2 V, and its ground VSS. Both pins 
 TopMetal2 lines, which run across the block from x 3.16 to 2,378.12 um.
 
 =====  =====  =========================================================================================
-net    lines  shapes on TopMetal2 (r13)
+net    lines  shapes on TopMetal2 (r14)
 =====  =====  =========================================================================================
 VDD    25     23 straps 2.2 um wide, and the outer ring lines, 10 um wide, at y 5.02 and 1,833.4 um
 VSS    26     24 straps 2.2 um wide, and the inner ring lines, 10 um wide, at y 20.02 and 1,818.4 um
@@ -236,26 +239,26 @@ and the TopMetal1 ring lines join the TopMetal2 lines to the Metal1 rails, and M
 top layer, so the chip's grid meets the block on TopMetal2 only, either at the ends of these lines on
 the west and east edges or with lines of the same net drawn over them.
 
-The static IR drop of r13 is 0.156% on VDD (1.88 mV, worst at clkbuf_2_1__f_clock_free_16_0 near
-x 1,508, y 1,248 um) and 0.130% on VSS (1.55 mV). Sign-off analysed the grid's own wires at 1.2 V with
-the workload's power at the typical corner (35.88 mW in func_hi, about 30 mA, from activity without
+The static IR drop of r14 is 0.130% on VDD (1.56 mV, worst at clkbuf_0_clock_free_17_0 near
+x 1,492, y 1,239 um) and 0.127% on VSS (1.52 mV). Sign-off analysed the grid's own wires at 1.2 V with
+the workload's power at the typical corner (34.53 mW in func_hi, about 29 mA, from activity without
 cell delays and sign-off's own typical extraction), with an ideal supply over every TopMetal2 pin shape.
 The drop itself is solved on the grid's wires, not on a SPEF. The SRAMs
 enter as their LEF supply pins, so the drop inside them is not in it.
 
 The specification's limit of 3% per rail covers the chip's whole drop, from the supplies to the cells,
-and the levels' drops add. The block uses 0.156% on VDD and 0.130% on VSS, and leaves 2.844% (34.1 mV)
-and 2.870% (34.4 mV) to the chip's grid, package and pads above the block's pins. The ideal supply
+and the levels' drops add. The block uses 0.130% on VDD and 0.127% on VSS, and leaves 2.870% (34.4 mV)
+and 2.873% (34.5 mV) to the chip's grid, package and pads above the block's pins. The ideal supply
 along the whole of each line is the optimistic part of the block's figure. Fed only at both ends, a
-2.2 um strap of 2,375 um has about 15.7 ohm end to end, and with about 1.2 mA a line our arithmetic
-adds some 2.4 mV at mid-block. That figure is not measured, and the chip's own analysis should take the
+2.2 um strap of 2,375 um has about 15.7 ohm end to end, and with about 1.15 mA a line our arithmetic
+adds some 2.3 mV at mid-block. That figure is not measured, and the chip's own analysis should take the
 block's lines as they are fed.
 
 Routing over the block
 ----------------------
 
 The LEF view obstructs every layer from Metal1 to TopMetal2 over x 0 to 2,381.28 um and y 0 to
-1,843.4 um (r13), so no chip wire crosses the block on any layer. The r13 layout routes no signal on
+1,843.4 um (r14), so no chip wire crosses the block on any layer. The r14 layout routes no signal on
 TopMetal1 or TopMetal2, and the block has no feedthroughs.
 
 - The strip of 5.02 um along the north edge, above y 1,843.4 um, lies inside the outline but outside the
