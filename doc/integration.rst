@@ -288,11 +288,11 @@ chain  length  lockups   clock roots on the chain (roots read on r10)
 7      1,315   1         the core clock, then the register port side's test mux
 =====  ======  ========  ========================================================
 
-Lengths and lockup latches are r13's, from the final floorplan check. The chains of r13 hold 10,513
+Lengths and lockup latches are r14's, from the final floorplan check. The chains of r14 hold 10,513
 scan flops, and their split between the clock roots was not read. On r10 the chains held 10,413 (568
 behind the channelizer side's mux, 9,798 on the core clock and 47 behind the host side's mux), with
-lockup latches on the same two chains as on r13. A lockup latch (sg13g2_dllrq_1) holds the bit where a
-chain passes from one clock root to another. On r13 chain 7 ends on
+lockup latches on the same two chains as on r14. A lockup latch (sg13g2_dllrq_1) holds the bit where a
+chain passes from one clock root to another. On r14 chain 7 ends on
 u_regs/host_side/request_data[12], so scan_out[7] also follows that register in operation, where
 nothing reads it.
 
@@ -306,15 +306,15 @@ The test runs in scan_shift under these conditions.
   on scan_clk at 25 MHz, and it changes them only while scan_clk is stopped (Geode-RXBB specification,
   Clocks, resets and scan).
 
-The scan flush on the r13 final netlist, in simulation without delays, shifted every chain in its
+The scan flush on the r14 final netlist, in simulation without delays, shifted every chain in its
 length (1,314 or 1,315 cycles) with 0 of 1,379 bits wrong in each chain. It raised scan_en 8 scan_clk
 cycles after the reset release with scan_clk running, which a simulation without delays allows, and
 changed scan_in and sampled scan_out at the falling edge of scan_clk. The constraints time the shift
 only, and neither capture nor reset recovery.
 
-On r13 the shift meets setup and hold at every corner, on sign-off's own extraction. The worst setup
-slack is 2.985 ns at the slow corner, and the worst hold slack is 0.050 ns at the slow corner and
-0.008 ns at the fast corner. The constraints hold the resets inactive in scan_shift, so recovery is
+On r14 the shift meets setup and hold at every corner, on sign-off's own extraction. The worst setup
+slack is 3.008 ns at the slow corner, and the worst hold slack is 0.074 ns at the slow corner and
+0.052 ns at the fast corner. The constraints hold the resets inactive in scan_shift, so recovery is
 not timed there.
 
 Views
@@ -359,9 +359,9 @@ timing is typical-only. What rests on an abstract follows.
   estimates near the SRAMs.
 - The fast views pair the SRAMs at -55 C with the cells at -40 C, as the kit characterises them.
 - The IR drop figure stops at the SRAMs' LEF supply pins.
-- The GDS view carries the kit's full SRAM layouts. LVS and the DRC deck on r13 took the SRAMs as
+- The GDS view carries the kit's full SRAM layouts. LVS and the DRC deck on r14 took the SRAMs as
   black boxes, so the layout is checked outside them only. The deck ran the kit's main rules, without
-  its extra rules and density, and left 2 markers of M2.a and 7 of M2.b on the block's own Metal2.
+  its extra rules and density, and left no marker.
 - The netlist names the SRAMs as the kit's cells, to be simulated with the kit's Verilog models.
 
 flow/views.tcl writes this in a comment at the head of each view, where the format has one (every view
@@ -388,44 +388,44 @@ SRAM) and requires each to be reported.
 - Each SDC view for any file that it names. The views name none, and sg13g2_buf_4 is the only library
   cell that they name.
 
-The 18 views written from r13 by ``make views`` read back with no fault (16 of 16 checks).
+The 18 views written from r14 by ``make views`` read back with no fault (16 of 16 checks).
 
 ==========================  ======  ==========================================================================
-sessions                    result  figures and faults (r13 views)
+sessions                    result  figures and faults (r14 views)
 ==========================  ======  ==========================================================================
 Liberty with LEF, 9         PASS    187 LEF pins, 187 Liberty pins and 185 netlist ports match. Worst slacks
                                     in the table below
 netlist with SDC and SPEF,  PASS    0 unconstrained endpoints, 0 drivers with loads unannotated or annotated
-3                                   in part, 810 drivers without loads
+3                                   in part, 811 drivers without loads
 GDS, 1                      PASS    top cell geode_rxbb, 391 cells, extent equal to the LEF, SRAMs placed 5,
                                     3, 1 and 1 times with the kit's geometry
 SDC files, 3                PASS    no file named
 ==========================  ======  ==========================================================================
 
 Two changes to flow/views.tcl came from the read-back of r10's views, where the Liberty and the netlist
-sessions failed. The netlist keeps the antenna diodes (363 on r13), because r10's netlist left out the
+sessions failed. The netlist keeps the antenna diodes (231 on r14), because r10's netlist left out the
 231 whose pins the SPEF views load. Each timing model gives mac_clk one combinational arc from the mode's
 core clock (clk_hi, clk_lo or scan_clk), built from the model's arcs for the two edges of that clock, so
-that a mac_clk generated at the chip follows the forwarded clock's insertion delay, 1.87 ns from clk_hi
-at the slow corner in the harness on r13. r10's models gave mac_clk arcs to itself only (STA-1212), and
+that a mac_clk generated at the chip follows the forwarded clock's insertion delay, 1.86 ns from clk_hi
+at the slow corner in the harness on r14. r10's models gave mac_clk arcs to itself only (STA-1212), and
 a generated mac_clk found no path from its master (STA-1062). The SDC views are also written before the
 models' settings, since r10's SDC views carried a source latency of zero on every clock, which for
 mac_clk hid that insertion from the MAC budgets.
 
-In the harness the r13 models give these worst slacks at the ports, under the SDC views' port delays
+In the harness the r14 models give these worst slacks at the ports, under the SDC views' port delays
 and so subject to the difference of Port budgets above.
 
 ===========  ==========================  ==========================  ==========================
 mode         slow (setup, hold ns)       typical                     fast
 ===========  ==========================  ==========================  ==========================
-func_hi      -0.434, -1.563              1.532, -1.098               2.678, -0.800
-func_lo      4.329, -1.550               6.288, -1.091               7.431, -0.797
-scan_shift   17.770, -1.809              19.678, -1.187              20.793, -0.830
+func_hi      -0.012, -1.480              1.693, -1.081               2.684, -0.830
+func_lo      4.723, -1.494               6.434, -1.090               7.429, -0.835
+scan_shift   18.198, -1.701              19.841, -1.142              20.800, -0.821
 ===========  ==========================  ==========================  ==========================
 
-The worst setup path in func_hi at the slow corner runs from clk_hi to scan_out[6], and the two worst
+The worst setup path in func_hi at the slow corner runs from clk_hi to scan_out[4], and the two worst
 hold paths start at scan_in[4] and scan_in[1], all ports whose budgets count from the mean core clock
-arrival in the sign-off constraints. The 810 drivers without loads have nothing to annotate. Every
+arrival in the sign-off constraints. The 811 drivers without loads have nothing to annotate. Every
 view but the GDS carries its head comment, and no reader warned of one.
 
 The read-back leaves these open, and the chip team should know them.
