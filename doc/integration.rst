@@ -12,7 +12,8 @@ its resets is specified in the interface notes (Geode-RXBB interface, all sectio
 refer to them rather than repeat them. Measured figures come from run r14, the layout of commit
 ae8a82f, which the sign-off command and the project's own checks judged from commit aa2ea44 on
 (described in its run record), and say which parasitics they rest on. A figure that only an earlier
-run gives names that run. The run record of the next layout will replace these figures.
+run gives names that run (r10 is the layout of commit bd79c6a). The run record of the next layout
+will replace these figures.
 
 The design is not signed off. On r14 sign-off passes setup and hold in every mode at every corner
 (+0.054 ns of setup in func_hi at the slow corner), the routing check and the kit's DRC deck. It
