@@ -102,8 +102,8 @@ checks and the views, with the pending list emptied first:
 - electrical: 22 of 28 items. One pin is over in each mode at the slow and typical corners:
   u_vit/pm_ram/memory/A_DIN[59] at 0.982 ns against 0.595 ns at slow, and 0.588 ns against
   0.476 ns at typical. Its driver, fanout40726, a buf_1 that the closing repair inserted to split a
-  fanout, stands below pm_ram at (2,137, 930) um and drives the macro's pin at its west end and four
-  loads in the ACS channel above it, so its net crosses the SRAM band. No capacitance or fanout pin
+  fanout, stands below pm_ram at (2,137, 930) um and drives the macro's pin at (2,261, 1,013) um on
+  its upper edge and four loads in the ACS channel above it, so its net runs round the macro. No capacitance or fanout pin
   is over. Sign-off counts antenna diodes as capacitance, not as fanout.
 - Also passed: lock, design, bench (16 of 16), coverage (99.3% of lines, 98.1% of branches),
   mutants, size (146,517 cells, 73,674 logic cells), structure, placement, antenna, grid,
