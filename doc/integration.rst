@@ -9,22 +9,18 @@ reset and scan pins stand together near the southwest corner.
 
 These notes are for the chip's integration team. What the block does at its ports, its registers and
 its resets is specified in the interface notes (Geode-RXBB interface, all sections), and these notes
-refer to them rather than repeat them. Measured figures come from run r14, the layout of commit
-ae8a82f, which the sign-off command and the project's own checks judged from commit aa2ea44 on
-(described in its run record), and say which parasitics they rest on. A figure that only an earlier
-run gives names that run (r10 is the layout of commit bd79c6a). The run record of the next layout
-will replace these figures.
+refer to them rather than repeat them. Measured figures come from run r15, the layout of release 1.0.
+``make signoff`` built it from a clean clone of commit f909fd5 with an empty build folder, and the
+sign-off command judged it SIGNOFF PASS, with 28 checks passed and the rest not applicable. The figures
+say which parasitics they rest on. A figure that only an earlier run gives names that run (r10 is the
+layout of commit bd79c6a).
 
-The design is not signed off. On r14 sign-off passes setup and hold in every mode at every corner
-(+0.054 ns of setup in func_hi at the slow corner), the routing check and the kit's DRC deck. It
-finds one pin over its slew limit in each mode, the pm_ram data input A_DIN[59], at 0.982 ns against
-0.595 ns at the slow corner and 0.588 ns against 0.476 ns at the typical corner. Its driver
-(fanout40726, a buf_1 that the closing repair inserted) stands below pm_ram at x 2,137, y 930 um. It
-drives the pin at x 2,261, y 1,013 um on pm_ram's upper edge and four loads in the ACS channel above,
-so its route runs round the macro. The flow now repairs in rounds on the legal positions of its
-buffers, and the layout is being built again. The hand-off views in build/views are written from
-whichever layout the build holds. The open items that matter at the chip level are named where they
-apply.
+On r15 sign-off passes setup and hold in every mode at every corner (+0.100 ns of setup in func_hi
+at the slow corner), slew, capacitance and fanout at every pin, the routing check, LVS and the kit's
+DRC deck. The worst slew is 0.491 ns against 0.595 ns at the slow corner, at the pm_ram data input
+A_DIN[10]. The closing repair of r15 runs in rounds (two ran) and repairs again on the legal
+positions of its buffers. The hand-off views in build/views are written from whichever layout the
+build holds. The open items that matter at the chip level are named where they apply.
 
 Pins
 ----
@@ -33,7 +29,7 @@ All 185 signal pins are 0.20 by 0.72 um, on Metal2 on the south edge and on Meta
 edges. The supplies are the block's TopMetal2 lines (see Power below).
 
 =========  ===============  ====  =======  ==================================================================
-side       interface        pins  layer    pins and their place along the edge (r14)
+side       interface        pins  layer    pins and their place along the edge (r15)
 =========  ===============  ====  =======  ==================================================================
 west       channelizer      69    Metal3   afe_data[63:0] and afe_chan[1:0] at y 1,539.3 to 1,702.3 um,
                                            afe_valid at 1,026.1, afe_clk at 991.6, afe_rst_n at 989.1
@@ -84,27 +80,27 @@ clock pin:
 =======================  ========  ========  ========
 clock in its mode (ns)   slow      typical   fast
 =======================  ========  ========  ========
-clk_hi in func_hi        2.452     1.616     1.132
-clk_lo in func_lo        2.464     1.622     1.136
-scan_clk in scan_shift   2.291     1.514     1.063
+clk_hi in func_hi        2.453     1.616     1.132
+clk_lo in func_lo        2.465     1.623     1.136
+scan_clk in scan_shift   2.292     1.515     1.063
 afe_clk in func_hi       1.355     0.870     0.589
 host_clk in func_hi      1.195     0.759     0.506
 =======================  ========  ========  ========
 
-These figures are sign-off's, on its own extraction of r14 at each corner (the kit's rules with their
+These figures are sign-off's, on its own extraction of r15 at each corner (the kit's rules with their
 capacitance scaled by 1.12, 1.0 and 0.88). The core tree meets the specification's limits of 0.6 ns of skew and 3.0 ns of
-insertion from the clock pins in every mode at both corners. The clock tree check on r14, with
+insertion from the clock pins in every mode at both corners. The clock tree check on r15, with
 extracted parasitics, measured these figures in ns:
 
 ============  ===================  ===================
 mode          slow (skew, latest)  fast (skew, latest)
 ============  ===================  ===================
-func_hi       0.496, 2.809         0.341, 1.445
-func_lo       0.496, 2.821         0.341, 1.449
-scan_shift    0.501, 2.653         0.386, 1.379
+func_hi       0.499, 2.812         0.343, 1.447
+func_lo       0.499, 2.824         0.343, 1.451
+scan_shift    0.504, 2.656         0.388, 1.380
 ============  ===================  ===================
 
-The latest sink in every mode and corner is u_sched/window[70], 0.179 ns inside the insertion limit
+The latest sink in every mode and corner is u_sched/window[70], 0.176 ns inside the insertion limit
 in func_lo at the slow corner. The chip's clock tree should take the block's clock pins as sinks with the mean delays above and
 no more than balance them. It cannot repair skew inside the block.
 
@@ -153,9 +149,9 @@ Outside these budgets the block assumes the following, in every mode.
 
 The SDC views do not carry the reference edges of the table. write_sdc drops the reference pins, so
 in the views every port delay counts from the edge at the clock pin, and the two differ by the mean
-arrival above at each port. Read back with the netlist and the slow SPEF view of r14, the func_hi view
-gives +0.006 ns of setup slack at scan_out[4] (sign-off on its own extraction, +0.054 ns inside the
-block), but -1.617 ns of hold slack at the input ports. The worst is at scan_in[4], where the capturing
+arrival above at each port. Read back with the netlist and the slow SPEF view of r15, the func_hi view
+gives +0.003 ns of setup slack at scan_out[4] (sign-off on its own extraction, +0.100 ns inside the
+block), but -1.618 ns of hold slack at the input ports. The worst is at scan_in[4], where the capturing
 register's clock arrives 2.56 ns after the edge at the pin.
 The chip's constraints should therefore take the budgets from this table, not from the SDC views.
 
@@ -195,7 +191,7 @@ For the chip this means three things.
 - The channelizer keeps sending. The input FIFO covers the gap, and there is no back-pressure.
 - The MAC sees mac_clk pause low and then continue at the new rate. Its clocking must accept the pause.
 
-The gate-level rate switch ran on the r14 netlist with the routed delays of the final database, at
+The gate-level rate switch ran on the r15 netlist with the routed delays of the final database, at
 the slow and the fast corner, with one switch in each direction, samples on all four channels and a
 frame on each of channels 0 and 1. Each corner simulated 937.2 us. rate_low_active rose 0.700 us (slow)
 and 0.660 us (fast) after the request and fell 0.640 us (slow) and 0.580 us (fast) after it. Each
@@ -205,7 +201,7 @@ phases, in ps:
 ===================  ==================  ==================
 pin                  slow high / low     fast high / low
 ===================  ==================  ==================
-mac_clk              4,199.6 / 4,133.4   4,186.0 / 4,147.0
+mac_clk              4,199.6 / 4,133.4   4,184.9 / 4,148.1
 u_rate_mux/merge Y   4,168.4 / 4,164.6   4,168.8 / 4,164.2
 ===================  ==================  ==================
 
@@ -227,7 +223,7 @@ The block has one supply, VDD at a nominal 1.2 V, and its ground VSS. Both pins 
 TopMetal2 lines, which run across the block from x 3.16 to 2,378.12 um.
 
 =====  =====  =========================================================================================
-net    lines  shapes on TopMetal2 (r14)
+net    lines  shapes on TopMetal2 (r15)
 =====  =====  =========================================================================================
 VDD    25     23 straps 2.2 um wide, and the outer ring lines, 10 um wide, at y 5.02 and 1,833.4 um
 VSS    26     24 straps 2.2 um wide, and the inner ring lines, 10 um wide, at y 20.02 and 1,818.4 um
@@ -240,9 +236,9 @@ and the TopMetal1 ring lines join the TopMetal2 lines to the Metal1 rails, and M
 top layer, so the chip's grid meets the block on TopMetal2 only, either at the ends of these lines on
 the west and east edges or with lines of the same net drawn over them.
 
-The static IR drop of r14 is 0.130% on VDD (1.56 mV, worst at clkbuf_0_clock_free_17_0 near
+The static IR drop of r15 is 0.130% on VDD (1.56 mV, worst at clkbuf_0_clock_free_17_0 near
 x 1,492, y 1,239 um) and 0.127% on VSS (1.52 mV). Sign-off analysed the grid's own wires at 1.2 V with
-the workload's power at the typical corner (34.53 mW in func_hi, about 29 mA, from activity without
+the workload's power at the typical corner (34.54 mW in func_hi, about 29 mA, from activity without
 cell delays and sign-off's own typical extraction), with an ideal supply over every TopMetal2 pin shape.
 The drop itself is solved on the grid's wires, not on a SPEF. The SRAMs
 enter as their LEF supply pins, so the drop inside them is not in it.
@@ -259,7 +255,7 @@ Routing over the block
 ----------------------
 
 The LEF view obstructs every layer from Metal1 to TopMetal2 over x 0 to 2,381.28 um and y 0 to
-1,843.4 um (r14), so no chip wire crosses the block on any layer. The r14 layout routes no signal on
+1,843.4 um (r15), so no chip wire crosses the block on any layer. The r15 layout routes no signal on
 TopMetal1 or TopMetal2, and the block has no feedthroughs.
 
 - The strip of 5.02 um along the north edge, above y 1,843.4 um, lies inside the outline but outside the
@@ -289,11 +285,11 @@ chain  length  lockups   clock roots on the chain (roots read on r10)
 7      1,315   1         the core clock, then the register port side's test mux
 =====  ======  ========  ========================================================
 
-Lengths and lockup latches are r14's, from the final floorplan check. The chains of r14 hold 10,513
+Lengths and lockup latches are r15's, from the final floorplan check. The chains of r15 hold 10,513
 scan flops, and their split between the clock roots was not read. On r10 the chains held 10,413 (568
 behind the channelizer side's mux, 9,798 on the core clock and 47 behind the host side's mux), with
-lockup latches on the same two chains as on r14. A lockup latch (sg13g2_dllrq_1) holds the bit where a
-chain passes from one clock root to another. On r14 chain 7 ends on
+lockup latches on the same two chains as on r15. A lockup latch (sg13g2_dllrq_1) holds the bit where a
+chain passes from one clock root to another. In the r15 netlist view chain 7 ends on
 u_regs/host_side/request_data[12], so scan_out[7] also follows that register in operation, where
 nothing reads it.
 
@@ -313,9 +309,9 @@ cycles after the reset release with scan_clk running, which a simulation without
 changed scan_in and sampled scan_out at the falling edge of scan_clk. The constraints time the shift
 only, and neither capture nor reset recovery.
 
-On r14 the shift meets setup and hold at every corner, on sign-off's own extraction. The worst setup
-slack is 3.008 ns at the slow corner, and the worst hold slack is 0.074 ns at the slow corner and
-0.052 ns at the fast corner. The constraints hold the resets inactive in scan_shift, so recovery is
+On r15 the shift meets setup and hold at every corner, on sign-off's own extraction. The worst setup
+slack is 3.008 ns at the slow corner, and the worst hold slack is 0.072 ns at the slow corner and
+0.053 ns at the fast corner. The constraints hold the resets inactive in scan_shift, so recovery is
 not timed there.
 
 Views
@@ -360,7 +356,7 @@ timing is typical-only. What rests on an abstract follows.
   estimates near the SRAMs.
 - The fast views pair the SRAMs at -55 C with the cells at -40 C, as the kit characterises them.
 - The IR drop figure stops at the SRAMs' LEF supply pins.
-- The GDS view carries the kit's full SRAM layouts. LVS and the DRC deck on r14 took the SRAMs as
+- The GDS view carries the kit's full SRAM layouts. LVS and the DRC deck on r15 took the SRAMs as
   black boxes, so the layout is checked outside them only. The deck ran the kit's main rules, without
   its extra rules and density, and left no marker.
 - The netlist names the SRAMs as the kit's cells, to be simulated with the kit's Verilog models.
@@ -389,10 +385,10 @@ SRAM) and requires each to be reported.
 - Each SDC view for any file that it names. The views name none, and sg13g2_buf_4 is the only library
   cell that they name.
 
-The 18 views written from r14 by ``make views`` read back with no fault (16 of 16 checks).
+The 18 views written from r15 by ``make views`` read back with no fault (16 of 16 checks).
 
 ==========================  ======  ==========================================================================
-sessions                    result  figures and faults (r14 views)
+sessions                    result  figures and faults (r15 views)
 ==========================  ======  ==========================================================================
 Liberty with LEF, 9         PASS    187 LEF pins, 187 Liberty pins and 185 netlist ports match. Worst slacks
                                     in the table below
@@ -404,24 +400,24 @@ SDC files, 3                PASS    no file named
 ==========================  ======  ==========================================================================
 
 Two changes to flow/views.tcl came from the read-back of r10's views, where the Liberty and the netlist
-sessions failed. The netlist keeps the antenna diodes (231 on r14), because r10's netlist left out the
+sessions failed. The netlist keeps the antenna diodes (239 on r15), because r10's netlist left out the
 231 whose pins the SPEF views load. Each timing model gives mac_clk one combinational arc from the mode's
 core clock (clk_hi, clk_lo or scan_clk), built from the model's arcs for the two edges of that clock, so
 that a mac_clk generated at the chip follows the forwarded clock's insertion delay, 1.86 ns from clk_hi
-at the slow corner in the harness on r14. r10's models gave mac_clk arcs to itself only (STA-1212), and
+at the slow corner in the harness on r15. r10's models gave mac_clk arcs to itself only (STA-1212), and
 a generated mac_clk found no path from its master (STA-1062). The SDC views are also written before the
 models' settings, since r10's SDC views carried a source latency of zero on every clock, which for
 mac_clk hid that insertion from the MAC budgets.
 
-In the harness the r14 models give these worst slacks at the ports, under the SDC views' port delays
+In the harness the r15 models give these worst slacks at the ports, under the SDC views' port delays
 and so subject to the difference of Port budgets above.
 
 ===========  ==========================  ==========================  ==========================
 mode         slow (setup, hold ns)       typical                     fast
 ===========  ==========================  ==========================  ==========================
-func_hi      -0.012, -1.480              1.693, -1.081               2.684, -0.830
-func_lo      4.723, -1.494               6.434, -1.090               7.429, -0.835
-scan_shift   18.198, -1.701              19.841, -1.142              20.800, -0.821
+func_hi      -0.016, -1.481              1.690, -1.081               2.682, -0.830
+func_lo      4.719, -1.495               6.431, -1.090               7.427, -0.836
+scan_shift   18.194, -1.701              19.839, -1.142              20.798, -0.821
 ===========  ==========================  ==========================  ==========================
 
 The worst setup path in func_hi at the slow corner runs from clk_hi to scan_out[4], and the two worst
