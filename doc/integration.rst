@@ -303,7 +303,7 @@ The test runs in scan_shift under these conditions.
   on scan_clk at 25 MHz, and it changes them only while scan_clk is stopped (Geode-RXBB specification,
   Clocks, resets and scan).
 
-The scan flush on the r14 final netlist, in simulation without delays, shifted every chain in its
+The scan flush on the r15 final netlist, in simulation without delays, shifted every chain in its
 length (1,314 or 1,315 cycles) with 0 of 1,379 bits wrong in each chain. It raised scan_en 8 scan_clk
 cycles after the reset release with scan_clk running, which a simulation without delays allows, and
 changed scan_in and sampled scan_out at the falling edge of scan_clk. The constraints time the shift
