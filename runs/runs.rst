@@ -33,6 +33,8 @@ r13   05bbb3b      sign-off        -0.492     -3.0      +0.008    0         9   
 r14   ae8a82f      sign-off        +0.054     0         +0.052    0         0      1.611 mm2    whole run FAIL on one slew
                                                                                                   pin, 28 passed; setup,
                                                                                                   routing and DRC closed
+r15   f909fd5      sign-off        +0.100     0         +0.053    0         0      1.611 mm2    SIGNOFF PASS, 28 passed;
+                                                                                                  clean clone, release 1.0
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -40,5 +42,6 @@ the tree stage's. The DRC column of r08 is the deck's count, with the SRAMs as b
 and TNS of r09 are the ECO session's own after its repair, before any routing. n/r: the DRC deck
 did not run on r10 or r12. The WNS of r12 is the flow's own at global route, before the closing
 repair. Std area of r08 is signoff's cell area, that of r11 the synthesized cells without
-buffers, those of r13 and r14 signoff's cell area. 391667b+: the working tree after that
+buffers, those of r13 to r15 signoff's cell area. The hold of r14 and r15 is the worst over the
+corners, at fast. 391667b+: the working tree after that
 commit, with every unit present but not yet committed.
