@@ -67,6 +67,9 @@ the own checks and ended:
 - Also passed: design, bench (16 of 16), coverage, mutants, size (146,517 cells, 73,674 logic
   cells), structure, placement, antenna, grid, crossings, macros, parasitics, corners, constrained,
   exceptions, sdc, power (34.54 mW on the workload), gatesim, equiv, ir (0.130%, 1.56 mV) and rtl.
+- A partial run of the drc check on r14's GDS, with the extra rules turned on for that run alone
+  (``signoff run --only drc``), ran 862 rules and found no marker in 14,132 s. It ran beside this
+  run's flow and was not repeated on r15's GDS.
 - lock was not applicable, since the clone stands outside the folder that holds the locked
   specification. ``signoff lock`` in the working repository reported LOCK PASS with no locked file
   missing or changed.
