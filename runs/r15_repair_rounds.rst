@@ -71,8 +71,10 @@ the own checks and ended:
   (``signoff run --only drc``), ran 862 rules and found no marker in 14,132 s. It ran beside this
   run's flow and was not repeated on r15's GDS.
 - lock was not applicable, since the clone stands outside the folder that holds the locked
-  specification. ``signoff lock`` in the working repository reported LOCK PASS with no locked file
-  missing or changed.
+  specification. ``signoff run --release -j 12`` from the working repository on the clone's build
+  then judged the same database with the release bars applied, and ended ``SIGNOFF PASS
+  geode_rxbb: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with lock 2 of 2 and
+  record 19 of 19 items.
 
 runs/signoff.csv holds the recorded figures of this run.
 
