@@ -272,26 +272,35 @@ Scan test
 The flow swaps every flop for an sg13g2_sdfrbpq_1 but the clock mux legs and the synchronizers' first
 stages, and stitches 8 chains by placement, from scan_in[n] to scan_out[n].
 
-=====  ======  ========  ========================================================
-chain  length  lockups   clock roots on the chain (roots read on r10)
-=====  ======  ========  ========================================================
-0      1,314   1         the channelizer side's test mux, then the core clock
-1      1,314   0         the core clock
-2      1,314   0         the core clock
-3      1,314   0         the core clock
-4      1,314   0         the core clock
-5      1,314   0         the core clock
-6      1,314   0         the core clock
-7      1,315   1         the core clock, then the register port side's test mux
-=====  ======  ========  ========================================================
+=====  ======  =======  ===============================  ==================================  =====================
+chain  length  lockups  first flop (from scan_in)        last flop (to scan_out)             clock roots, in order
+=====  ======  =======  ===============================  ==================================  =====================
+0      1,314   1        u_afe_fifo/overflow_gray[4]      u_fft/lane_a/gathered_i[1][12]      channelizer 568,
+                                                                                             core 746
+1      1,314   0        u_fft/lane_a/odd_q[0]            u_reenc/interleaved[188]            core 1,314
+2      1,314   0        u_reenc/interleaved[152]         u_fft/lane_b/index[1]               core 1,314
+3      1,314   0        u_fft/lane_b/held_i[3][14]       u_comb/operand[1][73]               core 1,314
+4      1,314   0        u_fft/fft_bank1/read_data[28]    u_vit/metrics/metric[37][2]         core 1,314
+5      1,314   0        u_vit/metrics/metric[19][2]      u_sched/window[54]                  core 1,314
+6      1,314   0        u_sched/window[30]               u_acq/working_energy[0]             core 1,314
+7      1,315   1        u_acq/work_a[1]                  u_regs/host_side/request_data[12]   core 1,268,
+                                                                                             register port 47
+=====  ======  =======  ===============================  ==================================  =====================
 
-Lengths and lockup latches are r15's, from the final floorplan check. The chains of r15 hold 10,513
-scan flops, and their split between the clock roots was not read. On r10 the chains held 10,413 (568
-behind the channelizer side's mux, 9,798 on the core clock and 47 behind the host side's mux), with
-lockup latches on the same two chains as on r15. A lockup latch (sg13g2_dllrq_1) holds the bit where a
-chain passes from one clock root to another. In the r15 netlist view chain 7 ends on
-u_regs/host_side/request_data[12], so scan_out[7] also follows that register in operation, where
-nothing reads it.
+Every figure of the table was read from r15's final database (commit f909fd5) by following each chain
+from scan_in[n] to scan_out[n] through its flops' scan inputs, its lockup latch and the buffers and
+delay cells between them, and by tracing each flop's clock back through buffers, inverters and clock
+gates to its root, as the scan stitching does. The core root is the test mux output u_test_mux/merge,
+the channelizer root the channelizer side's test mux u_afe_clock_mux/mux, and the register port root
+the register port side's test mux u_host_clock_mux/mux. The 10,513 scan flops split into 9,898 on the
+core clock, 568 behind the channelizer side's mux and 47 behind the register port side's mux. The
+flops' names in the netlist carry the suffix that synthesis appends to the RTL name (for example
+``$_DFFE_PP_``), and the table leaves it out. The lengths and lockup latches agree with the final
+floorplan check and the scan flush of r15.
+
+A lockup latch (sg13g2_dllrq_1) holds the bit where a chain passes from one clock root to another,
+which happens once on chain 0 and once on chain 7. Chain 7 ends on u_regs/host_side/request_data[12],
+so scan_out[7] also follows that register in operation, where nothing reads it.
 
 The test runs in scan_shift under these conditions.
 
