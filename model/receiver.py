@@ -358,13 +358,72 @@ def combine(estimate, tones, s, mcs):
 
     result = Combined()
     result.c = (c_re, c_im)
+    result.pilot_real = [int(v) for v in v_re[phy.PILOT_ACTIVE]]
+    result.pilot_imaginary = [int(v) for v in v_im[phy.PILOT_ACTIVE]]
+    result.pilot_signs = [int(p) for p in pilots]
     result.shift = shift
+    result.power = power
     result.normal = (cn_re, cn_im)
     result.reciprocal = reciprocal
     result.weight = (w_re, w_im)
     result.phi = to_signed(comb_angle(cn_re, cn_im), 24)
     result.soft = np.stack([soft_re, soft_im], axis=1)
     return result
+
+
+# LINK QUALITY
+# The noise term is taken from the exact complex differences of neighbouring combined pilots, each
+# multiplied by its known value, so that the common phase cancels.
+LQI_DROP = 8
+LQI_OFFSET = 400
+LQI_SCALE = 0
+LQI_ACCUMULATOR_BITS = 13
+
+
+def pilot_terms(combined):
+    """floor(v_i / 2^DROP) of both parts, inverted where the pilot's known value is -1."""
+    terms = []
+    for real, imaginary, sign in zip(combined.pilot_real, combined.pilot_imaginary, combined.pilot_signs):
+        t_re, t_im = real >> LQI_DROP, imaginary >> LQI_DROP
+        if sign < 0:
+            t_re, t_im = ~t_re, ~t_im
+        terms.append((t_re, t_im))
+    return terms
+
+
+def approximate_magnitude(d_re, d_im):
+    a = d_re if d_re >= 0 else -d_re - 1
+    b = d_im if d_im >= 0 else -d_im - 1
+    large, small = max(a, b), min(a, b)
+    return large + (small >> 2) + (small >> 3)
+
+
+def pilot_noise(combined):
+    terms = pilot_terms(combined)
+    return sum(approximate_magnitude(terms[i][0] - terms[i - 1][0], terms[i][1] - terms[i - 1][1])
+               for i in range(1, len(terms)))
+
+
+def log_eighths(value):
+    """8 floor(log2 x) plus the three bits below the leading one, 0 for x = 0."""
+    if value <= 0:
+        return 0
+    exponent = value.bit_length() - 1
+    fraction = (value << 3 >> exponent) & 7
+    return 8 * exponent + fraction
+
+
+def symbol_quality(combined):
+    """N and L of one symbol job."""
+    noise = pilot_noise(combined)
+    quality = log_eighths(combined.power) + 16 * combined.shift - 2 * log_eighths(noise)
+    return noise, to_signed(quality, 11)
+
+
+def link_quality(accumulated, offset=None, scale=None):
+    offset = LQI_OFFSET if offset is None else offset
+    scale = LQI_SCALE if scale is None else scale
+    return max(0, min(255, (accumulated - offset) >> scale))
 
 
 # DEMAPPER AND DEINTERLEAVER
@@ -505,6 +564,8 @@ class Result:
         self.data = []
         self.psdu_bits = []
         self.jobs = []
+        self.accumulated = None
+        self.link_quality = None
 
 
 def receive(bus, config=None, keep=False):
@@ -553,6 +614,10 @@ def receive(bus, config=None, keep=False):
         job.symbol = s
         job.mcs = mcs
         combined = combine(estimate, tones, s, mcs)
+        job.noise, job.quality = symbol_quality(combined)
+        if s < phy.PHR_SYMBOLS:
+            result.accumulated = to_signed((0 if s == 0 else result.accumulated) + job.quality,
+                                           LQI_ACCUMULATOR_BITS)
         derotator.track(combined.phi)
         soft_bits = demap(combined.soft, mcs)
         pairs = deinterleave(soft_bits)
@@ -584,6 +649,7 @@ def receive(bus, config=None, keep=False):
             return result
         header += released
     result.phr = phy.parse_phr(header)
+    result.link_quality = link_quality(result.accumulated)
     if not result.phr["valid"]:
         result.outcome = 1
         return result
