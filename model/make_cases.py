@@ -86,6 +86,24 @@ CASES = [
          rms=512.0, taps=flat(0.8 * np.exp(-1.6j), 0.6 * np.exp(0.2j)), psdu_snr=-3.0, errors=(1, 62)),
     Case("edge_mcs2", 2, 11, "decoded without error at the edge of a wrong decision", cfo=6.5e3, lead=240,
          taps=flat(1.0 * np.exp(1.7j), 0.95 * np.exp(2.9j)), psdu_snr=-7.5, errors=(0, 0)),
+    Case("lqi_04", 0, 2, "link quality near the MCS0 threshold", snr=4.0, cfo=-36e3, lead=231,
+         taps=flat(0.8 * np.exp(2.6j), 0.7 * np.exp(-0.7j))),
+    Case("lqi_08", 1, 3, "link quality", snr=8.0, cfo=27e3, lead=246,
+         taps=flat(0.6 * np.exp(-1.4j), 0.9 * np.exp(0.3j))),
+    Case("lqi_12", 2, 4, "link quality", snr=12.0, cfo=-18e3, lead=255,
+         taps=flat(1.0 * np.exp(0.9j), 0.5 * np.exp(2.2j))),
+    Case("lqi_16", 3, 5, "link quality", snr=16.0, cfo=9e3, lead=268,
+         taps=flat(0.7 * np.exp(-2.9j), 0.8 * np.exp(1.6j))),
+    Case("lqi_20", 0, 2, "link quality", snr=20.0, cfo=38e3, lead=219,
+         taps=flat(0.9 * np.exp(1.2j), 0.6 * np.exp(-2.0j))),
+    Case("lqi_24", 1, 3, "link quality", snr=24.0, cfo=-30e3, lead=242,
+         taps=flat(0.5 * np.exp(0.1j), 1.0 * np.exp(-1.1j))),
+    Case("lqi_28", 2, 4, "link quality", snr=28.0, cfo=21e3, lead=260,
+         taps=flat(0.8 * np.exp(-0.5j), 0.8 * np.exp(2.8j))),
+    Case("lqi_32", 3, 5, "link quality", snr=32.0, cfo=-12e3, lead=277,
+         taps=flat(0.9 * np.exp(2.0j), 0.7 * np.exp(0.6j))),
+    Case("lqi_38", 3, 5, "link quality saturated at 0xFF", snr=38.0, cfo=-3e3, lead=236,
+         taps=flat(0.6 * np.exp(-2.4j), 0.9 * np.exp(-0.2j))),
 ]
 
 
@@ -120,7 +138,8 @@ def expect_lines(case, frame, bus, result, errors):
     outcome = 1 if case.hcs_error else 0
     header = [frame.mcs, frame.length, len(bus), case.lead, outcome, errors, frame.symbols]
     decoded = result.data if outcome == 0 else []
-    return ["%x" % value for value in header] + ["%02x" % byte for byte in frame.data + decoded]
+    lines = ["%x" % value for value in header] + ["%02x" % byte for byte in frame.data + decoded]
+    return lines + ["%02x" % result.link_quality]
 
 
 def write_samples(directory, case, bus):
@@ -154,15 +173,15 @@ def check(directory, case, frame, config):
     else:
         ok = result.outcome == 0 and result.length == frame.length
         ok = ok and case.errors[0] <= errors <= case.errors[1]
-    return result, errors, ok
+    return result, errors, ok and result.link_quality is not None
 
 
-def readme_row(case, frame, errors):
+def readme_row(case, frame, errors, quality):
     snr = "clean" if case.snr is None else "%g" % case.snr
     psdu = "." if case.psdu_snr is None else "%g" % case.psdu_snr
     shown = "header" if errors is None else "%d" % errors
     return (case.name, case.mcs, case.length, frame.pad_bits, snr, psdu, "%+g" % (case.cfo / 1e3),
-            case.lead, "%d" % case.rms, case.channel_name, shown, case.purpose)
+            case.lead, "%d" % case.rms, case.channel_name, shown, "." if quality is None else "%02X" % quality, case.purpose)
 
 
 def readme(rows):
@@ -198,7 +217,12 @@ def readme(rows):
         "6         number of PSDU symbols",
         "7 on      the L PSDU bytes that were sent, one a line",
         "7 + L on  for outcome 0, the L PSDU bytes that the model decodes, one a line",
+        "last      the model's LQI of the frame, two hex digits",
         "========  ======================================================================",
+        "",
+        "The LQI line is written for every case. For outcome 0 the block's LINK_QUALITY register of",
+        "the frame's channel must hold it after the frame. For outcome 1 the frame does not end",
+        "normally, so the register must keep the value it had before the frame.",
         "",
         "Cases",
         "-----",
@@ -207,11 +231,17 @@ def readme(rows):
         "noiseless frame over both branches. CFO applies to both branches. Delay is the line of",
         "the first STF sample. PSDU SNR adds a second noise source over the PSDU symbols only, so",
         "that acquisition, the channel estimate and the PHR see the first SNR and the payload is",
-        "decoded near its threshold. Errors counts the model's wrong PSDU bits.",
+        "decoded near its threshold. Errors counts the model's wrong PSDU bits, and LQI is the last",
+        "line of the expect file. The lqi cases cover the LQI's range from the MCS0 threshold to",
+        "saturation with short frames. At a given SNR the LQI of one frame scatters by about",
+        "10 steps (1.3 dB, one standard deviation), so neighbouring levels can come close.",
+        "sat_mcs0 reads 0x{sat}, not 0xFF, because its first PHR symbol clips at the bus and the",
+        "estimate update carries that error into the next two. fade_mcs1 reads 0x{fade}, because the",
+        "difference of neighbouring pilots also holds the channel's change over 14 tones.",
         "",
     ]
     header = ("name", "MCS", "L", "pad bits", "SNR (dB)", "PSDU SNR", "CFO (kHz)", "delay", "RMS",
-              "channel", "errors", "purpose")
+              "channel", "errors", "LQI", "purpose")
     table = [header] + rows
     widths = [max(len(str(row[k])) for row in table) for k in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
@@ -236,7 +266,9 @@ def readme(rows):
     ]
     taps0 = ", ".join("%g%+gj" % (t.real, t.imag) for t in np.asarray(FADE_TAPS[0], complex))
     taps1 = ", ".join("%g%+gj" % (t.real, t.imag) for t in np.asarray(FADE_TAPS[1], complex))
-    return "\n".join(lines).replace("{0}", taps0).replace("{1}", taps1)
+    quality = {row[0]: row[11] for row in rows}
+    text = "\n".join(lines).replace("{sat}", quality["sat_mcs0"]).replace("{fade}", quality["fade_mcs1"])
+    return text.replace("{0}", taps0).replace("{1}", taps1)
 
 
 def main():
@@ -255,7 +287,9 @@ def main():
         frame, bus = build(case, index)
         write_samples(arguments.out, case, bus)
         result, errors, ok = check(arguments.out, case, frame, config)
-        write_expect(arguments.out, case, frame, bus, result, errors)
+        # A frame without a PHR has no LQI, and its case fails.
+        if result.link_quality is not None:
+            write_expect(arguments.out, case, frame, bus, result, errors)
         failures += 0 if ok else 1
         timing = result.ltf_start - (case.lead + phy.STF_LENGTH) if result.detected else None
         cfo = result.coarse_cfo - case.cfo if result.detected else float("nan")
@@ -263,9 +297,9 @@ def main():
         if result.outcome == 0:
             tracked = -result.final_increment * phy.SAMPLE_RATE / phy.PHASE_TURN - case.cfo
         shown = "%d" % errors if result.outcome == 0 else "-"
-        status = "errors %s  timing %s  cfo error %.1f Hz, tracked %.1f Hz  %s" % (
-            shown, timing, cfo, tracked, "ok" if ok else "FAIL")
-        rows.append(readme_row(case, frame, errors if result.outcome == 0 else None))
+        status = "errors %s  timing %s  cfo error %.1f Hz, tracked %.1f Hz  LQI %s  %s" % (
+            shown, timing, cfo, tracked, result.link_quality, "ok" if ok else "FAIL")
+        rows.append(readme_row(case, frame, errors if result.outcome == 0 else None, result.link_quality))
         print("%-11s %5d lines  %s" % (case.name, len(bus), status))
 
     with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
