@@ -106,7 +106,8 @@
       "+test=reset_sweep",
       "+test=backpressure",
       "+test=overflow",
-      "+test=frames"
+      "+test=frames",
+      "+test=link_quality"
     ]
   },
   "spec": "doc/plan.rst",
