@@ -237,7 +237,7 @@ module geode_deint
   assign {pair_last, pair_soft1, pair_soft0} = fifo_entry[fifo_read_pointer];
 
   // ASSERTIONS
-  assert property (@(posedge clock) coded_valid && coded_last |-> write_position == coded_bits_per_symbol(job_mcs) - 8'd1);
-  assert property (@(posedge clock) coded_valid && write_position == 8'd0 |-> !half_ready[write_half] && !(read_busy && read_half == write_half));
+  assert property (@(posedge clock) disable iff (!reset_n) coded_valid && coded_last |-> write_position == coded_bits_per_symbol(job_mcs) - 8'd1);
+  assert property (@(posedge clock) disable iff (!reset_n) coded_valid && write_position == 8'd0 |-> !half_ready[write_half] && !(read_busy && read_half == write_half));
 
 endmodule

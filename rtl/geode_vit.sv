@@ -529,9 +529,9 @@ module geode_vit #(
   end
 
   // ASSERTIONS
-  assert property (@(posedge clock) permute == (restore_last || (acs_last && !last_step)));
+  assert property (@(posedge clock) disable iff (!reset_n) permute == (restore_last || (acs_last && !last_step)));
   assert property (@(posedge clock) ACS_UNITS == 8 || ACS_UNITS == 16);
-  assert property (@(posedge clock) vit_start |-> phase == IDLE && job_kind != 2'd0);
-  assert property (@(posedge clock) accept |-> pair_last == (accepted == steps - 7'd1));
+  assert property (@(posedge clock) disable iff (!reset_n) vit_start |-> phase == IDLE && job_kind != 2'd0);
+  assert property (@(posedge clock) disable iff (!reset_n) accept |-> pair_last == (accepted == steps - 7'd1));
 
 endmodule
