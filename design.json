@@ -35,6 +35,7 @@
     "rtl/geode_regs_counter.sv",
     "rtl/geode_regs_host.sv",
     "rtl/geode_regs.sv",
+    "rtl/geode_lqi.sv",
     "rtl/geode_rxbb.sv"
   ],
   "inc": [],

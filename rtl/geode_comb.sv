@@ -25,7 +25,20 @@ module geode_comb
   output logic        soft_last,
   output logic        track_valid,
   output logic [1:0]  track_channel,
-  output logic [23:0] track_phase
+  output logic [23:0] track_phase,
+
+  // LINK QUALITY TAPS
+  output logic        lqi_clock,
+  output logic [27:0] lqi_combined_real,
+  output logic [27:0] lqi_combined_imaginary,
+  output logic [2:0]  lqi_combined_exponent,
+  output logic        lqi_pilot_term_negative,
+  output logic        lqi_stage_valid,
+  output logic        lqi_stage_pilot,
+  output logic [2:0]  lqi_accumulate_count,
+  output logic [25:0] lqi_power,
+  output logic        lqi_power_ready,
+  output logic [4:0]  lqi_shift
 );
 
   // One tone every two cycles. Offsets count from the request cycle T: mantissas at T + 2,
@@ -700,5 +713,19 @@ module geode_comb
 
   assign track_phase = cordic_angle;
   assign track_channel = job_channel;
+
+  // LINK QUALITY TAPS
+  // Registers of the pilot sum and the pilot power, and the datapath clock, for geode_lqi.
+  assign lqi_clock = datapath_clock;
+  assign lqi_combined_real = combined_real;
+  assign lqi_combined_imaginary = combined_imaginary;
+  assign lqi_combined_exponent = combined_exponent;
+  assign lqi_pilot_term_negative = pilot_term_negative;
+  assign lqi_stage_valid = stage_valid[6];
+  assign lqi_stage_pilot = stage_pilot[6];
+  assign lqi_accumulate_count = accumulate_count;
+  assign lqi_power = power;
+  assign lqi_power_ready = power_ready;
+  assign lqi_shift = shift;
 
 endmodule

@@ -38,7 +38,15 @@ module geode_regs (
   input  logic        count_overrun,
   input  logic        count_output_stall,
   input  logic [15:0] perf_loop_last,
-  input  logic        perf_loop_max_update
+  input  logic        perf_loop_max_update,
+
+  // LINK QUALITY
+  output logic        lqi_clock,
+  output logic        lqi_request_sync,
+  output logic        lqi_acknowledge,
+  output logic        lqi_request_write,
+  output logic [7:0]  lqi_request_address,
+  input  logic [7:0]  link_quality_read
 );
 
   // REGISTER MAP
@@ -316,10 +324,19 @@ module geode_regs (
     if (!reset_n) begin
       read_data <= 32'd0;
     end else if (read_access) begin
-      read_data <= read_value;
+      read_data <= read_value | {24'd0, link_quality_read};
     end else if (write_access) begin
       read_data <= 32'd0;
     end
   end
+
+  // LINK QUALITY
+  // The counter clock and the request registers go to geode_lqi, whose read byte is zero outside a read
+  // of LINK_QUALITY0 to LINK_QUALITY3.
+  assign lqi_clock = counter_clock;
+  assign lqi_request_sync = request_sync;
+  assign lqi_acknowledge = acknowledge;
+  assign lqi_request_write = request_write;
+  assign lqi_request_address = request_address;
 
 endmodule

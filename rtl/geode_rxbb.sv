@@ -341,6 +341,17 @@ module geode_rxbb (
   logic [7:0]  soft_i;
   logic [7:0]  soft_q;
   logic        soft_last;
+  logic        lqi_pilot_clock;
+  logic [27:0] lqi_combined_real;
+  logic [27:0] lqi_combined_imaginary;
+  logic [2:0]  lqi_combined_exponent;
+  logic        lqi_pilot_term_negative;
+  logic        lqi_stage_valid;
+  logic        lqi_stage_pilot;
+  logic [2:0]  lqi_accumulate_count;
+  logic [25:0] lqi_power;
+  logic        lqi_power_ready;
+  logic [4:0]  lqi_shift;
 
   geode_comb u_comb (
     .clock(core_clock),
@@ -366,7 +377,18 @@ module geode_rxbb (
     .soft_last(soft_last),
     .track_valid(track_valid),
     .track_channel(track_channel),
-    .track_phase(track_phase)
+    .track_phase(track_phase),
+    .lqi_clock(lqi_pilot_clock),
+    .lqi_combined_real(lqi_combined_real),
+    .lqi_combined_imaginary(lqi_combined_imaginary),
+    .lqi_combined_exponent(lqi_combined_exponent),
+    .lqi_pilot_term_negative(lqi_pilot_term_negative),
+    .lqi_stage_valid(lqi_stage_valid),
+    .lqi_stage_pilot(lqi_stage_pilot),
+    .lqi_accumulate_count(lqi_accumulate_count),
+    .lqi_power(lqi_power),
+    .lqi_power_ready(lqi_power_ready),
+    .lqi_shift(lqi_shift)
   );
 
   // DEMAPPER AND DEINTERLEAVER
@@ -530,6 +552,12 @@ module geode_rxbb (
   logic        count_output_stall;
   logic [15:0] perf_loop_last;
   logic        perf_loop_max_update;
+  logic        lqi_register_clock;
+  logic        lqi_request_sync;
+  logic        lqi_acknowledge;
+  logic        lqi_request_write;
+  logic [7:0]  lqi_request_address;
+  logic [7:0]  link_quality_read;
 
   geode_sched u_sched (
     .clock(core_clock),
@@ -628,7 +656,40 @@ module geode_rxbb (
     .count_overrun(count_overrun),
     .count_output_stall(count_output_stall),
     .perf_loop_last(perf_loop_last),
-    .perf_loop_max_update(perf_loop_max_update)
+    .perf_loop_max_update(perf_loop_max_update),
+    .lqi_clock(lqi_register_clock),
+    .lqi_request_sync(lqi_request_sync),
+    .lqi_acknowledge(lqi_acknowledge),
+    .lqi_request_write(lqi_request_write),
+    .lqi_request_address(lqi_request_address),
+    .link_quality_read(link_quality_read)
+  );
+
+  // LINK QUALITY
+  geode_lqi u_lqi (
+    .clock(core_clock),
+    .pilot_clock(lqi_pilot_clock),
+    .register_clock(lqi_register_clock),
+    .reset_n(reset_n),
+    .combined_real(lqi_combined_real),
+    .combined_imaginary(lqi_combined_imaginary),
+    .combined_exponent(lqi_combined_exponent),
+    .pilot_term_negative(lqi_pilot_term_negative),
+    .sum_stage_valid(lqi_stage_valid),
+    .sum_stage_pilot(lqi_stage_pilot),
+    .accumulate_count(lqi_accumulate_count),
+    .power(lqi_power),
+    .power_ready(lqi_power_ready),
+    .shift(lqi_shift),
+    .job_channel(job_channel),
+    .job_symbol(job_symbol),
+    .event_frame_done(event_frame_done),
+    .frame_done_channel(frame_done_channel),
+    .request_sync(lqi_request_sync),
+    .acknowledge(lqi_acknowledge),
+    .request_write(lqi_request_write),
+    .request_address(lqi_request_address),
+    .link_quality_read(link_quality_read)
   );
 
 endmodule
