@@ -336,7 +336,7 @@ module lqi_tb;
           finish_job();
           if (job_symbol < 11'd3) begin
             if (!written) begin
-              $display("BENCH FAIL no sum written for channel %0d symbol %0d", channel, symbol);
+              $display("UNIT FAIL no sum written for channel %0d symbol %0d", channel, symbol);
               errors++;
             end
             if (symbol == 0) accumulated_known[channel] = 1'b1;
@@ -354,7 +354,7 @@ module lqi_tb;
         if (quality_of(accumulated_model[frame_done_channel]) == 255) high_clamps++;
         if (quality_of(accumulated_model[frame_done_channel]) == 0) low_clamps++;
         if (!accumulated_known[frame_done_channel]) begin
-          $display("BENCH FAIL frame end on channel %0d without its PHR", frame_done_channel);
+          $display("UNIT FAIL frame end on channel %0d without its PHR", frame_done_channel);
           errors++;
         end
       end
@@ -397,7 +397,7 @@ module lqi_tb;
       if (cycle_in_job == POWER_READY_CYCLE) begin
         checked_noise++;
         if (longint'(dut.noise) != noise_expected) begin
-          $display("BENCH FAIL N %0d, expected %0d (channel %0d symbol %0d)", dut.noise, noise_expected, channel, symbol);
+          $display("UNIT FAIL N %0d, expected %0d (channel %0d symbol %0d)", dut.noise, noise_expected, channel, symbol);
           errors++;
         end
       end
@@ -406,7 +406,7 @@ module lqi_tb;
         last_write_cycle = (cycle_in_job > last_write_cycle) ? cycle_in_job : last_write_cycle;
         written = 1'b1;
         if (int'(dut.level) != level_expected) begin
-          $display("BENCH FAIL L %0d, expected %0d (channel %0d symbol %0d)", dut.level, level_expected, channel, symbol);
+          $display("UNIT FAIL L %0d, expected %0d (channel %0d symbol %0d)", dut.level, level_expected, channel, symbol);
           errors++;
         end
       end
@@ -414,7 +414,7 @@ module lqi_tb;
         expected = (symbol == 0) ? level_expected : accumulated_model[channel] + level_expected;
         checked_sum++;
         if (int'(dut.accumulated[channel]) != expected) begin
-          $display("BENCH FAIL acc[%0d] %0d, expected %0d (symbol %0d)", channel, dut.accumulated[channel], expected, symbol);
+          $display("UNIT FAIL acc[%0d] %0d, expected %0d (symbol %0d)", channel, dut.accumulated[channel], expected, symbol);
           errors++;
         end
       end
@@ -422,7 +422,7 @@ module lqi_tb;
 
     for (int c = 0; c < 4; c++) begin
       if (int'(dut.link_quality[c]) != quality_model[c]) begin
-        $display("BENCH FAIL LINK_QUALITY%0d %0d, expected %0d", c, dut.link_quality[c], quality_model[c]);
+        $display("UNIT FAIL LINK_QUALITY%0d %0d, expected %0d", c, dut.link_quality[c], quality_model[c]);
         errors++;
       end
     end
@@ -435,11 +435,11 @@ module lqi_tb;
     if (hit && (since_reset == 1)) reads_after_reset++;
     since_reset++;
     if (int'(link_quality_read) != expected) begin
-      $display("BENCH FAIL read of %h gave %0d, expected %0d", request_address, link_quality_read, expected);
+      $display("UNIT FAIL read of %h gave %0d, expected %0d", request_address, link_quality_read, expected);
       errors++;
     end
     if (errors > 20) begin
-      $display("BENCH FAIL too many errors");
+      $display("UNIT FAIL too many errors");
       $finish;
     end
   end
@@ -456,16 +456,16 @@ module lqi_tb;
              last_write_cycle);
     if ((errors == 0) && (reads_in_update > 0) && (reads_after_reset > 0) && (resets_in_step > 0) && (high_clamps > 0) &&
         (low_clamps > 0)) begin
-      $display("BENCH PASS");
+      $display("UNIT PASS");
     end else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $display("UNIT FAIL %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
     #100ms;
-    $display("BENCH FAIL watchdog");
+    $display("UNIT FAIL watchdog");
     $finish;
   end
 
