@@ -240,8 +240,9 @@ module geode_lqi (
   assign link_quality_read = read_hit ? link_quality[request_address[1:0]] : 8'd0;
 
   // ASSERTIONS
-  // noise_complete and step_started serve the assertions only. A step that a reset stopped is not
-  // started, since it stays until the next job's first pilot.
+  // noise_complete and step_started serve the assertions only, and synthesis removes them.
+  // step_started is on the free clock, so that a reset from time zero clears it. A step that a reset
+  // stopped is then not started, since it waits for the next job's first pilot.
   logic noise_complete;
   logic step_started;
 
@@ -250,7 +251,7 @@ module geode_lqi (
     else if (noise_tag == TAG_LAST) noise_complete <= 1'b1;
   end
 
-  always_ff @(posedge pilot_clock or negedge reset_n) begin
+  always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) step_started <= 1'b0;
     else if (power_ready) step_started <= 1'b1;
     else if (first_pilot || (step == STEP_ACCUMULATE)) step_started <= 1'b0;

@@ -156,6 +156,7 @@ module lqi_tb;
   int        zero_noise = 0;
   int        last_write_cycle = 0;
   int        since_reset = 1000;
+  bit        started = 1'b0;
 
   // Pilot values: a common value per symbol with its known sign and a spread around it, sometimes
   // unrelated values of any size.
@@ -364,8 +365,10 @@ module lqi_tb;
   // RESETS
   // A reset comes at a random time, mid-frame as often as not, and every frame starts again.
   initial begin
-    #3.3;
+    repeat (4) @(posedge clock);
+    #1.0;
     reset_n = 1'b1;
+    started = 1'b1;
     forever begin
       repeat ($urandom_range(2000, 60000)) @(posedge clock);
       #($urandom_range(0, 8000) / 1000.0);
@@ -390,10 +393,12 @@ module lqi_tb;
   end
 
   // CHECKS
+  // Nothing is judged before the first reset has acted, since every register may start anywhere.
   always @(negedge clock) begin
     int hit;
     int expected;
-    if (reset_n) begin
+    if (!started) begin
+    end else if (reset_n) begin
       if (cycle_in_job == POWER_READY_CYCLE) begin
         checked_noise++;
         if (longint'(dut.noise) != noise_expected) begin
@@ -421,7 +426,7 @@ module lqi_tb;
     end
 
     for (int c = 0; c < 4; c++) begin
-      if (int'(dut.link_quality[c]) != quality_model[c]) begin
+      if (started && (int'(dut.link_quality[c]) != quality_model[c])) begin
         $display("UNIT FAIL LINK_QUALITY%0d %0d, expected %0d", c, dut.link_quality[c], quality_model[c]);
         errors++;
       end
@@ -434,7 +439,7 @@ module lqi_tb;
     if (hit && event_frame_done && (request_address[1:0] == frame_done_channel)) reads_in_update++;
     if (hit && (since_reset == 1)) reads_after_reset++;
     since_reset++;
-    if (int'(link_quality_read) != expected) begin
+    if (started && (int'(link_quality_read) != expected)) begin
       $display("UNIT FAIL read of %h gave %0d, expected %0d", request_address, link_quality_read, expected);
       errors++;
     end
