@@ -26,6 +26,10 @@ class Trace:
         self.estimates = []
         self.released = []
         self.frames = []
+        self.noise = []
+        self.level = []
+        self.link_quality = []
+        self.register = []
         self.errors = []
         self.ended = False
 
@@ -61,6 +65,14 @@ def read_trace(path):
                 trace.released.append(int(fields[1]))
             elif kind == "frame":
                 trace.frames.append((int(fields[1]), [int(v, 16) for v in fields[3:]]))
+            elif kind == "noise":
+                trace.noise.append(int(fields[1]))
+            elif kind == "level":
+                trace.level.append(int(fields[1]))
+            elif kind == "link_quality":
+                trace.link_quality.append((int(fields[1]), int(fields[2])))
+            elif kind == "register":
+                trace.register.append(int(fields[1], 16))
             elif kind == "end":
                 trace.ended = True
             else:
@@ -80,6 +92,7 @@ def expected_values(name, config):
     expected = Expected()
     expected.jobs, expected.tones, expected.soft, expected.phi = [], [], [], []
     expected.estimates, expected.released = [], []
+    expected.noise, expected.level = [], []
     channel = 0
     for job in result.jobs:
         symbol = getattr(job, "symbol", None)
@@ -101,17 +114,25 @@ def expected_values(name, config):
             expected.soft += [(int(i), int(q)) for i, q in job.combined.soft]
             expected.phi.append(job.phi % phy.PHASE_TURN)
             expected.released += [int(b) for b in job.released]
+            expected.noise.append(job.noise)
+            expected.level.append(job.quality)
         expected.tones += [tone(a) for a in range(104)]
         for a in range(104):
             h = job.estimate[:, :, a]
             expected.estimates.append([128 * channel + a, int(h[0, 0]), int(h[0, 1]), int(h[1, 0]),
                                        int(h[1, 1])])
     expected.frames = [(1, list(result.data))] if result.outcome == 0 else []
+
+    # Only a frame that ends normally updates LINK_QUALITY, which rst_n has cleared before the case.
+    ended = result.outcome == 0
+    expected.link_quality = [(channel, result.link_quality)] if ended else []
+    expected.register = [result.link_quality if ended else 0]
     return expected
 
 
 # COMPARISON
-SECTIONS = ("jobs", "tones", "soft", "phi", "estimates", "released", "frames")
+SECTIONS = ("jobs", "tones", "soft", "phi", "estimates", "released", "frames", "noise", "level",
+            "link_quality", "register")
 
 
 def compare(trace, expected):
@@ -143,7 +164,8 @@ def case_name(path):
 
 # SELF TEST
 # Each fault must be reported. The model faults break the estimate update, once by one more
-# bit of shift and once by taking the previous symbol's references.
+# bit of shift and once by taking the previous symbol's references, and the LQI, once by one
+# more step of OFFSET and once by one more bit of DROP.
 def shifted_update(estimate, tones, reference, update_shift):
     return ORIGINAL_UPDATE(estimate, tones, reference, update_shift + 1)
 
@@ -162,7 +184,9 @@ STALE_REFERENCE = None
 def trace_faults(trace):
     faults = []
     for section, index, position in (("tones", -1, 2), ("soft", 40, 0), ("phi", 0, None),
-                                     ("estimates", -1, 3), ("released", 10, None), ("frames", 0, 1)):
+                                     ("estimates", -1, 3), ("released", 10, None), ("frames", 0, 1),
+                                     ("noise", -1, None), ("level", 1, None), ("link_quality", 0, 1),
+                                     ("register", 0, None)):
         values = getattr(trace, section)
         if not values:
             continue
@@ -177,7 +201,7 @@ def trace_faults(trace):
         else:
             item = list(item)
             item[position] += 1
-            item = tuple(item) if section == "soft" else item
+            item = tuple(item) if section in ("soft", "link_quality") else item
         getattr(broken, section)[index] = item
         faults.append(("%s changed in the trace" % section, broken))
     return faults
@@ -195,17 +219,23 @@ def self_test(paths, config):
             if not problems:
                 print("%s: not found: %s" % (name, what))
                 missed += 1
-    for what, update in (("update shift one too large", shifted_update),
-                         ("update from the previous symbol's references", stale_update)):
+    model_faults = (
+        ("update shift one too large", "update_estimate", shifted_update, ("estimates",)),
+        ("update from the previous symbol's references", "update_estimate", stale_update, ("estimates",)),
+        ("LQI offset one step too large", "LQI_OFFSET", receiver.LQI_OFFSET + 1, ("link_quality", "register")),
+        ("LQI drop one bit too large", "LQI_DROP", receiver.LQI_DROP + 1, ("noise",)),
+    )
+    for what, name, value, sections in model_faults:
         found = 0
-        receiver.update_estimate = update
+        original = getattr(receiver, name)
+        setattr(receiver, name, value)
         for path in paths:
             STALE_REFERENCE = None
             problems, _ = compare(read_trace(path), expected_values(case_name(path), config))
-            if any(p.startswith("estimates") for p in problems):
+            if any(p.startswith(sections) for p in problems):
                 found += 1
-        receiver.update_estimate = ORIGINAL_UPDATE
-        print("model fault '%s': estimates differ in %d of %d cases" % (what, found, len(paths)))
+        setattr(receiver, name, original)
+        print("model fault '%s': %s differ in %d of %d cases" % (what, " and ".join(sections), found, len(paths)))
         if found == 0:
             missed += 1
     return missed

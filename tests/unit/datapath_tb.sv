@@ -124,10 +124,13 @@ module datapath_tb;
   int trace;
   logic [6:0] bin_pipe [2];
   logic       request_pipe [2];
+  logic       quality_pending;
+  logic [1:0] quality_channel;
 
   initial begin
     request_pipe[0] = 1'b0;
     request_pipe[1] = 1'b0;
+    quality_pending = 1'b0;
   end
 
   always @(negedge dut.core_clock) begin
@@ -147,6 +150,19 @@ module datapath_tb;
         $fdisplay(trace, "estimate %0d %h", dut.u_chest.memory_address, dut.u_chest.ram_write_data);
       if (dut.bit_valid)
         $fdisplay(trace, "released %0d", dut.bit_value);
+
+      // N is complete in the cycle of power_ready, and L is held while the step adds it.
+      if (dut.u_lqi.power_ready)
+        $fdisplay(trace, "noise %0d", dut.u_lqi.noise);
+      if (dut.u_lqi.step == dut.u_lqi.STEP_ACCUMULATE)
+        $fdisplay(trace, "level %0d", dut.u_lqi.level);
+
+      // LINK_QUALITY loads at the edge that ends the cycle of event_frame_done.
+      if (quality_pending)
+        $fdisplay(trace, "link_quality %0d %0d", quality_channel, dut.u_lqi.link_quality[quality_channel]);
+      quality_pending = dut.u_lqi.event_frame_done;
+      quality_channel = dut.u_lqi.frame_done_channel;
+
       request_pipe[1] = request_pipe[0];
       bin_pipe[1] = bin_pipe[0];
       request_pipe[0] = dut.tone_read_request;
@@ -156,12 +172,15 @@ module datapath_tb;
 
   // RUN
   // One case on one channel in func_hi, until the stream has passed its last line.
+  localparam logic [7:0] ADDRESS_LINK_QUALITY = 8'h14;
+
   initial begin
     string name;
     string path;
     int channel = 0;
     int update_shift = 3;
     int lines;
+    logic [31:0] quality_word;
     trace = 0;
     if (!$value$plusargs("case=%s", name))
       name = "mcs1_basic";
@@ -190,6 +209,9 @@ module datapath_tb;
     u_channelizer.running = 1;
     while (u_channelizer.index < 64 + lines + 200)
       @(posedge afe_clk);
+
+    u_host.read(ADDRESS_LINK_QUALITY + 8'(channel), quality_word);
+    $fdisplay(trace, "register %08h", quality_word);
 
     for (int r = 0; r < u_mac.records[channel]; r++) begin
       $fwrite(trace, "frame %0d %0d", u_mac.record_status[channel][r], u_mac.record_length[channel][r]);
