@@ -77,7 +77,8 @@ host_wdata stable, and keeps them until host_ack rises. The block raises host_ac
 with host_rdata valid for a read. The host then drops host_req, and the block drops host_ack. A new request
 may start once host_ack is low. A request takes about 10 host_clk cycles.
 
-Reads of unused addresses return zero, writes to them and to read-only registers are ignored.
+Reads of unused addresses (0x07, 0x0E, 0x0F, 0x12, 0x13 and 0x18 to 0xFF) return zero, and writes to
+them and to read-only registers are ignored.
 
 Registers
 ~~~~~~~~~
@@ -103,16 +104,33 @@ addr   name                type  fields
 0x0D   OUTPUT_STALL_COUNT  RC    [15:0] frames aborted for lack of output room
 0x10   PERF_LOOP_LAST      RO    [15:0] cycles of the last job, window complete to estimate write
 0x11   PERF_LOOP_MAX       RC    [15:0] largest such count since the last write
+0x14   LINK_QUALITY0       RO    [7:0] LQI of channel 0's last frame that ended normally
+0x15   LINK_QUALITY1       RO    [7:0] the same for channel 1
+0x16   LINK_QUALITY2       RO    [7:0] the same for channel 2
+0x17   LINK_QUALITY3       RO    [7:0] the same for channel 3
 =====  ==================  ====  ===========================================================
 
 RC counters saturate at 16'hFFFF and are cleared by any write. host_irq is high while any bit of
 EVENT & IRQ_ENABLE is set. channel_receiving is set from the detection of a channel's STF to the end of
 its frame.
 
+LINK_QUALITYc holds the link quality indicator of the last frame of channel c that ended normally, the
+frame that set EVENT.frame_done and counted in FRAME_COUNT. It is 0 to 255, from the signal-to-noise
+ratio of the frame's three PHR symbols as the specification's link quality unit computes it (Link
+quality, Arithmetic), about 1/8 dB a step. It reads 0 near the SNR below which MCS0 frames are no
+longer detected and 0xFF from about 34 dB in a flat channel. A frame whose PSDU has wrong bits still
+updates it. A frame that is aborted, a header error among them, leaves it unchanged. Its reset value
+is 0, and bits 31:8 read zero.
+
 Meeting requests
 ~~~~~~~~~~~~~~~~
 
 - An EVENT bit that the hardware sets in the same cycle as a write of one clears it stays set.
+- LINK_QUALITYc is updated at the core clock edge that sets EVENT.frame_done for the frame. A read
+  whose core access falls in the cycle that ends with that edge returns the value from before the
+  update, and a read whose access comes in any later cycle returns the new value. A read that starts
+  after the host has read EVENT.frame_done set by the frame therefore returns the frame's LQI, unless
+  a later frame of channel c has ended since.
 - A counter that counts in the same cycle as a write clears it reads 1 afterwards.
 - A CTRL write is judged as a whole. If it would leave more than two channels enabled while rate_low is
   set or the block runs at 60 MHz or is switching, it is refused: CTRL keeps its value and
@@ -159,7 +177,8 @@ afe_rst_n the FIFO's release handshake through both clocks (three afe_clk cycles
 What each reset alone does.
 
 - rst_n. The core restarts at 120 MHz with all registers at their reset values, and all channels
-  disabled. mac_valid is low during the reset, and so are mac_first, mac_last, mac_error and every
+  disabled. LINK_QUALITY0 to LINK_QUALITY3 are 0, and a read of them in the first access after the
+  reset returns 0. mac_valid is low during the reset, and so are mac_first, mac_last, mac_error and every
   bit of mac_data and mac_chan. The stream outputs keep these values after the reset until the
   first entry is offered. afe_valid is ignored, and nothing is counted, until both FIFO sides are
   released. A register request that is pending or arrives during the reset is acknowledged only
@@ -168,10 +187,13 @@ What each reset alone does.
   sees a sample gap: every channel that is receiving aborts its frame at the end of the job in flight
   (counted in ABORT_COUNT, and ended at the MAC as above if it was open), and every searching channel
   restarts its search.
-  Registers and the register port are not affected.
+  Registers and the register port are not affected. A frame that the sample gap aborts leaves its
+  channel's LINK_QUALITY unchanged, so a read in the first access after the reset returns the LQI of
+  the channel's last frame that ended normally.
 - host_rst_n. host_ack is low and no request is taken during the reset. A request that was in
   progress is dropped at the host side. A write that the core had already performed stays performed.
-  The core and the MAC stream are not affected.
+  The core and the MAC stream are not affected, and LINK_QUALITY0 to LINK_QUALITY3 keep their values.
+  The first access after the reset reads them as they were.
 
 A port whose logic is in reset accepts no transfer: afe_valid is ignored while either FIFO side is held,
 mac_valid is low during rst_n, and host_ack stays low during host_rst_n and, for a pending request,

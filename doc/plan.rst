@@ -115,7 +115,9 @@ Job sequence.
 2. LTF job only: the channel estimator writes H_b(a) = Y_b(a) L(a) for both branches into chest_ram.
    The job ends there.
 3. Combiner. A pilot pass over the 8 pilots gives the common phase and the scale of the symbol.
-   Then the 96 data tones are combined and sent to the demapper in despreading order.
+   Then the 96 data tones are combined and sent to the demapper in despreading order. Beside the
+   pilot pass, the link quality unit measures the symbol's pilot noise and signal, and sums them
+   over the PHR symbols of the frame.
 4. Demapper and deinterleaver. Copies are summed, quantized to 4-bit soft bits and written into
    deint_ram. The decoder reads them back in coded order.
 5. Viterbi decoder. Metric restore, one trellis step per coded-bit pair, metric save, traceback.
@@ -139,6 +141,7 @@ derotator          derot        none
 FFT                fft          fft_bank0, fft_bank1, 256x32
 channel estimator  chest        chest_ram, 512x64
 combiner           comb         none
+link quality       lqi          flops, 4 sums and 4 registers
 demapper           demap        none
 deinterleaver      deint        deint_ram, 256x32
 Viterbi decoder    vit          surv_ram 256x64, pm_ram 64x64
@@ -345,6 +348,40 @@ optimal soft value requires, and no per-tone division is needed.
 
 Outputs: ``soft_valid``, ``soft_i``, ``soft_q`` (8 bits each), ``soft_last``; ``track_*`` to the derotator;
 ``comb_done``.
+
+Link quality (geode_lqi)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link quality unit gives each frame that ends normally an 8-bit LQI, the value of its channel's
+LINK_QUALITY register, from the three PHR symbols. It takes the combiner's pilots in its pilot pass,
+and for each symbol forms a noise term N from the exact complex differences of neighbouring pilots,
+each multiplied by its known value B(i) Q(s), so that the common phase cancels. The signal term is
+the combiner's pilot power ``P = |c'|^2`` with its shift k. The unit adds ``L = lg(P) + 16 k - 2 lg(N)``
+in eighths of a binary logarithm into a sum A per channel over the PHR symbols, and at the frame's
+normal end maps A to 0 to 255, about 1/8 dB a step. The exact rules, widths, constants and schedule
+are in its unit note (Link quality).
+
+- The noise term is the magnitude of an exact complex difference, never a power minus a coherent
+  power, so the LQI orders frames by SNR and not by CFO.
+- The mapping is monotonic in SNR at every CFO, saturates at 0xFF, and spreads far more than eight
+  distinct values between the weakest frame that MCS0 decodes and a strong MCS3 frame, as the
+  reference model's sweep shows (Link quality, Sweep).
+- LINK_QUALITY[c] loads at the edge that sets EVENT.frame_done for channel c. An aborted frame leaves
+  it unchanged, and rst_n clears it.
+- The unit adds no cycle to a job. It is clocked by the combiner's datapath gate and, for
+  LINK_QUALITY, by the register unit's counter gate, both open whenever the registers load.
+
+=======================  ===  ====  ================================================
+signal                   dir  bits  meaning
+=======================  ===  ====  ================================================
+combined_*, shift,       in   .     comb's stage 6 pilot, its sign, P and k
+power, power_ready
+job_channel, job_symbol  in   .     from sched
+event_frame_done         in   1     from sched, the frame's normal end
+frame_done_channel       in   2     from hdr
+request_*, acknowledge   in   .     regs' core side of the access
+link_quality_read        out  8     the byte read at 0x14 to 0x17, ORed into the read word
+=======================  ===  ====  ================================================
 
 Demapper (geode_demap)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -569,10 +606,11 @@ Verification
 ------------
 
 The reference model in ``model/`` is bit-exact with the RTL from the bus to the MAC: acquisition,
-derotator, FFT, estimator, combiner, demapper, deinterleaver, decoder, re-encoder and header. It
-writes the test cases in ``tests/cases``, each with the bytes that it decodes (Test cases, in
-``tests/cases/README.rst``). ``make datapath`` runs every case through the whole RTL and compares the
-tone values, soft values, phases, estimate writes and released bits of every job with the model
+derotator, FFT, estimator, combiner, demapper, deinterleaver, decoder, re-encoder, header and link
+quality. It writes the test cases in ``tests/cases``, each with the bytes that it decodes (Test
+cases, in ``tests/cases/README.rst``) and the LQI of the frame. ``make datapath`` runs every case through
+the whole RTL and compares the tone values, soft values, phases, estimate writes and released bits of
+every job, the link quality unit's N and L of every symbol and its LINK_QUALITY with the model
 (Reference model, Comparison with the RTL). That comparison is also the direct check of the
 decision-directed update, since it compares every word that an update writes.
 
@@ -602,9 +640,11 @@ frames         every MCS with pad bits side by side, and frames lost to disabled
 =============  ==============================================================================
 
 Every frame that reaches the MAC must carry exactly the bytes that the model decodes from its case,
-and every counter must hold the number that the interface notes give. Several cases put the PSDU
-near its decoding threshold with a second noise source over the PSDU alone, so that acquisition and
-the PHR still work and the decoder gets many close decisions. A one-bit change in the datapath
+and every counter must hold the number that the interface notes give. After a frame that ends
+normally, its channel's LINK_QUALITY must read the LQI that the model gives for the case, and after a
+header error it must keep its value. Several cases put the PSDU near its decoding threshold with a
+second noise source over the PSDU alone, so that acquisition and the PHR still work and the decoder
+gets many close decisions. A one-bit change in the datapath
 (a branch metric, a multiplier bit, a RAM read bit, the update of an estimate) then changes the
 decoded bytes, which an error-free frame would hide. One case carries full-scale impulses that drive
 the derotator into saturation, one runs at the bottom of the input range and one at the top with a
@@ -649,6 +689,7 @@ Unit notes
 .. include:: units/fft.rst
 .. include:: units/chest.rst
 .. include:: units/comb.rst
+.. include:: units/lqi.rst
 .. include:: units/demap.rst
 .. include:: units/deint.rst
 .. include:: units/vit.rst

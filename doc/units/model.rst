@@ -2,7 +2,7 @@ Reference model
 ===============
 
 The reference model in ``model/`` is the bit-exact description of the receiver's arithmetic. It
-has four parts, all in Python 3 with NumPy:
+has five parts, all in Python 3 with NumPy:
 
 - ``phy.py`` builds frames as the specification's Waveform section defines them (IEEE Std
   802.15.4g-2012, clause 18.2, option 1, with the specification's fixed sequences), passes them
@@ -15,9 +15,12 @@ has four parts, all in Python 3 with NumPy:
   gives their format.
 - ``compare_datapath.py`` compares a trace of the RTL with the model, job by job (see
   Comparison with the RTL below).
+- ``lqi_sweep.py`` runs the receiver over SNR, a full turn of CFO and the input level, and writes
+  the table from which the LQI's OFFSET and SCALE were chosen (Link quality, Sweep). It uses 3
+  worker processes of one thread each and takes about 3 minutes.
 
 ``make cases`` runs ``python3 model/make_cases.py``. It takes about two seconds, and it fails
-when a case does not give its expected outcome or its range of wrong bits.
+when a case does not give its expected outcome or its range of wrong bits, or has no LQI.
 
 Transmitter and channel
 -----------------------
@@ -127,6 +130,15 @@ exponent for H and one for Y, the pilot sum c, the shift k to 13 bits, ``r = flo
 with its limit of 32,767, the weight magnitudes ``floor(3 |c'| r / 2^13)``, z' saturated to 15
 bits, the soft values rounded at bit 18, and phi from the vectoring CORDIC on c'.
 
+Link quality
+~~~~~~~~~~~~
+
+The model follows the link quality note (Link quality, Arithmetic). The combiner keeps each
+pilot's v, its sign and P for it. Every symbol job gets its N and L, so that the comparison can
+check them for PSDU symbols too, and A is the sum over symbols 0 to 2. The frame's LQI is formed
+once the PHR is decoded, also for a header error, where the block leaves LINK_QUALITY unchanged.
+The test cases write it as the last line of the expect file either way.
+
 Demapper, deinterleaver and decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -146,29 +158,43 @@ Results
 -------
 
 Every case gives its expected outcome with the default configuration (``make cases`` at commit
-f730f7c). Timing error is T minus the true first LTF sample, and the CFO errors are those of the
-coarse estimate and of the increment after the last job. The near-threshold cases decode with wrong
-bits, which the bench requires exactly as the model gives them.
+958caaf, the rows of the first 15 cases unchanged since commit f730f7c). Timing error is T minus the
+true first LTF sample, and the CFO errors are those of the coarse estimate and of the increment after
+the last job. The near-threshold cases decode with wrong bits, which the bench requires exactly as
+the model gives them.
 
-==========  ==========  ===========  ===============  ===============
-case        bit errors  timing       coarse CFO (Hz)  tracked (Hz)
-==========  ==========  ===========  ===============  ===============
-mcs0_pad2   34 of 88    0            0.9              -690.2
-mcs1_basic  0           -1           -13.9            -0.9
-mcs2_basic  0           0            -4.4             -34.5
-mcs3_pad2   0           0            3.7              -1.7
-mcs3_long   0           0            0.4              -21.7
-sat_mcs0    0           0            0.6              0.2
-sat_mcs1    0           0            0.6              0.1
-sat_mcs2    0           0            0.6              0.3
-sat_mcs3    0           0            0.6              0.3
-bad_hcs     header      0            1.0              .
-fade_mcs1   7 of 80     3            -24.8            -40.6
-ch0         50 of 320   0            5.7              97.5
-ch1         12 of 176   -1           -2.1             -113.3
-ch2         21 of 160   0            -3.2             -226.8
-ch3         9 of 248    -1           2.2              -47.5
-==========  ==========  ===========  ===============  ===============
+==========  ==========  ===========  ===============  ===============  ====
+case        bit errors  timing       coarse CFO (Hz)  tracked (Hz)     LQI
+==========  ==========  ===========  ===============  ===============  ====
+mcs0_pad2   34 of 88    0            0.9              -690.2           0xB1
+mcs1_basic  0           -1           -13.9            -0.9             0x91
+mcs2_basic  0           0            -4.4             -34.5            0xA6
+mcs3_pad2   0           0            3.7              -1.7             0x99
+mcs3_long   0           0            0.4              -21.7            0xA8
+sat_mcs0    0           0            0.6              0.2              0xB9
+sat_mcs1    0           0            0.6              0.1              0xFF
+sat_mcs2    0           0            0.6              0.3              0xFF
+sat_mcs3    0           0            0.6              0.3              0xFF
+bad_hcs     header      0            1.0              .                0x9E
+fade_mcs1   7 of 80     3            -24.8            -40.6            0x02
+ch0         50 of 320   0            5.7              97.5             0x94
+ch1         12 of 176   -1           -2.1             -113.3           0xA8
+ch2         21 of 160   0            -3.2             -226.8           0x9C
+ch3         9 of 248    -1           2.2              -47.5            0x9D
+edge_mcs2   0           -1           -6.8             -136.6           0x86
+lqi_04      0           -1           386.1            14.5             0x0A
+lqi_08      0           0            2.7              69.6             0x34
+lqi_12      0           -1           -27.9            -126.8           0x67
+lqi_16      0           0            0.4              -5.2             0x66
+lqi_20      0           0            -4.7             -17.5            0x91
+lqi_24      0           0            0.6              -17.0            0xC4
+lqi_28      0           0            -2.6             -3.7             0xDA
+lqi_32      0           0            -0.6             -1.4             0xF8
+lqi_38      0           -1           0.3              -1.5             0xFF
+==========  ==========  ===========  ===============  ===============  ====
+
+The LQI of bad_hcs is the model's, and the block does not load it. lqi_04 at 4 dB and -36 kHz has the
+largest coarse CFO error, which the loop takes out.
 
 Comparison with the RTL
 -----------------------
@@ -176,7 +202,10 @@ Comparison with the RTL
 ``make datapath`` builds ``tests/unit/datapath_tb.sv``, which runs the whole block in func_hi with
 one case on channel 0, and writes a trace of its internal unit interfaces, sampled on the falling
 core clock edge: the job starts, every tone read of the FFT, every soft value of the combiner, every
-phase phi, every chest_ram write, every released bit and the frames at the MAC.
+phase phi, every chest_ram write, every released bit and the frames at the MAC. For the link quality
+unit it writes N in the cycle of power_ready, L in the cycle of the step that adds it, LINK_QUALITY of
+the frame's channel after each event_frame_done, and the word that a host read of the channel's
+LINK_QUALITY returns after the case.
 ``compare_datapath.py`` then runs the model on the same case and compares each list in order.
 
 On the 15 cases of commit f730f7c the two are equal in all of them: 119 jobs, 23,192 tone values,
@@ -193,6 +222,15 @@ bad input. It changes one value in each list of every trace, and it runs the mod
 updates, one with a shift one bit too large and one that takes the previous symbol's references.
 Every changed value is found, and both broken updates give different estimates in all 15 cases,
 and in all 16 at commit da7f8a7.
+
+With the nine lqi cases and the link quality unit, the 25 cases of commit de4565a are equal: 174
+jobs, 33,592 tone values, 14,304 soft values, 149 phases, 18,096 estimate words, 3,684 released bits,
+24 frames, 149 N, 149 L, 24 LINK_QUALITY updates and 25 register reads. On the 1.0 RTL, before the
+unit was merged, the first seven lists were already equal on all 25 cases (commit 958caaf). The self
+test also changes one N, one L, one update and one read in every trace, and runs the model with an
+OFFSET one step too large and a DROP one bit too large. Every changed value is found. The offset
+changes the LQI of 20 cases, all but the four that read 0xFF and bad_hcs, and the drop changes N in
+all 25.
 
 Findings on the specification
 -----------------------------
