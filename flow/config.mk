@@ -51,6 +51,8 @@ export DONT_USE_CELLS = sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
 # that a later synthesis can't move it. The margin of 32.16 by 34.02 um holds the supply ring.
 export DIE_AREA = 0 0 2381.28 1848.42
 export CORE_AREA = 32.16 34.02 2349.12 1814.40
+# Synthesized cell area at RTL freeze in um2, buffers aside, for the floorplan check's starting utilization.
+export GEODE_FREEZE_CELL_AREA = 1113737
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_core.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl

@@ -93,18 +93,23 @@ def cell_area(block, skip_buffers):
     return cells, macros
 
 
-def check_outline(block, synth_block):
+def check_outline(block, synth_block, freeze_cells):
     left, bottom, right, top = box_um(block, block.getCoreArea())
     width, height = right - left, top - bottom
     ratio = width / height
     judge("outline", abs(ratio / ASPECT_RATIO - 1) < 0.01,
           f"core {width:.2f} x {height:.2f} um, {ratio:.3f}:1 (target {ASPECT_RATIO}:1)")
 
+    # The starting utilization belongs to the synthesis at RTL freeze, from which the outline was sized.
+    # A later release adds logic by ECO on that outline, so its own synthesis is only reported.
     cells, macros = cell_area(synth_block, skip_buffers=True)
-    start = (cells + macros) / (width * height)
+    start = (freeze_cells + macros) / (width * height)
     judge("starting utilization", abs(start - UTILIZATION) < 0.01,
-          f"{100 * start:.1f}% from {cells:.0f} um2 of synthesized cells and {macros:.0f} um2 of macros "
-          f"(target {100 * UTILIZATION:.0f}%)")
+          f"{100 * start:.1f}% from {freeze_cells:.0f} um2 of synthesized cells at RTL freeze and {macros:.0f} um2 "
+          f"of macros (target {100 * UTILIZATION:.0f}%)")
+    current = (cells + macros) / (width * height)
+    print(f"INFO current synthesis: {100 * current:.1f}% from {cells:.0f} um2 of synthesized cells on the "
+          f"frozen outline")
 
     cells, macros = cell_area(block, skip_buffers=False)
     placed = (cells + macros) / (width * height)
@@ -474,7 +479,7 @@ def main():
 
     config = config_values(args.config)
     check_settings(config)
-    check_outline(block, synth_block)
+    check_outline(block, synth_block, float(config["GEODE_FREEZE_CELL_AREA"]))
     check_macros(block, [float(value) for value in config["MACRO_PLACE_HALO"].split()])
     check_pins(block)
     check_routing(block)
