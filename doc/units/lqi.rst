@@ -209,13 +209,13 @@ root::
       -Mdir build/unit/lqi --top-module lqi_tb tests/unit/lqi_tb.sv rtl/geode_lqi.sv
     build/unit/lqi/Vlqi_tb +verilator+quiet
 
-At commit de4565a it checked 6,044 N, 6,036 L, 3,868 sums and 1,025 updates (232 clamped at 0xFF, 530
-at 0, 1,194 symbols with N = 0) and printed BENCH PASS in about 10 s. The bench sets no time unit of
+At commit ab9903f it checked 6,044 N, 6,036 L, 3,868 sums and 1,025 updates (232 clamped at 0xFF, 530
+at 0, 1,194 symbols with N = 0) and printed UNIT PASS in about 7 s. The bench sets no time unit of
 its own, so the option ``--timescale 1ns/1ps`` is needed. Without it the same build reported 3
 errors, each a sum reported missing just after a reset.
 
 ``make datapath`` runs every test case through the whole block and compares N in the cycle of
 power_ready and L of every symbol job, each LINK_QUALITY update and a host read of the channel's
 LINK_QUALITY after the case with the reference model (Reference model, Comparison with the RTL). At
-commit de4565a all 25 cases are equal: 149 N, 149 L, 24 updates and 25 reads. The test cases lqi_04 to
+commit ab9903f all 25 cases are equal: 149 N, 149 L, 24 updates and 25 reads. The test cases lqi_04 to
 lqi_38 cover 4 to 38 dB at CFOs across the turn, every MCS once at least, and read 0x0A to 0xFF.

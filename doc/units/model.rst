@@ -223,7 +223,7 @@ updates, one with a shift one bit too large and one that takes the previous symb
 Every changed value is found, and both broken updates give different estimates in all 15 cases,
 and in all 16 at commit da7f8a7.
 
-With the nine lqi cases and the link quality unit, the 25 cases of commit de4565a are equal: 174
+With the nine lqi cases and the link quality unit, the 25 cases of commit ab9903f are equal: 174
 jobs, 33,592 tone values, 14,304 soft values, 149 phases, 18,096 estimate words, 3,684 released bits,
 24 frames, 149 N, 149 L, 24 LINK_QUALITY updates and 25 register reads. On the 1.0 RTL, before the
 unit was merged, the first seven lists were already equal on all 25 cases (commit 958caaf). The self
