@@ -514,8 +514,12 @@ smallest legal count, gave 73,848 logic cells and 1.105 mm2 without the synthesi
 r03). The first estimate of about 32,000 cells was low mainly in the registers and in the mapping. The
 block has about 10,500 flops, which take half the standard-cell area, and every flop of the library
 has a reset pin, so a register without a reset also takes a tie cell. The synthesis script that meets
-the period maps for delay, which gives more and smaller cells than an area map. The limits hold the
-cell count to a ceiling at twice the planned size.
+the period maps for delay, which gives more and smaller cells than an area map.
+
+The limits plan 148,000 cells. The sign-off size check holds the synthesized logic cells, buffers and
+ties aside, to 1.5 times that, 222,000. Release 1.0's synthesis had 73,674 logic cells against that
+bar (run r15). With the buffers that ABC inserts it had 146,517 cells, and the floorplan stage removes
+72,841 of those buffers.
 
 The outline was sized once, at RTL freeze, from the synthesized area of r03. A starting utilization of
 52% for cells and macros at an aspect ratio of 1.3 gives a core of 2,316.96 x 1,780.38 um, a whole
