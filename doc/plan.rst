@@ -626,33 +626,49 @@ repeats it for every mutant. Each run starts with a reset and ends with ``BENCH 
 =============  ==============================================================================
 run            what it covers
 =============  ==============================================================================
-workload       four aligned frames (ch0 to ch3) in func_hi, the counters, EVENT and host_irq,
-               FIGURE hi_symbol_cycles
-single         mcs3_long alone, FIGURE loop_cycles
-rate_lo        refused CTRL writes, a switch to 60 MHz and back with traffic on two channels,
-               FIGURE lo_symbol_cycles and the shortest mac_clk pulse
-registers      reset values, unused addresses, field and clear rules, the overflow count with
-               the core clock held, test mode passing scan_clk to the core and mac_clk
-resets         each reset alone in mid-traffic, with an access in the first cycle after it,
-               rst_n while a first byte is offered at the MAC, edge_mcs2 after rst_n
+workload       four aligned frames (ch0 to ch3) in func_hi, the counters, STATUS, EVENT and
+               host_irq, FIGURE hi_symbol_cycles
+single         mcs3_long alone on channel 0, FIGURE loop_cycles. lqi_28 on channels 1 and 2,
+               80 samples apart, with its jobs between those of mcs3_long. Channel 1's frame
+               ends with the register port idle and gives the edge of the LINK_QUALITY update,
+               and a read of LINK_QUALITY2 in that edge's cycle must return the old value
+rate_lo        refused CTRL writes, a switch to 60 MHz inside the first PHR job and back with
+               traffic on two channels, LINK_QUALITY of both frames equal to that without a
+               switch, FIGURE lo_symbol_cycles and the shortest mac_clk pulse
+registers      every address after reset, unused addresses, field and clear rules, writes to
+               LINK_QUALITY0 to 3 ignored, the overflow count with the core clock held, test
+               mode passing scan_clk to the core and mac_clk
+resets         each reset alone in mid-traffic after two short frames, with LINK_QUALITY read
+               in the first host_clk cycle after afe_rst_n and host_rst_n, a LINK_QUALITY0
+               read pending during rst_n with every LINK_QUALITY set, rst_n while a first byte
+               is offered at the MAC, a CTRL write in the first host_clk cycle after rst_n,
+               then edge_mcs2, two short frames and a bad HCS
 reset_sweep    all resets at their minimum length at consecutive phases of a FIFO transfer,
                then pairs of one channel's words in consecutive core cycles
 backpressure   MAC stalls and the output-room abort
 overflow       FIFO overflow counting and saturation, afe_rst_n with the core clock held, and
                the core edge from which the FIFO takes words again
-frames         every MCS with pad bits side by side, and frames lost to disabled channels
+frames         every MCS with pad bits side by side, a bad HCS after channel 3's frame, and
+               frames lost to disabled channels, none of which changes LINK_QUALITY
+link_quality   lqi_04 to lqi_16 on four aligned channels with the register port idle from
+               before the first STF until every frame has ended, then every address read with
+               each LINK_QUALITY set, and writes to LINK_QUALITY0 to 3 ignored
 =============  ==============================================================================
 
 Every frame that reaches the MAC must carry exactly the bytes that the model decodes from its case,
-and every counter must hold the number that the interface notes give. After a frame that ends
-normally, its channel's LINK_QUALITY must read the LQI that the model gives for the case, and after a
-header error it must keep its value. Several cases put the PSDU near its decoding threshold with a
-second noise source over the PSDU alone, so that acquisition and the PHR still work and the decoder
-gets many close decisions. A one-bit change in the datapath
-(a branch metric, a multiplier bit, a RAM read bit, the update of an estimate) then changes the
-decoded bytes, which an error-free frame would hide. One case carries full-scale impulses that drive
-the derotator into saturation, one runs at the bottom of the input range and one at the top with a
-frequency-selective channel, so that the combiner's larger tone exponents are used.
+and every counter must hold the number that the interface notes give. Every run reads the
+LINK_QUALITY of each channel that has ended a frame, and all four at its end. After a frame that ends
+normally, its channel's LINK_QUALITY must read the LQI that the model gives for the case (the last
+line of its expect file), and after a header error or an abort it must keep its value. rst_n clears
+it to 0.
+
+Several cases put the PSDU near its decoding threshold with a second noise source over the PSDU
+alone, so that acquisition and the PHR still work and the decoder gets many close decisions. A
+one-bit change in the datapath (a branch metric, a multiplier bit, a RAM read bit, the update of an
+estimate) then changes the decoded bytes, which an error-free frame would hide. One case carries
+full-scale impulses that drive the derotator into saturation, one runs at the bottom of the input
+range and one at the top with a frequency-selective channel, so that the combiner's larger tone
+exponents are used.
 
 Some checks depend on the exact cycle of an event. The bench can hold the core clock between two
 clk_lo periods and let it run again for a set number of edges.
@@ -667,6 +683,12 @@ clk_lo periods and let it run again for a set number of edges.
   to zero except the second of the first pair, which is at full scale. A sample that entered P
   and R in place of the one before it would leave R about 10^6 too large, and channel 2 would then
   miss the frame that follows.
+- single steps the held core clock one edge at a time, with EVENT.frame_done enabled as an
+  interrupt, and reads host_irq after each edge. It counts, from a release of the clock, the edge
+  at which channel 1's frame sets EVENT.frame_done and the edge at which a held request is
+  performed. From the same release, channel 2's frame repeats the core's work edge for edge, so a
+  read placed by the difference falls in the cycle of channel 2's update. It must return the old
+  value (interface notes, Meeting requests).
 - resets stops the MAC in front of the first byte of a frame, so that mac_first is high when rst_n
   asserts. Every stream output must be zero at the assertion and at the end of each rst_n
   (interface notes, Resets).
