@@ -705,6 +705,21 @@ Weaknesses of the bench:
 - No port or register shows the derotator's phase or the acquisition sums, so the bench judges
   them only through detection and decoding.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the link quality unit and LINK_QUALITY0 to LINK_QUALITY3 to release 1.0 (Link
+quality, in the unit notes). The unit is added to release 1.0's routed layout by a functional ECO,
+not by a new implementation of the block.
+
+- Every cell of release 1.0 keeps its place. The outline and the pins stay those of 1.0.
+- The new logic is synthesized from the new RTL alone (the unit, its registers and the OR into the
+  read word) and connected to the 1.0 flops by the names that the RTL gives them.
+- The new flops are scan flops on the existing eight chains.
+- The new flops hang on the existing clock tree under the gate that the RTL names for them, the
+  combiner's datapath gate for the pilot and symbol registers and the register unit's counter gate
+  for LINK_QUALITY0 to LINK_QUALITY3.
+
 Unit notes
 ----------
 
