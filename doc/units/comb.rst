@@ -36,7 +36,22 @@ soft_last                out  1     with the 96th value
 track_valid              out  1     pulse, once a job
 track_channel            out  2     job_channel
 track_phase              out  24    phi, two's complement, 2^-24 turn
+lqi_clock                out  1     datapath_clock, the output of ``datapath_gate``
+lqi_combined_real        out  28    register combined_real, z_m of the tone in stage 6
+lqi_combined_imaginary   out  28    register combined_imaginary
+lqi_combined_exponent    out  3     register combined_exponent, the tone's exponent e
+lqi_pilot_term_negative  out  1     register pilot_term_negative, B(i) Q(s) = -1 in stage 6
+lqi_stage_valid          out  1     stage_valid[6]
+lqi_stage_pilot          out  1     stage_pilot[6]
+lqi_accumulate_count     out  3     register accumulate_count, the pilot index i
+lqi_power                out  26    register power, P
+lqi_power_ready          out  1     register power_ready, pulse, P and k valid
+lqi_shift                out  5     register shift, k
 =======================  ===  ====  =========================================================
+
+The ``lqi_*`` ports feed the link quality unit. Each is a wire from the named register or gated
+clock, without logic, so that the ECO that adds the unit to release 1.0's layout finds its
+connections by the registers' names.
 
 Arithmetic
 ----------

@@ -8,6 +8,52 @@ read data cross as held words that the receiving side samples only after the syn
 risen. The host side is the module ``geode_regs_host``, and the six event counters are instances of
 ``geode_regs_counter``.
 
+Ports
+-----
+
+============================  ===  ====  ===================================================
+port                          dir  bits  use
+============================  ===  ====  ===================================================
+host_clock, host_rst_n        in   1     host clock and host_rst_n
+test_mode                     in   1     bypass of the host side's reset synchronizers
+host_req, host_we,            .    .     the register port (interface notes, Register port)
+host_addr, host_wdata,
+host_ack, host_rdata,
+host_irq
+clock, reset_n                in   1     core clock and core reset
+scan_enable                   in   1     test enable of the clock gates
+channel_enable                out  4     CTRL[3:0]
+rate_low_request              out  1     CTRL[8]
+energy_floor                  out  16    ENERGY_FLOOR
+integral_shift,               out  4     LOOP_CONFIG[3:0], [7:4] and [11:8]
+proportional_shift,
+update_shift
+status_*                      in   .     STATUS fields, from sched
+event_frame_done,             in   1     pulses that set EVENT, from sched
+event_frame_abort,
+event_rate_switched
+overflow_event,               in   .     EVENT.overflow and OVERFLOW_COUNT, from afe_fifo
+overflow_drops
+count_*                       in   1     pulses of the other five counters, from sched
+perf_loop_last,               in   .     PERF_LOOP_LAST and PERF_LOOP_MAX, from sched
+perf_loop_max_update
+lqi_clock                     out  1     counter_clock, the output of ``counter_gate``
+lqi_request_sync              out  1     request_sync, the output of
+                                         ``request_synchronizer``
+lqi_acknowledge               out  1     register acknowledge
+lqi_request_write             out  1     host_side.request_write, the held write flag
+lqi_request_address           out  8     host_side.request_address, the held address
+link_quality_read             in   8     LINK_QUALITY byte from the link quality unit, 0
+                                         outside a read access of 0x14 to 0x17
+============================  ===  ====  ===================================================
+
+The ``lqi_*`` outputs are wires from the named registers and gated clock, without logic, so that the
+ECO that adds the link quality unit to release 1.0's layout finds its connections by their names.
+The unit's byte is ORed into bits 7:0 of the read word in the read access, ``read_data <= read_value |
+{24'd0, link_quality_read}``. Release 1.0's read path is otherwise unchanged and reads zero at 0x14
+to 0x17, so the word there is the unit's byte alone, and at every other address link_quality_read is
+0 and the word is 1.0's.
+
 Crossing
 --------
 
@@ -80,6 +126,10 @@ bits, PERF_LOOP_MAX and the counters (open in access cycles and cycles with a co
 one in host_clock the held request words and the read data (open in capture cycles). Every gate is also
 open during its reset. Several registers have reset values other than zero (ENERGY_FLOOR, LOOP_CONFIG),
 and behind a closed gate they would keep a simulator's initial zero when the reset is low from time zero.
+
+The second gate's clock also leaves the unit as lqi_clock and clocks LINK_QUALITY0 to LINK_QUALITY3
+in the link quality unit. They load only in a cycle with event_frame_done high, which is one of the
+gate's enable terms.
 
 Verification
 ------------
