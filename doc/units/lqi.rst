@@ -202,17 +202,22 @@ unit's access. It runs 6,000 jobs on four channels with the combiner's pilot tim
 normally or are aborted, pilot values from a common value with a spread up to unrelated values of any
 size, random host accesses and 54 resets at random times, some of them in a step. It computes N, L,
 A and LINK_QUALITY from the rules above and checks them, and link_quality_read in every cycle, reads in
-the cycle of an update and in the first cycle after a reset among them. Run from the repository
-root::
+the cycle of an update and in the first cycle after a reset among them. It is built and run from
+the repository root::
 
-    verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      -Mdir build/unit/lqi --top-module lqi_tb tests/unit/lqi_tb.sv rtl/geode_lqi.sv
-    build/unit/lqi/Vlqi_tb +verilator+quiet
+    verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+      --timescale 1ns/1ps --top-module lqi_tb -o lqi_tb --Mdir build/unit/lqi \
+      rtl/geode_lqi.sv tests/unit/lqi_tb.sv
+    build/unit/lqi/lqi_tb
 
-At commit ab9903f it checked 6,044 N, 6,036 L, 3,868 sums and 1,025 updates (232 clamped at 0xFF, 530
-at 0, 1,194 symbols with N = 0) and printed UNIT PASS in about 7 s. The bench sets no time unit of
-its own, so the option ``--timescale 1ns/1ps`` is needed. Without it the same build reported 3
-errors, each a sum reported missing just after a reset.
+The bench sets no time unit of its own, so the option ``--timescale 1ns/1ps`` is needed. Without it
+a reset races a clock edge, and the same build reported 3 errors, each a sum reported missing just
+after a reset.
+
+At commit b5f6dba it checked 6,044 N, 6,036 L, 3,868 sums and 1,025 updates (232 clamped at 0xFF, 530
+at 0, 1,194 symbols with N = 0), and 339,811 reads, 50 of them in the cycle of their update and 10 in
+the first cycle after a reset. Of its 54 resets, 9 came during a step, and the latest sum was written
+in cycle 85 of a job. It printed UNIT PASS, and the run took 2.4 s.
 
 ``make datapath`` runs every test case through the whole block and compares N in the cycle of
 power_ready and L of every symbol job, each LINK_QUALITY update and a host read of the channel's
