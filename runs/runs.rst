@@ -35,6 +35,9 @@ r14   ae8a82f      sign-off        +0.054     0         +0.052    0         0   
                                                                                                   routing and DRC closed
 r15   f909fd5      sign-off        +0.100     0         +0.053    0         0      1.611 mm2    SIGNOFF PASS, 28 passed;
                                                                                                   clean clone, release 1.0
+r16   b5f6dba      function        .          .         .         .         .      .            LQI: bench 9 of 17 on the
+                                                                                                  1.0 RTL, 17 of 17 with the
+                                                                                                  new unit
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -44,4 +47,7 @@ did not run on r10 or r12. The WNS of r12 is the flow's own at global route, bef
 repair. Std area of r08 is signoff's cell area, that of r11 the synthesized cells without
 buffers, those of r13 to r15 signoff's cell area. The hold of r14 and r15 is the worst over the
 corners, at fast. 391667b+: the working tree after that
-commit, with every unit present but not yet committed.
+commit, with every unit present but not yet committed. r16 is the function of release 1.1: the bench
+with LINK_QUALITY checks failed 8 of its 10 runs on the 1.0 RTL and passed with the link quality
+unit at the merge b5f6dba, with coverage, mutants (30 of 30, 20 of 20) and the datapath comparison.
+The ECO's layout is not part of r16.
