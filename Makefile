@@ -108,12 +108,11 @@ CTS_SECTIONS := $(COMMON_SECTIONS)|CLOCK TREE
 ROUTE_SECTIONS := $(COMMON_SECTIONS)|GLOBAL ROUTING|ROUTING
 FINAL_SECTIONS := $(COMMON_SECTIONS)|FILL
 
-.PHONY: detail cts route final gds
+.PHONY: detail cts route full-final final gds
 detail: $(STAMPS)/detail.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
-final: $(STAMPS)/final.done
-gds: final
+full-final: $(STAMPS)/final.done
 
 $(STAMPS)/detail.sha: $(STAMPS)/place.done FORCE
 	$(call content_stamp,$(DETAIL_INPUTS),$(DETAIL_SECTIONS))
@@ -146,6 +145,18 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	$(call timed,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,final)
 	touch $@
 
+# RELEASE
+# Release 1.1 is release 1.0's layout with the link quality ECO, so the final database, the GDS and
+# every check after them come from the ECO's flow variant. The full flow above stays for CI, which runs
+# it through global placement, and for the synthesized netlist that the ECO result is proved equal to.
+include flow/eco/eco.mk
+
+RELEASE_RESULTS := $(ECO_RESULTS)
+RELEASE_VARIANT := $(ECO_VARIANT)
+
+final: $(STAMPS)/eco_final.done $(STAMPS)/synth.done
+gds: final
+
 # WIRE CALIBRATION
 # flow/layer_rc.tcl is fitted to the routed database of a run before its closing repair, and
 # committed. `make calibrate-rc CALIBRATE_SOURCE="..."` writes it again after a run.
@@ -171,15 +182,15 @@ VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIE
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
-$(VIEW_DIR)/geode_rxbb_%.lib: $(STAMPS)/final.done flow/views.tcl
+$(VIEW_DIR)/geode_rxbb_%.lib: $(STAMPS)/eco_final.done flow/views.tcl
 	mkdir -p $(VIEW_DIR)
-	$(ORFS) NUM_CORES=2 CORNERS=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) NUM_CORES=2 CORNERS=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) VIEW_DIR=$(abspath $(VIEW_DIR)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* > $(VIEW_DIR)/$*.log 2>&1
 	test -s $@
 
 .PHONY: views
 views: $(VIEW_LIBS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/geode_rxbb.gds
+	cp $(RELEASE_RESULTS)/6_final.gds $(VIEW_DIR)/geode_rxbb.gds
 	test -s $(VIEW_DIR)/geode_rxbb.lef
 	test -s $(VIEW_DIR)/geode_rxbb.v
 	for corner in $(VIEW_CORNERS); do test -s $(VIEW_DIR)/geode_rxbb_$$corner.spef; done
@@ -232,7 +243,7 @@ place-image: place
 
 # The routed picture is drawn from the final DEF, with the same layers shown.
 final-image: final
-	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(FLOW_RESULTS)/6_final.def \
+	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(RELEASE_RESULTS)/6_final.def \
 	  IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_routed.png $(PYTHON_EXE) flow/save_image.py
 
@@ -314,7 +325,7 @@ ci:
 # measure, side by side, since the command's decks take most of the run. Every step runs, and the last
 # line counts the failures. The command writes its figures to runs/signoff.csv for the run record.
 OWN_CHECKS := check-rate-switch check-rate-switch-selftest check-rate-switch-rtl check-rate-switch-rtl-selftest \
-  check-clock-tree check-clock-tree-selftest \
+  check-clock-tree check-clock-tree-selftest check-clock-tree-placed \
   check-topmetal2 check-topmetal2-selftest check-floorplan-final check-scan-flush \
   check-scan-flush-selftest check-four-state check-four-state-selftest
 

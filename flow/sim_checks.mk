@@ -1,9 +1,9 @@
 # GATE-LEVEL SIMULATION CHECKS
 # The checks read the flow's results and never build them, so a missing database or netlist fails.
 GATE_BUILD := build/gate
-SCAN_ODB = $(FLOW_RESULTS)/6_final.odb
+SCAN_ODB = $(RELEASE_RESULTS)/6_final.odb
 FOUR_STATE_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
-RATE_SWITCH_ODB = $(FLOW_RESULTS)/6_final.odb
+RATE_SWITCH_ODB = $(RELEASE_RESULTS)/6_final.odb
 
 .PHONY: check-scan-flush check-scan-flush-selftest check-four-state check-four-state-selftest \
   check-rate-switch check-rate-switch-selftest check-rate-switch-rtl check-rate-switch-rtl-selftest sim-checks

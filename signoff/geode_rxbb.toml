@@ -4,14 +4,23 @@ design = "design.json"
 # The flat design has 100,000 instances, so every tool gets three times its usual time-out.
 patience = 3
 
-# The flow variant to judge.
+# The layout is release 1.0's with the link quality ECO, in a flow variant of its own. Its netlist is
+# proved equal to a synthesis of the whole current RTL by the full flow, variant base.
 [vars]
-variant = "base"
+variant = "lqi"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/geode_rxbb/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/6_final.gds"
+
+# RELEASE 1.0
+# The ECO starts from release 1.0's final database, rebuilt by make from that commit's own sources.
+[frozen]
+start = "build/release_1_0/source/build/flow/results/ihp-sg13g2/geode_rxbb/base/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "Fill leaves the core before the ECO's routing and is placed again after its closing repair, so that new and resized cells find sites. Each fill cell is named by its row and site, and where an ECO cell now stands the fill is gone or smaller."
 
 # DECKS
 # The deck runs the kit's main rules, as a release of this size does. On r10's GDS the extra rules ran

@@ -1,0 +1,101 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_insert.odb 5_0_insert.sdc
+source $::env(ECO_SCRIPTS)/route_start.tcl
+set block [ord::get_db_block]
+
+# CELLS OF RELEASE 1.0
+# No cell of release 1.0 may move or go, so the stage stops here if the insertion moved or removed one.
+set changes [compare_cells $block]
+foreach kind {added resized moved removed} {
+  utl::info FLW 970 "[llength [dict get $changes $kind]] cells $kind against release 1.0."
+}
+set lost [concat [dict get $changes moved] [dict get $changes removed]]
+if {[llength $lost] > 0} {
+  utl::error FLW 971 "The insertion moved or removed [llength $lost] cells of release 1.0: [lrange $lost 0 9]"
+}
+
+# FILL
+# Fill leaves the whole core here and is placed again after the closing repair, so that new and
+# resized cells find sites wherever they need them.
+remove_fillers
+check_placement -verbose
+
+# ROUTING SETTINGS
+# Release 1.0's layers, adjustments and net names.
+source $::env(GEODE_FLOW_SCRIPTS)/global_route.tcl
+
+# NETS OF THE CHANGE
+# A touched net of release 1.0 loses its detailed routes. The global router takes the pins of each
+# touched net away before its incremental session starts and back within it, so that it sees every
+# touched net change, new nets included, and routes those nets alone.
+set touched [touched_nets $block]
+set rerouted 0
+set pins [dict create]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  $net clearGuides
+  dict set pins [$net getName] [concat [$net getITerms] [$net getBTerms]]
+  foreach term [dict get $pins [$net getName]] {
+    $term disconnect
+  }
+}
+utl::info FLW 972 "[llength $touched] nets touched by the ECO, $rerouted of them with routes of release 1.0."
+
+global_route -start_incremental
+foreach net $touched {
+  foreach term [dict get $pins [$net getName]] {
+    $term connect $net
+  }
+}
+set ::eco_congestion_report $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::eco_congestion_report -verbose
+
+set unguided {}
+foreach net $touched {
+  if {[llength [$net getGuides]] == 0 && [llength [net_pins $net]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 973 "[llength $unguided] touched nets have no global route: [lrange $unguided 0 9]"
+}
+
+# NEW CELLS
+set added [dict get $changes added]
+set report [open $::env(REPORTS_DIR)/5_1_eco_cells.rpt w]
+puts $report [format "%-60s %-22s %10s %10s" cell master x_um y_um]
+set dbu [$block getDbUnitsPerMicron]
+foreach name $added {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts $report [format "%-60s %-22s %10.2f %10.2f" $name [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $report
+utl::info FLW 974 "[llength $added] new cells listed in 5_1_eco_cells.rpt."
+
+# TIMING ON GLOBAL ROUTES
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+read_func_constraints
+report_closure global_route
+if {[llength $added] > 0} {
+  set new_pins [get_pins -of_objects [get_cells $added]]
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay max -through $new_pins -scenes $corner -group_path_count 10 -format end
+    report_checks -path_delay min -through $new_pins -scenes $corner -group_path_count 10 -format end
+    report_checks -path_delay max -through $new_pins -scenes $corner
+    report_checks -path_delay min -through $new_pins -scenes $corner
+  }
+}
+read_sdc $::env(GEODE_CONSTRAINTS)/flow_shift.sdc
+foreach corner $::env(CORNERS) {
+  utl::info FLW 975 [format "global_route scan_shift %s: hold %.3f ns" $corner [sta::worst_slack -corner $corner -min]]
+}
+
+read_func_constraints
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
