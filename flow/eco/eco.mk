@@ -59,14 +59,14 @@ PATCH_CONFIG := flow/eco/config.mk
 PATCH_HOME := build/eco_patch
 PATCH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(PATCH_CONFIG) \
   WORK_HOME=$(CURDIR)/$(PATCH_HOME) NUM_CORES=$(ECO_CORES) DESIGN_JSON=$(abspath $(DESIGN_JSON))
-PATCH_RESULTS = $(shell $(PATCH_ORFS) print-RESULTS_DIR 2>/dev/null | sed -n 's/^RESULTS_DIR = //p')
+PATCH_RESULTS = $(shell $(PATCH_ORFS) print-RESULTS_DIR 2>/dev/null | sed -n 's/^RESULTS_DIR: //p')
 PATCH_ODB = $(PATCH_RESULTS)/1_synth.odb
-PATCH_INPUTS = $(PATCH_CONFIG) $(RTL_FILES) $(filter-out flow/eco/insert.tcl flow/eco/route%.tcl,$(wildcard flow/eco/*.tcl))
+PATCH_INPUTS = $(PATCH_CONFIG) $(wildcard flow/eco/patch*) $(RTL_FILES) flow/array_registers.tcl
 
 eco-patch: $(STAMPS)/eco_patch.done
 
 $(STAMPS)/eco_patch.sha: FORCE
-	$(call eco_stamp,$(PATCH_INPUTS),SYNTHESIS)
+	$(call eco_stamp,$(PATCH_INPUTS),)
 
 $(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.sha
 	$(call timed,$(PATCH_ORFS) do-yosys-canonicalize do-yosys do-1_synth,eco_patch)
@@ -79,11 +79,12 @@ $(STAMPS)/eco_patch.done: $(STAMPS)/eco_patch.sha
 ECO_INSERT ?= flow/eco/insert.tcl
 ECO_PATCH_DONE ?= $(STAMPS)/eco_patch.done
 INSERT_ODB := $(ECO_RESULTS)/5_0_insert.odb
+INSERT_INPUTS = $(ECO_INSERT) $(wildcard flow/eco/connections.tcl) flow/layer_rc.tcl $(wildcard constraints/*.sdc)
 
 eco-insert: $(STAMPS)/eco_insert.done
 
 $(STAMPS)/eco_insert.sha: $(STAMPS)/eco_base.sha $(ECO_PATCH_DONE) FORCE
-	$(call eco_stamp,$(ECO_INSERT) $(if $(ECO_PATCH_DONE),$(PATCH_ODB)),DESIGN)
+	$(call eco_stamp,$(INSERT_INPUTS) $(if $(ECO_PATCH_DONE),$(PATCH_ODB)),DESIGN)
 
 $(STAMPS)/eco_insert.done: $(STAMPS)/eco_insert.sha
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)/insert
