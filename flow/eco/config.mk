@@ -8,7 +8,7 @@ PROJECT_ROOT := $(abspath $(ECO_SCRIPTS)/../..)
 
 # The patch is the new unit and the OR into the read word, nothing of 1.0.
 ECO_LQI_RTL ?= $(PROJECT_ROOT)/rtl/geode_lqi.sv
-export VERILOG_FILES = $(PROJECT_ROOT)/rtl/geode_phy_pkg.sv $(ECO_LQI_RTL) $(ECO_SCRIPTS)/patch.sv
+export VERILOG_FILES = $(ECO_LQI_RTL) $(ECO_SCRIPTS)/patch.sv
 export SDC_FILE = $(ECO_SCRIPTS)/patch.sdc
 
 # SYNTHESIS

@@ -32,7 +32,9 @@ module geode_lqi_patch (
 
   logic [7:0] link_quality_read;
 
+  // The unit's free clock serves only its assertions, which synthesis drops.
   geode_lqi u_lqi (
+    .clock              (1'b0),
     .pilot_clock        (pilot_clock),
     .register_clock     (register_clock),
     .reset_n            (reset_n),
@@ -40,8 +42,8 @@ module geode_lqi_patch (
     .combined_imaginary (comb_combined_imaginary),
     .combined_exponent  (comb_combined_exponent),
     .pilot_term_negative(comb_pilot_term_negative),
-    .stage_valid        (comb_stage_valid_6),
-    .stage_pilot        (comb_stage_pilot_6),
+    .sum_stage_valid    (comb_stage_valid_6),
+    .sum_stage_pilot    (comb_stage_pilot_6),
     .accumulate_count   (comb_accumulate_count),
     .power              (comb_power),
     .power_ready        (comb_power_ready),
