@@ -16,11 +16,12 @@ gds = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/6_final.gds"
 
 # RELEASE 1.0
 # The ECO starts from release 1.0's final database, rebuilt by make from that commit's own sources.
+# Fill leaves the core before the ECO's routing and is placed again after its closing repair, so that
+# new and resized cells find sites. The check sets fill aside by itself, so fill needs no exception:
+# with FILLER_* listed, it failed on an exception that matched no change.
 [frozen]
 start = "build/release_1_0/source/build/flow/results/ihp-sg13g2/geode_rxbb/base/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "Fill leaves the core before the ECO's routing and is placed again after its closing repair, so that new and resized cells find sites. Each fill cell is named by its row and site, and where an ECO cell now stands the fill is gone or smaller."
 
 # DECKS
 # The deck runs the kit's main rules, as a release of this size does. On r10's GDS the extra rules ran

@@ -128,18 +128,21 @@ proc repair_antennas_eco {route_args} {
 # NON-DEFAULT RULES
 # Read back in a new session, release 1.0's clock wires break their own double-spacing rule against the
 # supply rails at the cell pins: 1,592 spacing markers on the unchanged database, each on a clock net,
-# none of which the router clears. The rules are taken off every net while this stage routes, and go
-# back on each net that keeps its routes of release 1.0.
-set rules [dict create]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    dict set rules [$net getName] $rule
-    $net setNonDefaultRule NULL
+# none of which the router clears. The rules' spacing drops to each layer's minimum while this stage
+# routes, and goes back before the database is written. Taken off the nets instead, the rules came
+# back on wires that the router had written again as default-rule segments, and the frozen check
+# counted 894 clock nets as rerouted.
+set rule_spacings {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      lappend rule_spacings $layer_rule [$layer_rule getSpacing]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
   }
 }
-utl::info FLW 983 "Took the non-default rule off [dict size $rules] nets."
-set ::rerouted [dict create]
+utl::info FLW 983 "Set [expr {[llength $rule_spacings] / 2}] layer rules of [llength [$block getNonDefaultRules]] non-default rules to the layers' own spacing."
 
 # DETAILED ROUTING OF THE CHANGE
 # The router routes the nets that global routing gave new guides, on the routes of release 1.0.
@@ -353,7 +356,6 @@ foreach round {1 2 3} {
     }
     if {$touched && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      dict set ::rerouted $name 1
       incr rewired
     }
   }
@@ -381,18 +383,9 @@ if {$misses > 0} {
   utl::warn FLW 968 "$misses misses remain after the closing repair."
 }
 
-set restored 0
-foreach net [touched_nets $block] {
-  dict set ::rerouted [$net getName] 1
+foreach {layer_rule spacing} $rule_spacings {
+  $layer_rule setSpacing $spacing
 }
-dict for {name rule} $rules {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![dict exists $::rerouted $name]} {
-    $net setNonDefaultRule $rule
-    incr restored
-  }
-}
-utl::info FLW 984 "Put the non-default rule back on $restored of [dict size $rules] nets."
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
