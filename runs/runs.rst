@@ -38,6 +38,8 @@ r15   f909fd5      sign-off        +0.100     0         +0.053    0         0   
 r16   b5f6dba      function        .          .         .         .         .      .            LQI: bench 9 of 17 on the
                                                                                                   1.0 RTL, 17 of 17 with the
                                                                                                   new unit
+r17   5c9b521      ECO, routed     -4.993     .         +0.038    0         0      .            LQI patch in 1.0's layout;
+                                                                                                  closing repair unfinished
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -51,3 +53,6 @@ commit, with every unit present but not yet committed. r16 is the function of re
 with LINK_QUALITY checks failed 8 of its 10 runs on the 1.0 RTL and passed with the link quality
 unit at the merge b5f6dba, with coverage, mutants (30 of 30, 20 of 20) and the datapath comparison.
 The ECO's layout is not part of r16.
+
+The WNS and hold of r17 are the ECO stage's own on the extraction of its first detailed route,
+before the closing repair. Its DRC column is the router's count.

@@ -20,6 +20,58 @@ if {[llength $lost] > 0} {
 remove_fillers
 check_placement -verbose
 
+# REPAIR BEFORE ROUTING
+# The patch arrives with its synthesis fanouts unbuffered and new loads on 1.0 flops. It is repaired
+# here on placement estimates, so that the detailed route runs once and the closing repair only mends
+# what extraction shows. Nets that the ECO did not touch are held, and the new and resized cells are
+# legalized with every cell of release 1.0 locked.
+set_propagated_clock [all_clocks]
+read_func_constraints
+estimate_parasitics -placement
+report_closure placement
+
+set free_nets [dict create]
+foreach net [touched_nets $block] {
+  dict set free_nets [$net getName] 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {[routed_net $net] && ![dict exists $free_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+utl::info FLW 962 "[dict size $free_nets] touched nets are free for the repair, [llength $held] held."
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set changes [compare_cells $block]
+foreach kind {added resized moved removed} {
+  utl::info FLW 963 "After the repair: [llength [dict get $changes $kind]] cells $kind against release 1.0."
+}
+if {[llength [dict get $changes moved]] > 0} {
+  utl::error FLW 964 "The repair moved cells of release 1.0: [lrange [dict get $changes moved] 0 9]"
+}
+estimate_parasitics -placement
+report_closure repaired
+
 # ROUTING SETTINGS
 # Release 1.0's layers, adjustments and net names.
 source $::env(GEODE_FLOW_SCRIPTS)/global_route.tcl
