@@ -28,7 +28,7 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: release-1.0 eco-patch eco-insert eco-global-route eco-detail-route eco-final
+.PHONY: release-1.0 eco-patch eco-insert eco-global-route eco-detail-route eco-closing-repair eco-final
 
 # STAGE 1: RELEASE 1.0 DATABASE
 # A folder that holds sources already must equal the commit's archive. The make that rebuilds it gets
@@ -100,8 +100,7 @@ $(STAMPS)/eco_insert.done: $(STAMPS)/eco_insert.sha
 eco-global-route: $(STAMPS)/eco_grt.done
 
 $(STAMPS)/eco_grt.sha: $(STAMPS)/eco_insert.done FORCE
-	$(call eco_stamp,$(INSERT_ODB) flow/eco/route_global.tcl flow/eco/route_start.tcl flow/global_route.tcl \
-	  flow/net_names.tcl flow/eco_parasitics.tcl $(FLOW_SDC) constraints/flow_func.sdc,$(ECO_SECTIONS))
+	$(call eco_stamp,$(INSERT_ODB) flow/eco/route_global.tcl $(ECO_COMMON),$(ECO_SECTIONS))
 
 $(STAMPS)/eco_grt.done: $(STAMPS)/eco_grt.sha
 	rm -f $(ECO_RESULTS)/5_1_grt.odb
@@ -109,26 +108,39 @@ $(STAMPS)/eco_grt.done: $(STAMPS)/eco_grt.sha
 	test -s $(ECO_RESULTS)/5_1_grt.odb
 	touch $@
 
-# STAGE 6: DETAILED ROUTE, CLOSING REPAIR AND FILL
+# STAGE 6: DETAILED ROUTE
+ECO_COMMON = flow/eco/route_common.tcl flow/global_route.tcl flow/net_names.tcl flow/eco_parasitics.tcl \
+  constraints/flow_func.sdc constraints/flow_shift.sdc constraints/func_hi.sdc constraints/scan_shift.sdc
+
 eco-detail-route: $(STAMPS)/eco_route.done
 
 $(STAMPS)/eco_route.sha: $(STAMPS)/eco_grt.done FORCE
-	$(call eco_stamp,$(ECO_RESULTS)/5_1_grt.odb flow/eco/route_detail.tcl flow/eco/route_start.tcl \
-	  flow/eco_parasitics.tcl constraints/flow_func.sdc constraints/flow_shift.sdc constraints/func_hi.sdc \
-	  constraints/scan_shift.sdc,$(ECO_SECTIONS))
+	$(call eco_stamp,$(ECO_RESULTS)/5_1_grt.odb flow/eco/route_detail.tcl $(ECO_COMMON),$(ECO_SECTIONS))
 
 $(STAMPS)/eco_route.done: $(STAMPS)/eco_route.sha
-	rm -f $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/5_2_route_unrepaired.odb
 	$(call timed,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_detail.tcl RUN_LOG_NAME_STEM=5_2_route,eco_route)
+	test -s $(ECO_RESULTS)/5_2_route_unrepaired.odb
+	touch $@
+
+# STAGE 7: CLOSING REPAIR AND FILL
+eco-closing-repair: $(STAMPS)/eco_repair.done
+
+$(STAMPS)/eco_repair.sha: $(STAMPS)/eco_route.done FORCE
+	$(call eco_stamp,$(ECO_RESULTS)/5_2_route_unrepaired.odb flow/eco/route_repair.tcl $(ECO_COMMON),$(ECO_SECTIONS))
+
+$(STAMPS)/eco_repair.done: $(STAMPS)/eco_repair.sha
+	rm -f $(ECO_RESULTS)/5_route.odb
+	$(call timed,$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair,eco_repair)
 	test -s $(ECO_RESULTS)/5_route.odb
 	test -s $(ECO_RESULTS)/5_route.sdc
 	touch $@
 
-# STAGE 7: FINAL DATABASE, PARASITICS AND GDS
+# STAGE 8: FINAL DATABASE, PARASITICS AND GDS
 # The stock final stages, as the full flow runs them, on the ECO's routed database.
 eco-final: $(STAMPS)/eco_final.done
 
-$(STAMPS)/eco_final.sha: $(STAMPS)/eco_route.done FORCE
+$(STAMPS)/eco_final.sha: $(STAMPS)/eco_repair.done FORCE
 	$(call eco_stamp,$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc flow/final_database.tcl \
 	  flow/net_names.tcl,$(COMMON_SECTIONS)|FILL)
 

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_insert.odb 5_0_insert.sdc
-source $::env(ECO_SCRIPTS)/route_start.tcl
+source $::env(ECO_SCRIPTS)/route_common.tcl
 set block [ord::get_db_block]
 
 # CELLS OF RELEASE 1.0
@@ -24,6 +24,16 @@ check_placement -verbose
 # Release 1.0's layers, adjustments and net names.
 source $::env(GEODE_FLOW_SCRIPTS)/global_route.tcl
 
+# PIN ACCESS
+# The global router takes each pin's place from its access points. Without them the new cells' pins
+# were placed apart from where the detailed router later reaches them, and the repair found global
+# routes that missed 458 pins of new nets (EST-0026) and stopped on one of them (RSZ-0074).
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+
 # NETS OF THE CHANGE
 # A touched net of release 1.0 loses its detailed routes. The global router takes the pins of each
 # touched net away before its incremental session starts and back within it, so that it sees every
@@ -44,13 +54,13 @@ foreach net $touched {
 }
 utl::info FLW 972 "[llength $touched] nets touched by the ECO, $rerouted of them with routes of release 1.0."
 
-global_route -start_incremental
+set ::eco_congestion_report $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -start_incremental -congestion_report_file $::eco_congestion_report
 foreach net $touched {
   foreach term [dict get $pins [$net getName]] {
     $term connect $net
   }
 }
-set ::eco_congestion_report $::env(REPORTS_DIR)/congestion_eco.rpt
 global_route -end_incremental -congestion_report_file $::eco_congestion_report -verbose
 
 set unguided {}
