@@ -86,9 +86,11 @@ The last line shows the fanout count without antenna diodes, one of the two faul
 listed for its closing repair. The other, the congestion report under a garbled name, is answered by
 keeping the report's name in a global variable for as long as the router may write it.
 
-The closing repair then had to mend the whole patch on a routed database, with a detailed route
-after each round. Its first round was still running when this record was written, and no final
-database, parasitics, GDS or sign-off run of the ECO exists from this run.
+The closing repair then had to mend the whole patch on a routed database. Its first round stopped
+in repair_timing with RSZ-0074 on a new net, one of 458 pins of new nets whose global routes missed
+the place where the detailed router reaches them (EST-0026). No final database, parasitics, GDS or
+sign-off run of the ECO exists from this run. The routing stages now run pin access before the
+global route, and the closing repair runs in a session of its own (make eco-closing-repair).
 
 Diagnosis and next run
 ----------------------
@@ -96,18 +98,20 @@ Diagnosis and next run
 - The patch reaches detailed routing unrepaired, so every closing round pays for a detailed route of
   the whole block. The global route stage (flow/eco/route_global.tcl) now repairs and legalizes
   first, with the untouched nets held and every 1.0 cell locked, and routes the touched nets after.
-  That stage ran once on r17's inserted database, with 4 threads in a scratch folder::
+  That stage, with the pin access step that the routing stages gained beside it, ran once on r17's
+  inserted database, with 4 threads in a scratch folder (pin access alone took 12 minutes)::
 
       [INFO FLW-0960] placement slow: setup -4.541 ns, hold -0.052 ns
       [INFO FLW-0963] After the repair: 7 cells resized against release 1.0.
       [INFO FLW-0963] After the repair: 0 cells moved against release 1.0.
       [INFO FLW-0960] repaired slow: setup -0.225 ns, hold -0.052 ns
       [INFO FLW-0972] 3294 nets touched by the ECO, 409 of them with routes of release 1.0.
-      [INFO FLW-0960] global_route slow: setup -0.496 ns, hold -0.732 ns
+      [INFO FLW-0960] global_route slow: setup -0.475 ns, hold -0.732 ns
       [INFO FLW-0960] global_route fast: setup 2.936 ns, hold -0.306 ns
 
-  The global route had no overflow. Its worst setup endpoints are new (u_lqi/noise[29] at -0.50 ns,
-  u_lqi/larger[4] at -0.36 ns), where global routes read about 0.6 ns worse than extraction. Its
+  The global route had no overflow. Its worst setup endpoints are new (u_lqi/noise[29] at -0.47 ns,
+  u_lqi/difference[25] at -0.41 ns). How much better they read after extraction was not measured
+  here. Its
   worst hold endpoints are 1.0's SRAM data inputs (u_chest/chest_ram A_DIN[36] at -0.73 ns), which
   read the same before the ECO's repair and which r15 holds at +0.053 ns on extracted parasitics.
   The detailed route and the closing repair have not run on this database.
