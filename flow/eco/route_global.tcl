@@ -24,50 +24,24 @@ check_placement -verbose
 # The patch arrives with its synthesis fanouts unbuffered and new loads on 1.0 flops. It is repaired
 # here on placement estimates, so that the detailed route runs once and the closing repair only mends
 # what extraction shows. Nets that the ECO did not touch are held, and the new and resized cells are
-# legalized with every cell of release 1.0 locked.
+# legalized with every cell of release 1.0 locked. A cell of release 1.0 is held too unless it has a
+# pin on a touched net. Without that hold the repair downsized the hold buffers of three mac_data
+# outputs, which the flow's constraints leave without hold checks.
 set_propagated_clock [all_clocks]
 read_func_constraints
 estimate_parasitics -placement
 report_closure placement
 
-set free_nets [dict create]
-foreach net [touched_nets $block] {
-  dict set free_nets [$net getName] 1
-}
-set held {}
-foreach net [$block getNets] {
-  if {[routed_net $net] && ![dict exists $free_nets [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-utl::info FLW 962 "[dict size $free_nets] touched nets are free for the repair, [llength $held] held."
-
+hold_untouched
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+release_untouched
 
-foreach net $held {
-  $net setDoNotTouch 0
-}
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_eco
 set changes [compare_cells $block]
 foreach kind {added resized moved removed} {
   utl::info FLW 963 "After the repair: [llength [dict get $changes $kind]] cells $kind against release 1.0."
-}
-if {[llength [dict get $changes moved]] > 0} {
-  utl::error FLW 964 "The repair moved cells of release 1.0: [lrange [dict get $changes moved] 0 9]"
 }
 estimate_parasitics -placement
 report_closure repaired
@@ -90,7 +64,23 @@ pin_access {*}$access_args
 # A touched net of release 1.0 loses its detailed routes. The global router takes the pins of each
 # touched net away before its incremental session starts and back within it, so that it sees every
 # touched net change, new nets included, and routes those nets alone.
+# A cell of release 1.0 that the repair resized has new pin shapes, so every net on it is routed
+# again too. Kept, the routes of its untouched nets missed the new pins, and the detailed router
+# stopped on them.
 set touched [touched_nets $block]
+set touched_names [dict create]
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
+foreach name [dict get $changes resized] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [routed_net $net] && ![dict exists $touched_names [$net getName]]} {
+      dict set touched_names [$net getName] 1
+      lappend touched $net
+    }
+  }
+}
 set rerouted 0
 set pins [dict create]
 foreach net $touched {

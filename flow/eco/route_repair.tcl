@@ -11,99 +11,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# LEGALIZATION
-# Every cell of release 1.0 is locked whenever cells are legalized, so that only cells of the ECO
-# move. A cell of release 1.0 that the repair sized up stays where it stands, and where the larger
-# size does not fit there it gets its release 1.0 size back first.
-proc box_overlaps {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
-}
-
-proc inst_box {inst} {
-  set box [$inst getBBox]
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-proc unfit_cells {names} {
-  if {[llength $names] == 0} {
-    return {}
-  }
-  set block [ord::get_db_block]
-  set boxes [dict create]
-  foreach name $names {
-    dict set boxes $name [inst_box [$block findInst $name]]
-  }
-  set unfit [dict create]
-  dict for {name box} $boxes {
-    set in_row 0
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      lassign $box x0 y0 x1 y1
-      if {$x0 >= [$row_box xMin] && $x1 <= [$row_box xMax] && $y0 == [$row_box yMin]} {
-        set in_row 1
-        break
-      }
-    }
-    if {!$in_row} {
-      dict set unfit $name 1
-    }
-  }
-  foreach inst [$block getInsts] {
-    set other [inst_box $inst]
-    set halo [$inst getHalo]
-    if {$halo ne "NULL"} {
-      lassign $other x0 y0 x1 y1
-      set other [list [expr {$x0 - [$halo xMin]}] [expr {$y0 - [$halo yMin]}] \
-        [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]
-    }
-    dict for {name box} $boxes {
-      if {[$inst getName] ne $name && [box_overlaps $box $other]} {
-        dict set unfit $name 1
-      }
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    set other [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    dict for {name box} $boxes {
-      if {[box_overlaps $box $other]} {
-        dict set unfit $name 1
-      }
-    }
-  }
-  return [dict keys $unfit]
-}
-
-proc legalize_eco {} {
-  set block [ord::get_db_block]
-  set resized [dict get [compare_cells $block] resized]
-  foreach name [unfit_cells $resized] {
-    set inst [$block findInst $name]
-    set start_master [[ord::get_db] findMaster [lindex [dict get $::start_cells $name] 0]]
-    utl::info FLW 980 "[$inst getName] keeps [$start_master getName], since [[$inst getMaster] getName] does not fit in its place."
-    $inst swapMaster $start_master
-  }
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  set moved [dict get [compare_cells $block] moved]
-  if {[llength $moved] > 0} {
-    utl::error FLW 981 "Legalization moved [llength $moved] cells of release 1.0: [lrange $moved 0 9]"
-  }
-}
-
 # CLOSING REPAIR
 # The repair works on extracted parasitics, as in release 1.0, with the nets that it changes
 # estimated from their global routes.
@@ -167,49 +74,6 @@ proc all_misses {} {
     }
   }
   return $misses
-}
-
-# SCOPE OF THE REPAIR
-# The repair may size cells and add cells only on the nets that the ECO touched. Every other net and
-# every cell with no pin on a touched net is held by dont_touch while the repair runs.
-proc hold_untouched {} {
-  set block [ord::get_db_block]
-  set free_nets [dict create]
-  foreach net [touched_nets $block] {
-    dict set free_nets [$net getName] 1
-  }
-  set ::held {}
-  foreach net [$block getNets] {
-    if {[routed_net $net] && ![dict exists $free_nets [$net getName]]} {
-      $net setDoNotTouch 1
-      lappend ::held $net
-    }
-  }
-  set free_cells 0
-  foreach inst [$block getInsts] {
-    set free [expr {![dict exists $::start_cells [$inst getName]]}]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [dict exists $free_nets [$net getName]]} {
-        set free 1
-        break
-      }
-    }
-    if {$free} {
-      incr free_cells
-    } else {
-      $inst setDoNotTouch 1
-      lappend ::held $inst
-    }
-  }
-  utl::info FLW 977 "The repair may change [dict size $free_nets] touched nets and $free_cells cells."
-}
-
-proc release_untouched {} {
-  foreach object $::held {
-    $object setDoNotTouch 0
-  }
-  set ::held {}
 }
 
 # Net signatures show afterwards which nets were rewired.
