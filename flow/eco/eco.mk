@@ -33,6 +33,10 @@ endef
 # STAGE 1: RELEASE 1.0 DATABASE
 # A folder that holds sources already must equal the commit's archive. The make that rebuilds it gets
 # none of this make's settings, so it runs exactly as the release's own.
+# The archive gets one change, flow/eco/release_1_0.patch. Release 1.0's closing repair names its
+# congestion report by a temporary string, which the router reads after the string is freed. One
+# rebuild of f909fd5 stopped on it in the second round (ODB-0269), on a name that held a path
+# separator. The change keeps the name in a variable, and touches the report's name only.
 release-1.0: $(STAMPS)/eco_base.sha
 
 $(STAMPS)/eco_base.sha: FORCE
@@ -40,6 +44,7 @@ $(STAMPS)/eco_base.sha: FORCE
 	rm -rf $(BASE_ARCHIVE)
 	mkdir -p $(BASE_ARCHIVE)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_ARCHIVE)
+	patch -s -d $(BASE_ARCHIVE) -p1 < flow/eco/release_1_0.patch
 	if [ -d $(BASE_SOURCE) ]; then \
 	  diff -r -q -x build $(BASE_ARCHIVE) $(BASE_SOURCE); \
 	else \
