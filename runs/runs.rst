@@ -40,6 +40,9 @@ r16   b5f6dba      function        .          .         .         .         .   
                                                                                                   new unit
 r17   5c9b521      ECO, routed     -4.993     .         +0.038    0         0      .            LQI patch in 1.0's layout;
                                                                                                   closing repair unfinished
+r18   e4143b0      ECO, routed     -0.321     .         +0.034    0         0      .            repaired before routing;
+                                                                                                  1.0 rebuild from empty
+                                                                                                  stopped on ODB-0269
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -54,5 +57,5 @@ with LINK_QUALITY checks failed 8 of its 10 runs on the 1.0 RTL and passed with 
 unit at the merge b5f6dba, with coverage, mutants (30 of 30, 20 of 20) and the datapath comparison.
 The ECO's layout is not part of r16.
 
-The WNS and hold of r17 are the ECO stage's own on the extraction of its first detailed route,
-before the closing repair. Its DRC column is the router's count.
+The WNS and hold of r17 and r18 are the ECO stage's own on the extraction of its first detailed
+route, before the closing repair. Their DRC column is the router's count.
