@@ -82,5 +82,10 @@ on the estimate before routing. Its detailed route then stopped after its last i
 clock_tree_12_out is a 1.0 trunk net, and one of its loads, clock_tree_13, stands in the row above
 eco_lqi_3106_, which the repair upsized. The router had ripped the net up and not joined it again.
 The closing repair now reads such nets from its log, removes their routes and routes once more
-(commit e4143b0). That version is running. Its result, the final database and a whole sign-off run
-of the ECO are not yet known.
+(commit e4143b0). Run again, round 1 repeated the same 14 cells and stopped on the same net, and
+the retry took it::
+
+    [WARNING FLW-0986] Detailed route stopped on 1 nets that lost their connection: clock_tree_12_out
+
+The second route, the antenna rounds, the final database and a whole sign-off run of the ECO had
+not finished when this record was written.
