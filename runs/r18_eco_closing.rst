@@ -87,5 +87,7 @@ the retry took it::
 
     [WARNING FLW-0986] Detailed route stopped on 1 nets that lost their connection: clock_tree_12_out
 
-The second route, the antenna rounds, the final database and a whole sign-off run of the ECO had
-not finished when this record was written.
+The second route started from the first one's result, which the router writes before it stops,
+and went from 75 violations to none. The antenna check then found one net, whose round was routing
+when this record was written. The final database and a whole sign-off run of the ECO had not
+started.
