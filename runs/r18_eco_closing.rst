@@ -27,7 +27,9 @@ from its own commit.
 
 ``make release-1.0`` now applies flow/eco/release_1_0.patch to the archive, which keeps that name
 in a variable and touches nothing else (commit d8599ef, merged in 9edaf7d). The route stage of
-the clone ran again with it. Its result, and whether 6_final.odb equals r15's, is not yet known.
+the clone ran again with it and passed the second round. Its 5_route.odb and 6_final.odb have r15's
+sha256 (6_final.odb 69b73454...), so the patch moved nothing. The last steps of the final stage
+(parasitics, report and GDS) were still running when this record was written.
 
 Global route
 ------------
