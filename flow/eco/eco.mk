@@ -9,9 +9,10 @@ BASE_ODB := $(BASE_RESULTS)/6_final.odb
 BASE_ARCHIVE := build/release_1_0_archive
 
 # ECO FLOW
-# The ECO has its own flow variant beside the full flow's, and its own pinned thread count.
+# The ECO has its own flow variant beside the full flow's, and its own pinned thread count. The ECO
+# runs alone once release 1.0 is built, so it takes 12 threads and leaves three for the checks.
 ECO_VARIANT := lqi
-ECO_CORES := 6
+ECO_CORES := 12
 ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/geode_rxbb/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/geode_rxbb/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/geode_rxbb/$(ECO_VARIANT)
