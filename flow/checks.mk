@@ -3,7 +3,7 @@ FINAL_ODB := $(RELEASE_RESULTS)/6_final.odb
 FINAL_GDS := $(RELEASE_RESULTS)/6_final.gds
 
 .PHONY: check-clock-tree check-clock-tree-selftest check-clock-tree-placed clock-tree-sessions \
-  check-topmetal2 check-topmetal2-selftest check-floorplan-final
+  check-topmetal2 check-topmetal2-selftest check-floorplan-final scan-table
 
 # CLOCK TREE
 CLOCK_TREE_SESSIONS := func_hi.slow func_hi.fast func_lo.slow func_lo.fast scan_shift.slow scan_shift.fast
@@ -101,3 +101,9 @@ check-topmetal2-selftest:
 # FLOORPLAN ON THE FINAL DATABASE
 check-floorplan-final:
 	timeout 600 $(FLOORPLAN_CHECK) --odb $(FINAL_ODB) --report $(FLOW_BUILD)/check_floorplan_final.txt
+
+# SCAN CHAIN TABLE
+# The integration notes' scan table is read from the final database by this report.
+scan-table:
+	timeout 600 openroad -exit -no_splash -no_init -python scripts/report_scan_chains.py \
+	  --odb $(FINAL_ODB) --report $(FLOW_BUILD)/scan_chains.txt

@@ -128,11 +128,55 @@ proc rule_spacing {relaxed} {
   return $count
 }
 
+# BROKEN NETS
+# The router can end an ECO route on a net of release 1.0 that it ripped up and did not join again
+# (DRT-0206). One closing round stopped so on clock_tree_12_out, a trunk net beside a resized new
+# cell. The router names such nets in its log only, so they are read from the stage's log, their
+# routes are removed, and the route runs again from the result it wrote, up to twice. A failure that
+# names no new net stops the stage.
+proc broken_nets {} {
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set names [dict create]
+  while {[gets $log line] >= 0} {
+    if {[regexp {^Error: checkConnectivity break, net (\S+)$} $line -> name]} {
+      dict set names $name 1
+    }
+  }
+  close $log
+  return [dict keys $names]
+}
+
 proc route_changes {} {
   set rules [rule_spacing 1]
   utl::info FLW 983 "$rules layer rules of non-default rules hold the layers' own spacing while the router runs."
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+  set known [broken_nets]
+  set attempt 1
+  while {[catch {detailed_route {*}$route_args} message]} {
+    set broken {}
+    foreach name [broken_nets] {
+      if {$name ni $known} {
+        lappend broken $name
+      }
+    }
+    if {[llength $broken] == 0 || $attempt == 3} {
+      error $message
+    }
+    utl::warn FLW 986 "Detailed route stopped on [llength $broken] nets that lost their connection: $broken"
+    set block [ord::get_db_block]
+    foreach name $broken {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "Broken net $name is not in the design."
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set known [concat $known $broken]
+    incr attempt
+  }
   rule_spacing 0
 }
 
