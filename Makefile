@@ -56,7 +56,7 @@ define timed
 	@start=$$(date +%s); $(1); echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(STAMPS)/$(2).time
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-selftest ci-flow place-image final-image FORCE
+.PHONY: synth floorplan place early check-floorplan check-floorplan-selftest ci-flow place-image final-image eco-image FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -246,6 +246,15 @@ final-image: final
 	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(RELEASE_RESULTS)/6_final.def \
 	  IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_routed.png $(PYTHON_EXE) flow/save_image.py
+
+# The ECO picture shows cell outlines alone, with the cells that the ECO added or resized marked.
+eco-image: final
+	IMAGE_ODB=$(RELEASE_RESULTS)/6_final.odb ECO_START_ODB=$(abspath $(BASE_ODB)) IMAGE_MARKS=$(FLOW_BUILD)/eco_cells.txt \
+	  openroad -threads 1 -exit -no_splash -no_init flow/eco/eco_cells.tcl
+	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(RELEASE_RESULTS)/6_final.def IMAGE_MARKS=$(FLOW_BUILD)/eco_cells.txt \
+	  IMAGE_SHOWN=prBoundary IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_eco.png \
+	  $(PYTHON_EXE) flow/save_image.py
 
 # MODEL CASES
 cases:
