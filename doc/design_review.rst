@@ -82,7 +82,8 @@ Release 1.1 adds a per-frame link quality indicator (LQI) to the block as a func
 released layout of 1.0, with every 1.0 cell kept where it is. Its plan had the same kind of review,
 from the requirements, that plan, the specification, the interface notes and the figures of release
 1.0, working cases through the ECO and the new unit. Every finding below was fixed in the plan, and
-no requirement was eased. The runs that cover these rows belong to release 1.1 and have not run yet.
+no requirement was eased. The function runs of r16 cover what the bench and the model can show. The
+rows that rest on the ECO's layout wait for the whole sign-off run of release 1.1, and say so.
 
 =====  ========  ================================================  ===============================================  ===================================================
 id     severity  failing case                                      fix                                              covered by
@@ -96,8 +97,8 @@ DR-16  high      A new flop hung on the buf_16 that a clock gate   New flops han
                  that gate by about 0.07 ns, against r15's +0.100
                  ns of setup and +0.053 ns of hold.
 DR-17  high      The nearest buffer with room may sit behind       The RTL names the clock gate behind each new     bench runs that read LINK_QUALITY after frames that
-                 another unit's clock gate, such as                register, one that is open whenever the          end with no host access in flight, and signoff's
-                 u_regs/config_gate, which opens only on a host    register loads. The new flops hang only on that  equiv on the ECO result (not run yet)
+                 another unit's clock gate, such as                register, one that is open whenever the          end with no host access in flight (r16), and
+                 u_regs/config_gate, which opens only on a host    register loads. The new flops hang only on that  signoff's equiv on the ECO result (not run yet)
                  access. A frame that ends in a cycle with no      gate's tree, or on a clone of the gate at the
                  host access then loads nothing, and the host      nearest core tap with a tree of its own.
                  reads the previous frame's LQI. scan_shift opens
@@ -109,15 +110,15 @@ DR-18  high      New loads on released nets call for upsized       Every 1.0 ins
                  shifts released neighbours, and the frozen        afterwards. The closing repair only sizes
                  placement check fails.                            cells, and adds cells only on the nets that the
                                                                    ECO touched.
-DR-19  medium    A resynthesized register read path leaves the     The 1.0 read path stays, and reads zero at 0x14  signoff's structure and equiv checks in the whole
-                 read multiplexer of 1.0 in place, driving         to 0x17. The selected LINK_QUALITY byte,         run of 1.1, and bench reads of every address (not
-                 nothing, since no 1.0 cell may go. That breaks    qualified by a read of those addresses, is ORed  run yet)
+DR-19  medium    A resynthesized register read path leaves the     The 1.0 read path stays, and reads zero at 0x14  bench reads of every address (r16), and signoff's
+                 read multiplexer of 1.0 in place, driving         to 0x17. The selected LINK_QUALITY byte,         structure and equiv checks in the whole run of 1.1
+                 nothing, since no 1.0 cell may go. That breaks    qualified by a read of those addresses, is ORed  (not run yet)
                  the rule that every cell serves the function,     into bits [7:0] of the read word.
                  and removing it fails the frozen placement
                  check.
 DR-20  high      A noise term taken as R minus an approximate      The noise term is the magnitude of an exact      the model's sweep over SNR and a full turn of CFO,
                  magnitude of P (the acquisition's energy and      complex difference (the combined PHR pilots      with the LQI monotonic in SNR at every CFO, and
-                 lag-16 autocorrelation) reads up to 12% high      against their known values after the common      bench cases at several SNRs and CFOs (not run yet)
+                 lag-16 autocorrelation) reads up to 12% high      against their known values after the common      bench cases at several SNRs and CFOs (r16)
                  with the angle of P, which is the CFO. Above      phase, or the estimate update's difference at
                  about 9 dB the LQI then saturates at some CFOs    the pilot tones), never power minus coherent
                  and not at others, and orders frames by CFO       power.
