@@ -8,9 +8,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import LOCKUP_MASTER, SCAN_CHAINS, clock_root, next_element, plain_name, through_buffers
 
 # Synthesis appends the cell kind to the RTL name of a flop, such as $_DFFE_PP_, and the table gives
-# the RTL name.
+# the RTL name without its escapes.
 def rtl_name(inst):
-    return plain_name(inst).split("$_")[0]
+    return plain_name(inst).split("$_")[0].replace("\\", "")
 
 
 def follow(block, chain):
