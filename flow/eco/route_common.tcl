@@ -184,6 +184,8 @@ proc route_changes {} {
 # A diode joins its net after the net's global route was made, and the repair builds its estimates
 # from global routes, which stop on a pin they miss (RSZ-0074). Each net that gained a diode gets a
 # global route again, with the diode's pin away when the router's session starts and back within it.
+# The incremental global route removes the detailed routes of those nets, so the detailed route runs
+# after it. r19's closing repair stopped on one such net left without a route.
 set ::routed_diodes [dict create]
 
 proc route_diode_nets {} {
@@ -235,10 +237,13 @@ proc repair_antennas_eco {} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
+    route_diode_nets
     route_changes
     incr rounds
   }
-  route_diode_nets
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 987 "The design has unrouted nets after the antenna repair."
+  }
 }
 
 # LEGALIZATION
