@@ -105,11 +105,16 @@ proc routing_settings {} {
 # runs, and goes back to release 1.0's values after it. Taken off the nets instead, the rules came back
 # on wires that the router had written again as default-rule segments, and the frozen check counted
 # 894 clock nets as rerouted.
+#
+# The trunk rule keeps its spacing, since the router draws the trunk again (below).
 proc rule_spacing {relaxed} {
   set tech [ord::get_db_tech]
   set start_tech [$::start_db getTech]
   set count 0
   foreach rule [[ord::get_db_block] getNonDefaultRules] {
+    if {[$rule getName] eq "clock_trunk"} {
+      continue
+    }
     set start_rule [$::start_block findNonDefaultRule [$rule getName]]
     foreach layer [$tech getLayers] {
       set layer_rule [$rule getLayerRule $layer]
@@ -146,9 +151,29 @@ proc broken_nets {} {
   return [dict keys $names]
 }
 
+# TRUNK WIRES
+# A router session that reads release 1.0's trunk wires from the database keeps new wires 0.21 um
+# from a default-width wire on the trunk's track, though the trunk is 0.4 um wide on Metal4 and
+# Metal5. r19 left 71 spacing faults of 0.18 um (0.12 um on Metal5) beside the trunk, which the
+# router never reported and sign-off's DRC deck found. The trunk's 30 nets therefore lose their wires
+# before every detailed route and are drawn again on their guides with their own rule, which the
+# router does apply to wires that it draws.
+proc free_trunk_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 988 "Removed the wires of $count trunk nets, for the router to draw again."
+}
+
 proc route_changes {} {
   set rules [rule_spacing 1]
   utl::info FLW 983 "$rules layer rules of non-default rules hold the layers' own spacing while the router runs."
+  free_trunk_wires
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
   set known [broken_nets]
