@@ -43,6 +43,9 @@ r17   5c9b521      ECO, routed     -4.993     .         +0.038    0         0   
 r18   e4143b0      ECO, routed     -0.321     .         +0.034    0         0      .            repaired before routing;
                                                                                                   1.0 rebuild from empty
                                                                                                   stopped on ODB-0269
+r19   695929a      sign-off        +0.012     0         +0.031    0         92     1.655 mm2    whole run FAIL, 28 passed,
+                                                                                                  frozen among them; spacing
+                                                                                                  faults beside the trunk
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -59,3 +62,8 @@ The ECO's layout is not part of r16.
 
 The WNS and hold of r17 and r18 are the ECO stage's own on the extraction of its first detailed
 route, before the closing repair. Their DRC column is the router's count.
+
+r19 is the first whole ``make signoff`` of release 1.1, in a clean clone whose build folder started
+empty on a new machine. Its WNS and hold are sign-off's, the hold at slow in scan_shift, its DRC
+column the deck's markers, and its std area sign-off's cell area. The stages before the closing
+repair ran at earlier commits in the same folder (runs/r19_release_run.rst).
