@@ -46,6 +46,8 @@ r18   e4143b0      ECO, routed     -0.321     .         +0.034    0         0   
 r19   695929a      sign-off        +0.012     0         +0.031    0         92     1.655 mm2    whole run FAIL, 28 passed,
                                                                                                   frozen among them; spacing
                                                                                                   faults beside the trunk
+r20   92a003b      sign-off        +0.017     0         +0.033    0         0      1.655 mm2    SIGNOFF PASS, 30 passed;
+                                                                                                  the trunk drawn again
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -66,4 +68,5 @@ route, before the closing repair. Their DRC column is the router's count.
 r19 is the first whole ``make signoff`` of release 1.1, in a clean clone whose build folder started
 empty on a new machine. Its WNS and hold are sign-off's, the hold at slow in scan_shift, its DRC
 column the deck's markers, and its std area sign-off's cell area. The stages before the closing
-repair ran at earlier commits in the same folder (runs/r19_release_run.rst).
+repair ran at earlier commits in the same folder (runs/r19_release_run.rst). r20 is the same clone at
+92a003b, whose make redid the stages from the global route on, and its columns read as r19's.
