@@ -82,15 +82,15 @@ Release 1.1 adds a per-frame link quality indicator (LQI) to the block as a func
 released layout of 1.0, with every 1.0 cell kept where it is. Its plan had the same kind of review,
 from the requirements, that plan, the specification, the interface notes and the figures of release
 1.0, working cases through the ECO and the new unit. Every finding below was fixed in the plan, and
-no requirement was eased. The function runs of r16 cover what the bench and the model can show. The
-rows that rest on the ECO's layout wait for the whole sign-off run of release 1.1, and say so.
+no requirement was eased. The function runs of r16 cover what the bench and the model can show, and
+the whole sign-off run of release 1.1 (r20) covers the rows that rest on the ECO's layout.
 
 =====  ========  ================================================  ===============================================  ===================================================
 id     severity  failing case                                      fix                                              covered by
 =====  ========  ================================================  ===============================================  ===================================================
 DR-16  high      A new flop hung on the buf_16 that a clock gate   New flops hang at their neighbours' depth, on a  check-clock-tree on the ECO database before routing
                  drives stands two tree levels above the           second-level buffer with fewer than eight loads  and on the routed 1.1, in every mode at slow and
-                 registers beside it and is clocked 0.34 to 0.45   or on a new buffer of that size at that level.   fast (not run yet)
+                 registers beside it and is clocked 0.34 to 0.45   or on a new buffer of that size at that level.   fast (r20)
                  ns early, which with the 0.504 ns of skew in      No clock gate, and no buf_16 that a gate
                  scan_shift on r15 can pass 0.6 ns. A new buf_16   drives, takes a new load.
                  on a gate's output slows every register behind
@@ -98,7 +98,7 @@ DR-16  high      A new flop hung on the buf_16 that a clock gate   New flops han
                  ns of setup and +0.053 ns of hold.
 DR-17  high      The nearest buffer with room may sit behind       The RTL names the clock gate behind each new     bench runs that read LINK_QUALITY after frames that
                  another unit's clock gate, such as                register, one that is open whenever the          end with no host access in flight (r16), and
-                 u_regs/config_gate, which opens only on a host    register loads. The new flops hang only on that  signoff's equiv on the ECO result (not run yet)
+                 u_regs/config_gate, which opens only on a host    register loads. The new flops hang only on that  signoff's equiv on the ECO result (r20)
                  access. A frame that ends in a cycle with no      gate's tree, or on a clone of the gate at the
                  host access then loads nothing, and the host      nearest core tap with a tree of its own.
                  reads the previous frame's LQI. scan_shift opens
@@ -106,13 +106,13 @@ DR-17  high      The nearest buffer with room may sit behind       The RTL names
                  and equivalence fails on the register's clock.
 DR-18  high      New loads on released nets call for upsized       Every 1.0 instance is locked before any          signoff's frozen check ([frozen] against the 1.0
                  cells and buffers, and the rows of 1.0 are        legalization. Fill is removed where a new or     database) in the whole run of 1.1, with cells_moved
-                 filled. The closing repair's legalization then    upsized cell needs sites and put back            at zero and fill as its one exception (not run yet)
+                 filled. The closing repair's legalization then    upsized cell needs sites and put back            at zero and fill set aside by the check (r20)
                  shifts released neighbours, and the frozen        afterwards. The closing repair only sizes
                  placement check fails.                            cells, and adds cells only on the nets that the
                                                                    ECO touched.
 DR-19  medium    A resynthesized register read path leaves the     The 1.0 read path stays, and reads zero at 0x14  bench reads of every address (r16), and signoff's
                  read multiplexer of 1.0 in place, driving         to 0x17. The selected LINK_QUALITY byte,         structure and equiv checks in the whole run of 1.1
-                 nothing, since no 1.0 cell may go. That breaks    qualified by a read of those addresses, is ORed  (not run yet)
+                 nothing, since no 1.0 cell may go. That breaks    qualified by a read of those addresses, is ORed  (r20)
                  the rule that every cell serves the function,     into bits [7:0] of the read word.
                  and removing it fails the frozen placement
                  check.

@@ -9,18 +9,26 @@ reset and scan pins stand together near the southwest corner.
 
 These notes are for the chip's integration team. What the block does at its ports, its registers and
 its resets is specified in the interface notes (Geode-RXBB interface, all sections), and these notes
-refer to them rather than repeat them. Measured figures come from run r15, the layout of release 1.0.
-``make signoff`` built it from a clean clone of commit f909fd5 with an empty build folder, and the
-sign-off command judged it SIGNOFF PASS, with 28 checks passed and the rest not applicable. The figures
-say which parasitics they rest on. A figure that only an earlier run gives names that run (r10 is the
-layout of commit bd79c6a).
+refer to them rather than repeat them.
 
-On r15 sign-off passes setup and hold in every mode at every corner (+0.100 ns of setup in func_hi
-at the slow corner), slew, capacitance and fanout at every pin, the routing check, LVS and the kit's
-DRC deck. The worst slew is 0.491 ns against 0.595 ns at the slow corner, at the pm_ram data input
-A_DIN[10]. The closing repair of r15 runs in rounds (two ran) and repairs again on the legal
-positions of its buffers. The hand-off views in build/views are written from whichever layout the
-build holds. The open items that matter at the chip level are named where they apply.
+The notes describe release 1.1, which adds the link quality indicator (LINK_QUALITY0 to LINK_QUALITY3
+at 0x14 to 0x17, interface notes, Registers) to release 1.0 by a functional ECO on 1.0's routed layout.
+The ports, the pins and their order, the outline, the supply grid and the place of every 1.0 cell are
+those of release 1.0, which sign-off's frozen check holds against 1.0's database. The ECO added 2,795
+cells and 30 antenna diodes, resized one 1.0 cell, and routed 5,591 nets again, the 30 nets of the
+clock trunk among them. Measured figures come from run r20, the layout of release 1.1, where the ECO
+can have moved them. ``make signoff`` in a clean clone at commit 92a003b built it and the sign-off
+command judged it SIGNOFF PASS, with 30 checks passed and the rest not applicable. Figures that the
+ECO cannot move, such as the pins and the supply grid, still name r15, the layout of release 1.0
+(commit f909fd5). The figures say which parasitics they rest on. A figure that only an earlier run
+gives names that run (r10 is the layout of commit bd79c6a).
+
+On r20 sign-off passes setup and hold in every mode at every corner (+0.017 ns of setup in func_hi
+at the slow corner, on a path inside the link quality unit, and +0.033 ns of hold), slew,
+capacitance and fanout at every pin, the routing check, LVS and the kit's DRC deck. The worst slew is
+0.491 ns against 0.595 ns at the slow corner, at the pm_ram data input A_DIN[10], as in release 1.0.
+The hand-off views in build/views are written from whichever layout the build holds. The open items
+that matter at the chip level are named where they apply.
 
 Pins
 ----
@@ -80,28 +88,28 @@ clock pin:
 =======================  ========  ========  ========
 clock in its mode (ns)   slow      typical   fast
 =======================  ========  ========  ========
-clk_hi in func_hi        2.453     1.616     1.132
-clk_lo in func_lo        2.465     1.623     1.136
-scan_clk in scan_shift   2.292     1.515     1.063
+clk_hi in func_hi        2.501     1.636     1.142
+clk_lo in func_lo        2.513     1.643     1.146
+scan_clk in scan_shift   2.338     1.534     1.073
 afe_clk in func_hi       1.355     0.870     0.589
-host_clk in func_hi      1.195     0.759     0.506
+host_clk in func_hi      1.239     0.786     0.521
 =======================  ========  ========  ========
 
-These figures are sign-off's, on its own extraction of r15 at each corner (the kit's rules with their
+These figures are sign-off's, on its own extraction of r20 at each corner (the kit's rules with their
 capacitance scaled by 1.12, 1.0 and 0.88). The core tree meets the specification's limits of 0.6 ns of skew and 3.0 ns of
-insertion from the clock pins in every mode at both corners. The clock tree check on r15, with
+insertion from the clock pins in every mode at both corners. The clock tree check on r20, with
 extracted parasitics, measured these figures in ns:
 
 ============  ===================  ===================
 mode          slow (skew, latest)  fast (skew, latest)
 ============  ===================  ===================
-func_hi       0.499, 2.812         0.343, 1.447
-func_lo       0.499, 2.824         0.343, 1.451
-scan_shift    0.504, 2.656         0.388, 1.380
+func_hi       0.461, 2.804         0.260, 1.415
+func_lo       0.461, 2.816         0.260, 1.420
+scan_shift    0.483, 2.648         0.329, 1.349
 ============  ===================  ===================
 
-The latest sink in every mode and corner is u_sched/window[70], 0.176 ns inside the insertion limit
-in func_lo at the slow corner. The chip's clock tree should take the block's clock pins as sinks with the mean delays above and
+The latest sink is u_sched/window[70] at the slow corner and u_vit/metrics/metric[4][1] at the fast
+corner, 0.184 ns inside the insertion limit in func_lo at the slow corner. The chip's clock tree should take the block's clock pins as sinks with the mean delays above and
 no more than balance them. It cannot repair skew inside the block.
 
 Port budgets
@@ -149,10 +157,10 @@ Outside these budgets the block assumes the following, in every mode.
 
 The SDC views do not carry the reference edges of the table. write_sdc drops the reference pins, so
 in the views every port delay counts from the edge at the clock pin, and the two differ by the mean
-arrival above at each port. Read back with the netlist and the slow SPEF view of r15, the func_hi view
-gives +0.003 ns of setup slack at scan_out[4] (sign-off on its own extraction, +0.100 ns inside the
-block), but -1.618 ns of hold slack at the input ports. The worst is at scan_in[4], where the capturing
-register's clock arrives 2.56 ns after the edge at the pin.
+arrival above at each port. Read back with the netlist and the slow SPEF view of r20, the func_hi view
+gives -0.024 ns of setup slack at scan_out[4] (sign-off on its own extraction, +0.017 ns inside the
+block) and -1.653 ns of hold slack at the input ports. The worst hold is at scan_in[4], whose
+capturing register u_fft/fft_bank1/read_data[28] is clocked 2.60 ns after the edge at the pin.
 The chip's constraints should therefore take the budgets from this table, not from the SDC views.
 
 Reset and rate switch
@@ -191,7 +199,7 @@ For the chip this means three things.
 - The channelizer keeps sending. The input FIFO covers the gap, and there is no back-pressure.
 - The MAC sees mac_clk pause low and then continue at the new rate. Its clocking must accept the pause.
 
-The gate-level rate switch ran on the r15 netlist with the routed delays of the final database, at
+The gate-level rate switch ran on the r20 netlist with the routed delays of the final database, at
 the slow and the fast corner, with one switch in each direction, samples on all four channels and a
 frame on each of channels 0 and 1. Each corner simulated 937.2 us. rate_low_active rose 0.700 us (slow)
 and 0.660 us (fast) after the request and fell 0.640 us (slow) and 0.580 us (fast) after it. Each
@@ -201,8 +209,8 @@ phases, in ps:
 ===================  ==================  ==================
 pin                  slow high / low     fast high / low
 ===================  ==================  ==================
-mac_clk              4,199.6 / 4,133.4   4,184.9 / 4,148.1
-u_rate_mux/merge Y   4,168.4 / 4,164.6   4,168.8 / 4,164.2
+mac_clk              4,192.9 / 4,140.1   4,185.4 / 4,147.6
+u_rate_mux/merge Y   4,168.5 / 4,164.5   4,168.8 / 4,164.2
 ===================  ==================  ==================
 
 No phase at any of the 72 clock pins observed came out shorter during a switch than in steady
@@ -236,9 +244,9 @@ and the TopMetal1 ring lines join the TopMetal2 lines to the Metal1 rails, and M
 top layer, so the chip's grid meets the block on TopMetal2 only, either at the ends of these lines on
 the west and east edges or with lines of the same net drawn over them.
 
-The static IR drop of r15 is 0.130% on VDD (1.56 mV, worst at clkbuf_0_clock_free_17_0 near
+The static IR drop of r20 is 0.130% on VDD (1.56 mV, worst at clkbuf_0_clock_free_17_0 near
 x 1,492, y 1,239 um) and 0.127% on VSS (1.52 mV). Sign-off analysed the grid's own wires at 1.2 V with
-the workload's power at the typical corner (34.54 mW in func_hi, about 29 mA, from activity without
+the workload's power at the typical corner (34.77 mW in func_hi, about 29 mA, from activity without
 cell delays and sign-off's own typical extraction), with an ideal supply over every TopMetal2 pin shape.
 The drop itself is solved on the grid's wires, not on a SPEF. The SRAMs
 enter as their LEF supply pins, so the drop inside them is not in it.
@@ -275,28 +283,29 @@ stages, and stitches 8 chains by placement, from scan_in[n] to scan_out[n].
 =====  ======  =======  ===============================  ==================================  =====================
 chain  length  lockups  first flop (from scan_in)        last flop (to scan_out)             clock roots, in order
 =====  ======  =======  ===============================  ==================================  =====================
-0      1,314   1        u_afe_fifo/overflow_gray[4]      u_fft/lane_a/gathered_i[1][12]      channelizer 568,
-                                                                                             core 746
-1      1,314   0        u_fft/lane_a/odd_q[0]            u_reenc/interleaved[188]            core 1,314
-2      1,314   0        u_reenc/interleaved[152]         u_fft/lane_b/index[1]               core 1,314
-3      1,314   0        u_fft/lane_b/held_i[3][14]       u_comb/operand[1][73]               core 1,314
-4      1,314   0        u_fft/fft_bank1/read_data[28]    u_vit/metrics/metric[37][2]         core 1,314
-5      1,314   0        u_vit/metrics/metric[19][2]      u_sched/window[54]                  core 1,314
-6      1,314   0        u_sched/window[30]               u_acq/working_energy[0]             core 1,314
-7      1,315   1        u_acq/work_a[1]                  u_regs/host_side/request_data[12]   core 1,268,
+0      1,353   1        u_afe_fifo/overflow_gray[4]      u_fft/lane_a/gathered_i[1][12]      channelizer 568,
+                                                                                             core 785
+1      1,353   0        u_fft/lane_a/odd_q[0]            u_reenc/interleaved[188]            core 1,353
+2      1,353   0        u_reenc/interleaved[152]         u_fft/lane_b/index[1]               core 1,353
+3      1,353   0        u_fft/lane_b/held_i[3][14]       u_comb/operand[1][73]               core 1,353
+4      1,353   0        u_fft/fft_bank1/read_data[28]    u_vit/metrics/metric[37][2]         core 1,353
+5      1,353   0        u_vit/metrics/metric[19][2]      u_sched/window[54]                  core 1,353
+6      1,353   0        u_sched/window[30]               u_acq/working_energy[0]             core 1,353
+7      1,352   1        u_acq/work_a[1]                  u_regs/host_side/request_data[12]   core 1,305,
                                                                                              register port 47
 =====  ======  =======  ===============================  ==================================  =====================
 
-Every figure of the table was read from r15's final database (commit f909fd5) by following each chain
-from scan_in[n] to scan_out[n] through its flops' scan inputs, its lockup latch and the buffers and
-delay cells between them, and by tracing each flop's clock back through buffers, inverters and clock
-gates to its root, as the scan stitching does. The core root is the test mux output u_test_mux/merge,
-the channelizer root the channelizer side's test mux u_afe_clock_mux/mux, and the register port root
-the register port side's test mux u_host_clock_mux/mux. The 10,513 scan flops split into 9,898 on the
-core clock, 568 behind the channelizer side's mux and 47 behind the register port side's mux. The
-flops' names in the netlist carry the suffix that synthesis appends to the RTL name (for example
-``$_DFFE_PP_``), and the table leaves it out. The lengths and lockup latches agree with the final
-floorplan check and the scan flush of r15.
+``make scan-table`` read every figure of the table from r20's final database (commit 92a003b) by
+following each chain from scan_in[n] to scan_out[n] through its flops' scan inputs, its lockup latch
+and the buffers and delay cells between them, and by tracing each flop's clock back through buffers,
+inverters and clock gates to its root, as the scan stitching does. The core root is the test mux
+output u_test_mux/merge, the channelizer root the channelizer side's test mux u_afe_clock_mux/mux,
+and the register port root the register port side's test mux u_host_clock_mux/mux. The 10,823 scan
+flops split into 10,208 on the core clock, 568 behind the channelizer side's mux and 47 behind the
+register port side's mux. The ECO put the link quality unit's 310 flops into the chains between
+1.0's flops, so every chain keeps its first and last flop of release 1.0 (1,314 flops on seven
+chains and 1,315 on chain 7 there). The flops' names in the netlist carry the suffix that synthesis
+appends to the RTL name (for example ``$_DFFE_PP_``), and the table leaves it out.
 
 A lockup latch (sg13g2_dllrq_1) holds the bit where a chain passes from one clock root to another,
 which happens once on chain 0 and once on chain 7. Chain 7 ends on u_regs/host_side/request_data[12],
@@ -312,15 +321,15 @@ The test runs in scan_shift under these conditions.
   on scan_clk at 25 MHz, and it changes them only while scan_clk is stopped (Geode-RXBB specification,
   Clocks, resets and scan).
 
-The scan flush on the r15 final netlist, in simulation without delays, shifted every chain in its
-length (1,314 or 1,315 cycles) with 0 of 1,379 bits wrong in each chain. It raised scan_en 8 scan_clk
+The scan flush on the r20 final netlist, in simulation without delays, shifted every chain in its
+length (1,352 or 1,353 cycles) with 0 of 1,417 bits wrong in each chain. It raised scan_en 8 scan_clk
 cycles after the reset release with scan_clk running, which a simulation without delays allows, and
 changed scan_in and sampled scan_out at the falling edge of scan_clk. The constraints time the shift
 only, and neither capture nor reset recovery.
 
-On r15 the shift meets setup and hold at every corner, on sign-off's own extraction. The worst setup
-slack is 3.008 ns at the slow corner, and the worst hold slack is 0.072 ns at the slow corner and
-0.053 ns at the fast corner. The constraints hold the resets inactive in scan_shift, so recovery is
+On r20 the shift meets setup and hold at every corner, on sign-off's own extraction. The worst setup
+slack is 3.008 ns at the slow corner, and the worst hold slack is 0.033 ns at the slow corner and
+0.039 ns at the fast corner. The constraints hold the resets inactive in scan_shift, so recovery is
 not timed there.
 
 Views
@@ -365,7 +374,7 @@ timing is typical-only. What rests on an abstract follows.
   estimates near the SRAMs.
 - The fast views pair the SRAMs at -55 C with the cells at -40 C, as the kit characterises them.
 - The IR drop figure stops at the SRAMs' LEF supply pins.
-- The GDS view carries the kit's full SRAM layouts. LVS and the DRC deck on r15 took the SRAMs as
+- The GDS view carries the kit's full SRAM layouts. LVS and the DRC deck on r20 took the SRAMs as
   black boxes, so the layout is checked outside them only. The deck ran the kit's main rules, without
   its extra rules and density, and left no marker.
 - The netlist names the SRAMs as the kit's cells, to be simulated with the kit's Verilog models.
@@ -394,16 +403,16 @@ SRAM) and requires each to be reported.
 - Each SDC view for any file that it names. The views name none, and sg13g2_buf_4 is the only library
   cell that they name.
 
-The 18 views written from r15 by ``make views`` read back with no fault (16 of 16 checks).
+The 18 views written from r20 by ``make views`` read back with no fault (16 of 16 checks).
 
 ==========================  ======  ==========================================================================
-sessions                    result  figures and faults (r15 views)
+sessions                    result  figures and faults (r20 views)
 ==========================  ======  ==========================================================================
 Liberty with LEF, 9         PASS    187 LEF pins, 187 Liberty pins and 185 netlist ports match. Worst slacks
                                     in the table below
 netlist with SDC and SPEF,  PASS    0 unconstrained endpoints, 0 drivers with loads unannotated or annotated
 3                                   in part, 811 drivers without loads
-GDS, 1                      PASS    top cell geode_rxbb, 391 cells, extent equal to the LEF, SRAMs placed 5,
+GDS, 1                      PASS    top cell geode_rxbb, 392 cells, extent equal to the LEF, SRAMs placed 5,
                                     3, 1 and 1 times with the kit's geometry
 SDC files, 3                PASS    no file named
 ==========================  ======  ==========================================================================
@@ -418,15 +427,15 @@ a generated mac_clk found no path from its master (STA-1062). The SDC views are 
 models' settings, since r10's SDC views carried a source latency of zero on every clock, which for
 mac_clk hid that insertion from the MAC budgets.
 
-In the harness the r15 models give these worst slacks at the ports, under the SDC views' port delays
+In the harness the r20 models give these worst slacks at the ports, under the SDC views' port delays
 and so subject to the difference of Port budgets above.
 
 ===========  ==========================  ==========================  ==========================
 mode         slow (setup, hold ns)       typical                     fast
 ===========  ==========================  ==========================  ==========================
-func_hi      -0.016, -1.481              1.690, -1.081               2.682, -0.830
-func_lo      4.719, -1.495               6.431, -1.090               7.427, -0.836
-scan_shift   18.194, -1.701              19.839, -1.142              20.798, -0.821
+func_hi      -0.036, -1.514              1.699, -1.093               2.689, -0.833
+func_lo      4.699, -1.528               6.440, -1.102               7.434, -0.839
+scan_shift   18.174, -1.714              19.847, -1.151              20.805, -0.828
 ===========  ==========================  ==========================  ==========================
 
 The worst setup path in func_hi at the slow corner runs from clk_hi to scan_out[4], and the two worst

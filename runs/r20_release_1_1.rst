@@ -108,9 +108,39 @@ host_clk in func_hi      1.239     0.786     0.521
 Own checks and views
 --------------------
 
-The own checks ran in the same ``make signoff`` and had not all ended when this record was first
-written. ``make views`` wrote the 18 views from r20's database, and ``make views-readback`` was
-reading them back.
+Every own check and its self test passed in the same ``make signoff``, which ended with ``signoff: 0
+failed``.
+
+- check-clock-tree on the final database, one session for each mode and corner, with extracted
+  parasitics (below). Drawn again, the trunk gave 0.03 to 0.06 ns less skew than r19's.
+- check-clock-tree-placed on the ECO's database before routing, with placement parasitics: 0.364
+  ns of skew in func_hi and 0.517 ns in scan_shift at slow, 0.158 and 0.218 ns at fast.
+- check-rate-switch at both corners: every sample written (1,242 on each channel, a backlog of one
+  word at most), both frames as the model decodes them, and no phase at any of the 72 observed
+  pins shorter during a switch than that pin's steady phase. The shortest phase at a tap flop is
+  4.123 ns at slow and 4.140 ns at fast. check-rate-switch-rtl passed from a zero and a random start.
+- check-floorplan-final (351 of 351 items, chains of 1,352 and 1,353 flops, balanced and complete),
+  check-scan-flush (every chain shifts in its length, 0 of 1,417 bits wrong in each), check-four-state
+  and check-topmetal2.
+
+==================  ==========  ==========  ================================================
+mode, corner        skew        insertion   latest pin
+==================  ==========  ==========  ================================================
+func_hi slow        0.461 ns    2.804 ns    u_sched/window[70]
+func_hi fast        0.260 ns    1.415 ns    u_vit/metrics/metric[4][1]
+func_lo slow        0.461 ns    2.816 ns    u_sched/window[70]
+func_lo fast        0.260 ns    1.420 ns    u_vit/metrics/metric[4][1]
+scan_shift slow     0.483 ns    2.648 ns    u_sched/window[70]
+scan_shift fast     0.329 ns    1.349 ns    u_vit/metrics/metric[4][1]
+==================  ==========  ==========  ================================================
+
+``make views`` wrote the 18 views from r20's database, and ``make views-readback`` read them back
+with 16 of 16 checks passing. The Liberty views give -0.036 ns of setup at scan_out[4] and -1.514 ns
+of hold at scan_in[4] in func_hi at slow in the harness, under the SDC views' port delays, which
+count from the clock pin (integration notes, Port budgets).
+
+``make scan-table`` on r20's final database gives the chains of r19's record, since the insertion
+is the same.
 
 Pictures
 --------

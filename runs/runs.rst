@@ -46,8 +46,9 @@ r18   e4143b0      ECO, routed     -0.321     .         +0.034    0         0   
 r19   695929a      sign-off        +0.012     0         +0.031    0         92     1.655 mm2    whole run FAIL, 28 passed,
                                                                                                   frozen among them; spacing
                                                                                                   faults beside the trunk
-r20   92a003b      sign-off        +0.017     0         +0.033    0         0      1.655 mm2    SIGNOFF PASS, 30 passed;
-                                                                                                  the trunk drawn again
+r20   92a003b      sign-off        +0.017     0         +0.033    0         0      1.655 mm2    SIGNOFF PASS, 30 passed,
+                                                                                                  release 1.1; the trunk
+                                                                                                  drawn again
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
