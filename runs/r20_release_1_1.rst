@@ -55,7 +55,9 @@ beside it::
   macros, power (34.77 mW on the workload), gatesim, ir (0.130%, 1.56 mV), equiv, lvs, mutants, rtl
   and goals.
 
-runs/signoff.csv holds the recorded figures of this run.
+runs/signoff.csv holds the recorded figures of this run. ``signoff run --release -j 12`` on the
+same build, with the release bars applied and the record compared with runs/signoff.csv, then
+ended ``SIGNOFF PASS geode_rxbb: 31 passed; not applicable: rebuilt, levels, faults``.
 
 Worst paths
 -----------
