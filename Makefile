@@ -354,7 +354,21 @@ signoff: final
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: cases vectors datapath-traces datapath datapath-selftest bench ci-function ci signoff
+# DRC EXTRA RULES
+# The command leaves the deck's extra rules out of a design over 10,000 cells, so they run once on each
+# release's GDS from a copy of the configuration with them turned on. The copy also raises patience
+# from 3 to 8, since the extra rules take about an hour and a time-out would end them undecided.
+DRC_EXTRA_CONFIG := build/signoff/drc_extra.toml
+
+drc-extra: final
+	mkdir -p build/signoff
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 8/' \
+	  $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG)
+	grep -q '^patience = 8$$' $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) --only drc --out build/signoff/drc_extra
+
+.PHONY: cases vectors datapath-traces datapath datapath-selftest bench ci-function ci signoff drc-extra
 
 include flow/checks.mk
 
