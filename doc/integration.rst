@@ -375,8 +375,11 @@ timing is typical-only. What rests on an abstract follows.
 - The fast views pair the SRAMs at -55 C with the cells at -40 C, as the kit characterises them.
 - The IR drop figure stops at the SRAMs' LEF supply pins.
 - The GDS view carries the kit's full SRAM layouts. LVS and the DRC deck on r20 took the SRAMs as
-  black boxes, so the layout is checked outside them only. The deck ran the kit's main rules, without
-  its extra rules and density, and left no marker.
+  black boxes, so the layout is checked outside them only. The deck ran the kit's main rules and left
+  no marker. Its extra rules ran once on the same GDS (run r21) and left no marker either.
+- The block carries fill cells but no Activ or metal fill. Alone it is below the kit's minimum
+  densities (35% for Activ and Metal1 to Metal5, 25% for TopMetal1 and TopMetal2, and 25% of Metal1
+  to Metal5 in every 800 um window), so the chip's fill has to cover it (run r21).
 - The netlist names the SRAMs as the kit's cells, to be simulated with the kit's Verilog models.
 
 flow/views.tcl writes this in a comment at the head of each view, where the format has one (every view

@@ -49,6 +49,9 @@ r19   695929a      sign-off        +0.012     0         +0.031    0         92  
 r20   92a003b      sign-off        +0.017     0         +0.033    0         0      1.655 mm2    SIGNOFF PASS, 30 passed,
                                                                                                   release 1.1; the trunk
                                                                                                   drawn again
+r21   92a003b      sign-off        +0.017     0         +0.033    0         0      1.655 mm2    SIGNOFF PASS, 30 passed,
+                                                                                                  from an empty folder;
+                                                                                                  figures as r20's
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -71,3 +74,6 @@ empty on a new machine. Its WNS and hold are sign-off's, the hold at slow in sca
 column the deck's markers, and its std area sign-off's cell area. The stages before the closing
 repair ran at earlier commits in the same folder (runs/r19_release_run.rst). r20 is the same clone at
 92a003b, whose make redid the stages from the global route on, and its columns read as r19's.
+r21 is one ``make signoff`` at 92a003b in a fresh clone whose build folder started empty, and its
+columns read as r19's. The drc check with the deck's extra rules ran beside it on r20's GDS, which
+is equal to r21's in cells and shapes (runs/r21_from_empty.rst).
