@@ -196,6 +196,22 @@ views: $(VIEW_LIBS)
 	for corner in $(VIEW_CORNERS); do test -s $(VIEW_DIR)/geode_rxbb_$$corner.spef; done
 	for mode in $(VIEW_MODES); do test -s $(VIEW_DIR)/geode_rxbb_$$mode.sdc; done
 
+# FOOTPRINT
+# Release 1.2 keeps release 1.1's die, rows, pins and SRAM places, which sign-off compares under
+# [frozen] with flow/release_1_1_footprint.def. The file is written from 1.1's final database, so the
+# target runs in a build of commit 92a003b.
+FOOTPRINT_ODB ?= $(FLOW_BUILD)/results/ihp-sg13g2/geode_rxbb/lqi/6_final.odb
+FOOTPRINT_SOURCE ?= release 1.1's final database (commit 92a003b, run r21)
+
+footprint:
+	mkdir -p build/footprint
+	FOOTPRINT_ODB=$(FOOTPRINT_ODB) FOOTPRINT_DIR=build/footprint FOOTPRINT_DEF=flow/release_1_1_footprint.def \
+	  FOOTPRINT_SOURCE="$(FOOTPRINT_SOURCE)" openroad -threads 2 -exit -no_init -no_splash flow/footprint.tcl \
+	  > build/footprint/footprint.log 2>&1
+	grep -q "FLW-0971" build/footprint/footprint.log
+
+.PHONY: footprint
+
 # CHECKS ON THE PLACED DESIGN
 early: place
 	signoff run signoff/geode_rxbb.toml --early $(PLACED_ODB) --out $(FLOW_BUILD)/early -j $(NUM_CORES)
