@@ -391,3 +391,5 @@ include flow/checks.mk
 include flow/views_readback.mk
 
 include flow/sim_checks.mk
+
+include flow/power.mk
