@@ -68,6 +68,7 @@ module geode_lqi (
   logic [1:0]                  capture_tag;
   logic signed [27:0]          part;
   logic signed [TERM_BITS-1:0] part_truncated;
+  logic signed [TERM_BITS-1:0] part_term;
   logic signed [TERM_BITS-1:0] term;
   logic [1:0]                  term_tag;
 
@@ -75,28 +76,44 @@ module geode_lqi (
   assign first_pilot = pilot_now && (accumulate_count == 3'd0);
   assign part = (capture_tag != TAG_NONE) ? combined_imaginary : combined_real;
   assign part_truncated = TERM_BITS'((34'(part) <<< combined_exponent) >>> DROP);
+  assign part_term = part_truncated ^ {TERM_BITS{pilot_term_negative}};
 
   always_ff @(posedge pilot_clock) begin
     if (!pilot_now) capture_tag <= TAG_NONE;
     else if (accumulate_count == 3'd0) capture_tag <= TAG_FIRST;
     else if (accumulate_count == 3'd7) capture_tag <= TAG_LAST;
     else capture_tag <= TAG_MIDDLE;
-    term <= part_truncated ^ {TERM_BITS{pilot_term_negative}};
+    term <= part_term;
     term_tag <= capture_tag;
   end
 
   // DIFFERENCE
   // The parts arrive without a gap in the pilot pass, real and imaginary in turn, so the same part of
   // the previous pilot is two terms back.
-  logic signed [TERM_BITS-1:0] term_other_part;
-  logic signed [TERM_BITS-1:0] term_previous_pilot;
-  logic signed [TERM_BITS:0]   difference;
-  logic [1:0]                  difference_tag;
+  // d takes two cycles, so that no borrow chain spans its 27 bits. The low bits and their borrow are
+  // registered with the term, against term_other_part, which holds the same part of the previous pilot
+  // in that cycle. The high bits follow in the next cycle.
+  localparam int DIFFERENCE_LOW_BITS = 11;
+  localparam int DIFFERENCE_HIGH_BITS = TERM_BITS + 1 - DIFFERENCE_LOW_BITS;
+
+  logic signed [TERM_BITS-1:0]                   term_other_part;
+  logic signed [TERM_BITS-1:DIFFERENCE_LOW_BITS] term_previous_pilot;   // high bits only
+  logic [DIFFERENCE_LOW_BITS-1:0]                difference_low;
+  logic                                          difference_borrow;
+  logic signed [DIFFERENCE_HIGH_BITS-1:0]        difference_high;
+  logic signed [TERM_BITS:0]                     difference;
+  logic [1:0]                                    difference_tag;
+
+  assign difference_high = DIFFERENCE_HIGH_BITS'(term >>> DIFFERENCE_LOW_BITS) -
+                           DIFFERENCE_HIGH_BITS'(term_previous_pilot) -
+                           DIFFERENCE_HIGH_BITS'(difference_borrow);
 
   always_ff @(posedge pilot_clock) begin
+    {difference_borrow, difference_low} <= {1'b0, part_term[DIFFERENCE_LOW_BITS-1:0]} -
+                                           {1'b0, term_other_part[DIFFERENCE_LOW_BITS-1:0]};
     term_other_part <= term;
-    term_previous_pilot <= term_other_part;
-    difference <= (TERM_BITS+1)'(term) - (TERM_BITS+1)'(term_previous_pilot);
+    term_previous_pilot <= term_other_part[TERM_BITS-1:DIFFERENCE_LOW_BITS];
+    difference <= {difference_high, difference_low};
     difference_tag <= term_tag;
   end
 
@@ -120,16 +137,32 @@ module geode_lqi (
   end
 
   // NOISE SUM
-  // m = max + (min >> 2) + (min >> 3) goes into N in two cycles, max and min >> 2 first, while
-  // smaller still holds the pilot's minimum.
-  logic [TERM_BITS-1:0]  noise_addend;
-  logic [TERM_BITS-1:0]  noise_addend_quarter;
-  logic [NOISE_BITS-1:0] noise;
-  logic [NOISE_BITS-1:0] noise_sum;
+  // N + m goes into noise in two cycles, so that no carry chain spans N. The low bits of N with their
+  // carry, and the high part of m, are registered while larger still holds the pilot's maximum. The
+  // high bits of N take both in the next cycle.
+  localparam int NOISE_LOW_BITS = 12;
+  localparam int NOISE_HIGH_BITS = NOISE_BITS - NOISE_LOW_BITS;
+  localparam int MAGNITUDE_HIGH_BITS = TERM_BITS + 1 - NOISE_LOW_BITS;
 
-  assign noise_addend = (magnitude_tag != TAG_NONE) ? larger : (smaller >> 3);
-  assign noise_addend_quarter = (magnitude_tag != TAG_NONE) ? (smaller >> 2) : '0;
-  assign noise_sum = noise + NOISE_BITS'(noise_addend) + NOISE_BITS'(noise_addend_quarter);
+  logic [NOISE_LOW_BITS+1:0]      noise_low_sum;
+  logic [1:0]                     noise_carry;
+  logic [MAGNITUDE_HIGH_BITS-1:0] magnitude_high;   // m >> 12
+  logic [NOISE_HIGH_BITS-1:0]     noise_high_sum;
+  logic [NOISE_BITS-1:0]          noise;
+
+  assign noise_low_sum = (NOISE_LOW_BITS+2)'(noise[NOISE_LOW_BITS-1:0]) +
+                         (NOISE_LOW_BITS+2)'(larger[NOISE_LOW_BITS-1:0]) +
+                         (NOISE_LOW_BITS+2)'(smaller[NOISE_LOW_BITS+1:2]) +
+                         (NOISE_LOW_BITS+2)'(smaller[NOISE_LOW_BITS+2:3]);
+  assign noise_high_sum = noise[NOISE_BITS-1:NOISE_LOW_BITS] + NOISE_HIGH_BITS'(magnitude_high) +
+                          NOISE_HIGH_BITS'(noise_carry);
+
+  always_ff @(posedge pilot_clock) begin
+    noise_carry <= noise_low_sum[NOISE_LOW_BITS+1:NOISE_LOW_BITS];
+    magnitude_high <= MAGNITUDE_HIGH_BITS'(larger >> NOISE_LOW_BITS) +
+                      MAGNITUDE_HIGH_BITS'(smaller >> (NOISE_LOW_BITS + 2)) +
+                      MAGNITUDE_HIGH_BITS'(smaller >> (NOISE_LOW_BITS + 3));
+  end
 
   // SYMBOL STEP
   // N is summed in noise and then normalized there, one shift a cycle, and P follows in the same
@@ -151,8 +184,10 @@ module geode_lqi (
   always_ff @(posedge pilot_clock) begin
     if (magnitude_tag == TAG_FIRST) begin
       noise <= '0;
-    end else if (((magnitude_tag != TAG_NONE) || (noise_tag != TAG_NONE)) && (noise_tag != TAG_FIRST)) begin
-      noise <= noise_sum;
+    end else if (magnitude_tag != TAG_NONE) begin
+      noise[NOISE_LOW_BITS-1:0] <= noise_low_sum[NOISE_LOW_BITS-1:0];
+    end else if ((noise_tag != TAG_NONE) && (noise_tag != TAG_FIRST)) begin
+      noise[NOISE_BITS-1:NOISE_LOW_BITS] <= noise_high_sum;
     end else if ((step == STEP_NOISE) && normal) begin
       noise <= {power, (NOISE_BITS-26)'(0)};
     end else if (((step == STEP_NOISE) || (step == STEP_POWER)) && !normal) begin
@@ -240,7 +275,8 @@ module geode_lqi (
   assign link_quality_read = read_hit ? link_quality[request_address[1:0]] : 8'd0;
 
   // ASSERTIONS
-  // noise_complete and step_started serve the assertions only, and synthesis removes them.
+  // noise_complete and step_started serve the assertions only, and synthesis removes them, with bit 1 of
+  // noise_tag, which only noise_complete reads.
   // step_started is on the free clock, so that a reset from time zero clears it. A step that a reset
   // stopped is then not started, since it waits for the next job's first pilot.
   logic noise_complete;

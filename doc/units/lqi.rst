@@ -107,15 +107,23 @@ Cycle 0 is comb_start, and the combiner's pilot i is in its stage 6 in cycle 8 +
 Schedule). The parts of a pilot stay there for two cycles, and the unit takes the real part in the
 first and the imaginary part in the second, through one truncation and one subtractor.
 
+The difference d and the sum N + m are each split over two cycles, so that no carry chain spans a
+whole word. The low part is registered with its borrow or carry, and the high part takes it in the
+next cycle. d is split at bit 11, and its low part is formed as the term is registered. N + m is
+split at bit 12, and m >> 12 is registered beside the low part of N while larger still holds the
+maximum. Neither split moves a step to a later cycle.
+
 ==============  ==================================================================================
 cycle           step
 ==============  ==================================================================================
-8 + 2i          real part of pilot i truncated, signed and registered
+8 + 2i          real part of pilot i truncated, signed and registered, with the low 11 bits of its
+                difference and their borrow
 9 + 2i          imaginary part likewise, real difference registered
 10 + 2i         imaginary difference registered, magnitude of the real one held
 11 + 2i         the two magnitudes compared, max and min registered
-12 + 2i         N cleared for i = 0, N += max + (min >> 2) for i >= 1
-13 + 2i         N += min >> 3 for i >= 1
+12 + 2i         N cleared for i = 0. For i >= 1, the low 12 bits of N + m registered with their
+                carry, and m >> 12 registered
+13 + 2i         for i >= 1, the high 18 bits of N take m >> 12 and the carry
 28              power_ready, N complete. Channel, s = 0 and s < 3 registered
 29 to 58        N shifted left one bit a cycle until its bit 29 is set, then lg(N) registered
 then            P loaded into the same register, its bit 25 at bit 29, and shifted until its
@@ -143,6 +151,7 @@ registers         clock                 why the gate is open whenever they load
 pilot terms,      pilot_clock           ``u_comb.datapath_gate`` is open from comb_start to
 differences,                            comb_done (cycle 242). A symbol's work runs from
 magnitudes, N,                          cycle 8 to cycle 85 of the job at the latest
+their carries,
 step, L, A
 LINK_QUALITY0..3  register_clock        ``u_regs.counter_gate`` is open in every cycle with
                                         event_frame_done high, one of its enable terms
