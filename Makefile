@@ -146,15 +146,16 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	touch $@
 
 # RELEASE
-# Release 1.1 is release 1.0's layout with the link quality ECO, so the final database, the GDS and
-# every check after them come from the ECO's flow variant. The full flow above stays for CI, which runs
-# it through global placement, and for the synthesized netlist that the ECO result is proved equal to.
+# Release 1.2 is a full implementation of the current RTL on release 1.1's footprint, so the final
+# database, the GDS and every check after them come from the full flow above. Release 1.1's ECO flow
+# stays in flow/eco, so that `make release-1.0` and the ECO stages still build 1.1 from its commit's
+# sources, but no target of 1.2 depends on it.
 include flow/eco/eco.mk
 
-RELEASE_RESULTS := $(ECO_RESULTS)
-RELEASE_VARIANT := $(ECO_VARIANT)
+RELEASE_RESULTS := $(FLOW_RESULTS)
+RELEASE_VARIANT := $(FLOW_VARIANT)
 
-final: $(STAMPS)/eco_final.done $(STAMPS)/synth.done
+final: $(STAMPS)/final.done
 gds: final
 
 # WIRE CALIBRATION
@@ -182,7 +183,7 @@ VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIE
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
-$(VIEW_DIR)/geode_rxbb_%.lib: $(STAMPS)/eco_final.done flow/views.tcl
+$(VIEW_DIR)/geode_rxbb_%.lib: $(STAMPS)/final.done flow/views.tcl
 	mkdir -p $(VIEW_DIR)
 	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) NUM_CORES=2 CORNERS=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) VIEW_DIR=$(abspath $(VIEW_DIR)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* > $(VIEW_DIR)/$*.log 2>&1
@@ -263,11 +264,12 @@ final-image: final
 	  IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_routed.png $(PYTHON_EXE) flow/save_image.py
 
-# The ECO picture shows cell outlines alone, with the cells that the ECO added or resized marked.
-eco-image: final
-	IMAGE_ODB=$(RELEASE_RESULTS)/6_final.odb ECO_START_ODB=$(abspath $(BASE_ODB)) IMAGE_MARKS=$(FLOW_BUILD)/eco_cells.txt \
+# The ECO picture of release 1.1 shows cell outlines alone, with the cells that its ECO added or
+# resized marked. It is drawn from the ECO's final database, not from the current release.
+eco-image: $(STAMPS)/eco_final.done
+	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb ECO_START_ODB=$(abspath $(BASE_ODB)) IMAGE_MARKS=$(FLOW_BUILD)/eco_cells.txt \
 	  openroad -threads 1 -exit -no_splash -no_init flow/eco/eco_cells.tcl
-	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(RELEASE_RESULTS)/6_final.def IMAGE_MARKS=$(FLOW_BUILD)/eco_cells.txt \
+	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_MARKS=$(FLOW_BUILD)/eco_cells.txt \
 	  IMAGE_SHOWN=prBoundary IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_eco.png \
 	  $(PYTHON_EXE) flow/save_image.py
@@ -393,3 +395,5 @@ include flow/views_readback.mk
 include flow/sim_checks.mk
 
 include flow/power.mk
+
+include tests/power/listen.mk

@@ -560,10 +560,12 @@ The flow builds the core tree in the clock tree stage, from the leaves up.
   straddles an SRAM. A cell with fewer than 40 sinks joins the smallest neighbour that shares an edge
   with it. An SRAM counts where its clock pin is, on its bottom edge.
 - Leaves. Each clock gate gets a clone at the tap for every 64 of its registers in a cluster, and the
-  free-running registers of a cluster hang on buf_16 leaves of up to 64 sinks. Each SRAM clock pin is a
-  leaf of its own. Every gate drives one buf_16, and the tree builder puts two levels of fanout 8 below
-  that buffer. Once the builder has placed its buffers, each gate moves beside its leaf buffer.
-- Taps. The tap of a cluster stands at the centre of its sinks and drives its leaves through buf_16
+  free-running registers of a cluster hang on buf_8 leaves of up to 64 sinks. Each SRAM clock pin is a
+  leaf of its own. Every gate drives one buf_8 beside it at the tap, and the tree builder puts two
+  levels of fanout 8 below that buffer, from buf_4 and buf_8 only. Once the builder has placed its
+  buffers, each leaf buffer moves back beside its gate, so that the wire from the tap to the registers
+  is driven behind the gate.
+- Taps. The tap of a cluster stands at the centre of its sinks and drives its leaves through buf_8
   tap buffers of eight loads each, so that no clock net exceeds the kit's fanout of 8.
 - Distribution. Three levels of buf_16 reach the taps. At each level the taps are split four ways by
   halving along the wider side of their spread twice, each node stands at the centre of its children,
@@ -571,8 +573,10 @@ The flow builds the core tree in the clock tree stage, from the leaves up.
 - Trunk. Both muxes sit beside the clock pins, and buf_16 repeaters about 1 mm apart carry the clock
   from the test mux to the top node.
 
-The leaves are then measured at the slow corner and padded with buf_2 stages in front of their gate
-or buffer, up to a fixed target of 2.6 ns on the flow's placement estimate (GEODE_CLOCK_TARGET). A
+The leaves are then measured at the slow corner and padded with buf_2 stages, up to a fixed target of
+2.6 ns on the flow's placement estimate (GEODE_CLOCK_TARGET). On a gated leaf the pads stand behind
+the gate, in front of its leaf buffer, so that they toggle only while the gate is open. On a free
+leaf they stand in front of its buffer. A
 leaf later than the target keeps its arrival. The test legs of the afe and host muxes take their
 clock from the first trunk node and are padded to the same target, so that those registers shift with
 the core in scan_shift. The rate select register is clocked from a leaf like every core register,
@@ -581,7 +585,12 @@ mac_clk leaves through a buffer at its pin, fed from the nearest tap. The trunk 
 carry a rule of double width and spacing on Metal4 and Metal5.
 
 After detailed routing, the closing repair in the router's session gives the registers of a leaf net
-that see more than 120 ps of clock slew at the slow corner a buf_16 at their centre.
+that see more than 120 ps of clock slew at the slow corner a buf_8 at their centre.
+
+Release 1.1's tree had buf_16 at every level below the distribution. The builder chose buf_16 for
+every buffer it placed, so each free leaf of about 40 registers took up to 13 of them, and the gates
+moved to their leaf buffers, so that the ungated tap buffers drove 34 mm of wire. Release 1.2 sizes
+these stages to their loads (Power budget, below).
 
 Clock budget
 ------------
@@ -596,15 +605,46 @@ segment                                    budget    what it holds
 rate and test muxes                        0.30 ns   four nand2_2 stages beside the clock pins
 trunk                                      0.30 ns   two buf_16 repeaters to the top node
 distribution                               0.75 ns   three buf_16 levels
-tap buffer                                 0.15 ns   one buf_16 at the tap
-gate and leaf buffer                       0.40 ns   slgcp_1 beside one buf_16
-below the leaf buffer                      0.45 ns   two levels of the tree builder
+tap buffer                                 0.15 ns   one buf_8 at the tap
+gate and leaf buffer                       0.40 ns   slgcp_1 beside one buf_8
+below the leaf buffer                      0.45 ns   two levels of the tree builder, buf_4 and buf_8
 pads                                       0.35 ns   buf_2 stages up to the target, on early leaves only
 total                                      2.70 ns   against the 3.0 ns limit
 =========================================  ========  ===================================================
 
 A leaf with no gate or with few sinks arrives early, and its pads bring it up to the target. The
 spread left after padding is the skew, which the budget holds under 0.3 ns against the 0.6 ns limit.
+
+Power budget
+------------
+
+The specification's goal is 27.8 mW or less on the bench's workload (four channels at 120 MHz,
+typical corner, the final netlist's activity), a fifth below release 1.1's 34.77 mW. The budget below
+is written from the power table of 1.1 (``make power-report`` on r21's final database) and holds each
+part of the tree and each register group to a share of the goal. It ranks the changes of release 1.2
+by what they can save, and an attempt is judged against it after the clock tree stage.
+
+=========================================  =======  ========  ==============================================
+part                                       1.1 mW   budget    how the budget is met
+=========================================  =======  ========  ==============================================
+free-running leaves                        11.33    3.00      buf_8 leaves, the builder on buf_4 and buf_8
+gated leaves below the gates               3.71     2.40      the same sizes behind every gate
+tap buffers                                2.50     1.30      buf_8, driving the gates beside them only
+pads                                       0.86     0.45      behind the gates on gated leaves
+gates                                      0.85     0.85      one clone for every 64 registers, as in 1.1
+distribution and trunk                     1.51     1.51      unchanged buf_16 with the double-width rule
+muxes, test legs, mac_clk, side domains    0.33     0.33      unchanged
+free-running registers                     7.27     7.27      unchanged in the first attempt
+gated registers and the rest               3.60     3.60      unchanged
+combinational                              1.78     1.80      the LQI pipeline stage adds little
+SRAMs                                      1.04     1.04      unchanged
+total                                      34.77    23.55     against the goal of 27.8
+=========================================  =======  ========  ==============================================
+
+The free-running registers are the next lever. Their 1,511 flops draw 7.27 mW, about 4.8 uW each,
+against 0.39 uW for a gated flop, and nearly all of them change Q in under 1% of the cycles. Gates for
+the groups that hold most of the time come second, and gating higher in the tree (fewer clones) third,
+since the gates' own clock pins draw only 0.85 mW.
 
 Verification
 ------------

@@ -48,21 +48,22 @@ check-clock-tree:
 	$(call clock_tree_report,$(CLOCK_TREE_DIR),$(FLOW_BUILD)/check_clock_tree.txt)
 	grep -q "^CLOCK TREE CHECK PASS" $(FLOW_BUILD)/check_clock_tree.txt
 
-# The same check on the ECO's database as the insertion leaves it, before any new net is routed, so
-# with placement parasitics.
+# The same check on the database of the clock tree stage, before routing, so with placement
+# parasitics.
 CLOCK_TREE_PLACED := $(CHECKS_BUILD)/clock_tree_placed
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 
 check-clock-tree-placed:
 	$(MAKE) --no-print-directory -j 3 clock-tree-sessions CLOCK_TREE_DIR=$(CLOCK_TREE_PLACED) \
-	  CLOCK_TREE_ODB=$(INSERT_ODB) CLOCK_TREE_PARASITICS=placement
+	  CLOCK_TREE_ODB=$(CTS_ODB) CLOCK_TREE_PARASITICS=placement
 	$(call clock_tree_report,$(CLOCK_TREE_PLACED),$(FLOW_BUILD)/check_clock_tree_placed.txt)
 	grep -q "^CLOCK TREE CHECK PASS" $(FLOW_BUILD)/check_clock_tree_placed.txt
 
 # The selftest delays one SRAM's clock by a chain of eight delay cells, well over the skew limit at
-# either corner, on a copy of the ECO's database before routing. Placement parasitics serve here,
-# since the new nets are not routed.
+# either corner, on a copy of the clock tree stage's database. Placement parasitics serve here, since
+# that database has no routes.
 CLOCK_TREE_SELFTEST := $(CHECKS_BUILD)/clock_tree_selftest
-CLOCK_TREE_SELFTEST_ODB ?= $(INSERT_ODB)
+CLOCK_TREE_SELFTEST_ODB ?= $(CTS_ODB)
 
 check-clock-tree-selftest:
 	mkdir -p $(CLOCK_TREE_SELFTEST)

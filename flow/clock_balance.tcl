@@ -96,11 +96,20 @@ proc leaf_arrival {net domain} {
 }
 
 # PADDING
-# A leaf that arrives early gets buf_2 stages in front of its gate or buffer, at that cell.
+# A leaf that arrives early gets buf_2 stages at its leaf cell: behind the gate on a gated leaf, so
+# that the pads toggle only while the gate is open, and in front of the buffer on a free leaf.
 set pad_count 0
 
 proc pad_leaf {term stages} {
   global pad_count
+  set inst [$term getInst]
+  if {[is_clock_gate $inst]} {
+    set loads [input_loads [output_net $inst]]
+    if {[llength $loads] != 1} {
+      utl::error FLW 937 "Clock gate [$inst getName] drives [llength $loads] loads, not its leaf alone."
+    }
+    set term [lindex $loads 0]
+  }
   set location [[$term getInst] getLocation]
   for {set stage 0} {$stage < $stages} {incr stage} {
     incr pad_count
@@ -161,7 +170,7 @@ proc spread {domain} {
 
 # LEAF FANOUT
 # The tree builder left up to 16 loads on the first buffer of some leaf nets, against the kit's
-# fanout of 8. Such loads are split by position into groups of at most eight, each behind a buf_16
+# fanout of 8. Such loads are split by position into groups of at most eight, each behind a buf_8
 # of its own, so that every load of the net keeps the same number of stages.
 set crowded {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -186,7 +195,7 @@ foreach inst $crowded {
     set members [lmap entry [lrange $order [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
       lindex $entry 0
     }]
-    set output [clock_buffer sg13g2_buf_16 "clkbuf_split_$split_count" [term_centroid $members] $net]
+    set output [clock_buffer sg13g2_buf_8 "clkbuf_split_$split_count" [term_centroid $members] $net]
     foreach term $members {
       move_load $term $output
     }
@@ -195,10 +204,11 @@ foreach inst $crowded {
 }
 utl::info FLW 936 "Split [llength $crowded] crowded tree buffers behind $split_count new buffers."
 
-# GATES BESIDE THEIR LEAF BUFFERS
+# LEAF BUFFERS BESIDE THEIR GATES
 # The tree builder moves a leaf net's buffer toward its registers, which left the single-strength
-# gate driving up to 330 um of wire. Each gate moves beside its buffer, and the tap buffer drives the
-# longer wire instead.
+# gate driving up to 330 um of wire. Each leaf buffer moves back beside its gate at the tap, so that
+# the longer wire is driven behind the gate, where it toggles only while the gate is open. In 1.1 the
+# gates moved to their buffers instead, and the ungated tap buffers drove 34 mm of wire to them (r21).
 foreach leaf $clock_leaves {
   lassign $leaf domain term net
   set gate [$term getInst]
@@ -206,7 +216,7 @@ foreach leaf $clock_leaves {
     continue
   }
   set buffer [[$net getFirstOutput] getInst]
-  $gate setLocation {*}[$buffer getLocation]
+  $buffer setLocation {*}[$gate getLocation]
 }
 detailed_placement
 

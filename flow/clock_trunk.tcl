@@ -304,8 +304,9 @@ utl::info FLW 921 "Core clock: [llength $core_gates] gates, [llength $core_free]
 
 # GATES AT THE TAPS
 # Each gate gets a clone for every 64 of its registers in a cluster. The clone stands at the tap and
-# drives one buf_16, and the tree builder puts two levels of fanout 8 below that buffer. A group of
-# more than 64 is halved across its wider side until each part fits.
+# drives one buf_8 beside it, and the tree builder puts two levels of fanout 8 below that buffer, so
+# that the wire from the tap to the registers is gated. A group of more than 64 is halved across its
+# wider side until each part fits.
 proc split_sinks {terms limit} {
   if {[llength $terms] <= $limit} {
     return [list $terms]
@@ -334,7 +335,7 @@ proc gate_leaf {gate name location terms} {
   foreach term $terms {
     move_load $term $leaf_net
   }
-  set buffer [new_cell sg13g2_buf_16 $name $location]
+  set buffer [new_cell sg13g2_buf_8 $name $location]
   [$buffer findITerm A] connect $gated
   [$buffer findITerm X] connect $leaf_net
   lappend clock_leaves [list core [$gate findITerm CLK] $leaf_net]
@@ -404,7 +405,7 @@ foreach cluster $clusters tap $taps {
     foreach term $terms {
       move_load $term $leaf_net
     }
-    set leaf [new_cell sg13g2_buf_16 $name $tap]
+    set leaf [new_cell sg13g2_buf_8 $name $tap]
     [$leaf findITerm X] connect $leaf_net
     lappend loads [$leaf findITerm A]
     lappend clock_leaves [list core [$leaf findITerm A] $leaf_net]
@@ -441,8 +442,9 @@ set index [nearest $mac_location $taps]
 lset tap_loads $index [concat [lindex $tap_loads $index] [list [$mac_buffer findITerm A]]]
 
 # TAP BUFFERS
-# Every tap drives its loads through buf_16 tap buffers of eight loads each, so that each path passes
-# the same stages and no clock net exceeds the fanout limit of 8.
+# Every tap drives its loads through buf_8 tap buffers of eight loads each, so that each path passes
+# the same stages and no clock net exceeds the fanout limit of 8. The gates stand at the tap, so a tap
+# buffer drives little wire and no buf_16 is needed there.
 set tree_nets {}
 set tap_inputs {}
 set cluster_index 0
@@ -450,7 +452,7 @@ foreach tap $taps loads $tap_loads {
   set tap_net [new_net "clock_tap_$cluster_index"]
   set index 0
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set net [clock_buffer sg13g2_buf_16 "clock_tap_${cluster_index}_$index" $tap $tap_net]
+    set net [clock_buffer sg13g2_buf_8 "clock_tap_${cluster_index}_$index" $tap $tap_net]
     foreach term [lrange $loads $first [expr {$first + 7}]] {
       move_load $term $net
     }
@@ -641,6 +643,8 @@ foreach leaf $clock_leaves {
 }
 utl::info FLW 922 "Tree: $trunk_steps trunk segments, $top_parts arms at the top, [llength $taps] taps, [llength $leaf_names] leaf nets."
 # The builder's wire repair is left off. It put two repeaters on one arm of the tree and none on the
-# others, which the leaves below that arm then paid for.
+# others, which the leaves below that arm then paid for. Left to choose, the builder put buf_16 at
+# every level, four times the energy of a buf_4 for loads of eight registers, so its buffers are
+# named, and its spacing is its own.
 set ::env(CTS_ARGS) [list -clk_nets [join $leaf_names " "] -sink_clustering_enable -sink_clustering_size 8 \
-  -distance_between_buffers 100]
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8]

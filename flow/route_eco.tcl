@@ -113,7 +113,7 @@ proc legalize_changes { masters } {
 # round had made (0.98 ns at u_vit/pm_ram/memory/A_DIN[59] against 0.595 ns), so up to three run.
 set leaf_index 0
 set dbu [$block getDbUnitsPerMicron]
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_16]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach round {1 2 3} {
   if {$misses == 0} {
     break

@@ -4,23 +4,21 @@ design = "design.json"
 # The flat design has 100,000 instances, so every tool gets three times its usual time-out.
 patience = 3
 
-# The layout is release 1.0's with the link quality ECO, in a flow variant of its own. Its netlist is
-# proved equal to a synthesis of the whole current RTL by the full flow, variant base.
+# The layout is a full implementation of the current RTL by the flow's base variant.
 [vars]
-variant = "lqi"
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/geode_rxbb/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/geode_rxbb/$variant/6_final.gds"
 
-# RELEASE 1.0
-# The ECO starts from release 1.0's final database, rebuilt by make from that commit's own sources.
-# Fill leaves the core before the ECO's routing and is placed again after its closing repair, so that
-# new and resized cells find sites. The check sets fill aside by itself, so fill needs no exception:
-# with FILLER_* listed, it failed on an exception that matched no change.
+# RELEASE 1.1 FOOTPRINT
+# Release 1.2 keeps release 1.1's die, rows, pins and pin order, and its SRAMs where they stand. The
+# start is the footprint that flow/footprint.tcl wrote from 1.1's final database, which holds the ten
+# SRAMs as its only cells, so placement holds the SRAM places and nothing else.
 [frozen]
-start = "build/release_1_0/source/build/flow/results/ihp-sg13g2/geode_rxbb/base/6_final.odb"
+start = "flow/release_1_1_footprint.def"
 keep = ["placement", "pins", "pin_order", "outline"]
 
 # DECKS
