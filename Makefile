@@ -396,4 +396,6 @@ include flow/sim_checks.mk
 
 include flow/power.mk
 
+include flow/power/power.mk
+
 include tests/power/listen.mk
