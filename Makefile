@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/floorplan_core.tcl flow/make_tracks.
   flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/grid_check.tcl \
   flow/supply_check.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_check.tcl \
-  flow/supply_check.tcl flow/layer_rc.tcl
+  flow/supply_check.tcl flow/layer_rc.tcl flow/release_1_1_pins.tcl
 
 # The settings of a stage are the sections of flow/config.mk that it reads.
 COMMON_SECTIONS := DESIGN|SRAM MACROS|CORNERS
@@ -207,6 +207,7 @@ FOOTPRINT_SOURCE ?= release 1.1's final database (commit 92a003b, run r21)
 footprint:
 	mkdir -p build/footprint
 	FOOTPRINT_ODB=$(FOOTPRINT_ODB) FOOTPRINT_DIR=build/footprint FOOTPRINT_DEF=flow/release_1_1_footprint.def \
+	  FOOTPRINT_PINS=flow/release_1_1_pins.tcl \
 	  FOOTPRINT_SOURCE="$(FOOTPRINT_SOURCE)" openroad -threads 2 -exit -no_init -no_splash flow/footprint.tcl \
 	  > build/footprint/footprint.log 2>&1
 	grep -q "FLW-0971" build/footprint/footprint.log

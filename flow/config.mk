@@ -77,6 +77,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # rounds) at a cost of five minutes, so it is off. Congestion is judged by global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Release 1.2 keeps release 1.1's pins. The IO placer runs as before, and every signal pin is placed
+# again from the footprint before global placement, which writes the pins into its database. With
+# the pins placed ahead of the IO placer, the placer crashed in its matching.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/release_1_1_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_check.tcl
 export GEODE_SCAN_CHAINS = 8
 

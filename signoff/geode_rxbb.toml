@@ -117,8 +117,8 @@ reason = "The synchronized core reset also holds the host side acknowledge synch
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_afe_fifo.write_gray", "u_afe_fifo.read_gray", "u_afe_fifo.overflow_gray",
-        "u_afe_fifo.read_binary[3]", "u_afe_fifo.overflow_binary[16]"]
-reason = "Gray-coded FIFO pointers and drop count, each bit through a two-flop synchronizer. The top bit of a Gray code equals the top bit of its binary count, so synthesis keeps one flop for both, and the synthesized netlist names it read_binary[3] and overflow_binary[16]."
+        "u_afe_fifo.read_binary[3]", "u_afe_fifo.write_binary[3]"]
+reason = "Gray-coded FIFO pointers and drop count, each bit through a two-flop synchronizer. The top bit of a Gray code equals the top bit of its binary count, so synthesis keeps one flop for both, and the full synthesis of release 1.2 names the pointers' flops read_binary[3] and write_binary[3]."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -134,8 +134,8 @@ reason = "FIFO words, read through a clock gate that opens only on a pop, which 
 # REGISTER PORT CROSSING
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.host_side.request", "u_regs.acknowledge"]
-reason = "Four-phase request and acknowledge of the register port, each through a two-flop synchronizer."
+from = ["u_regs.host_side.request", "u_regs.lqi_acknowledge"]
+reason = "Four-phase request and acknowledge of the register port, each through a two-flop synchronizer. The acknowledge flop drives the link quality unit's port of the same net, and the full synthesis names it lqi_acknowledge."
 
 [[crossing]]
 scheme = "synchroniser"
