@@ -124,3 +124,37 @@ DR-20  high      A noise term taken as R minus an approximate      The noise ter
                  and not at others, and orders frames by CFO       power.
                  rather than SNR.
 =====  ========  ================================================  ===============================================  ===================================================
+
+Release 1.2
+-----------
+
+Release 1.2 brings the workload's power down by a fifth on release 1.1's footprint. Its plan had one
+read of the requirements, the whole plan, the specification's clock sections, the tree as built and the
+released figures, which worked the power recovery through the gates, the tree and the budget from the
+kit's Liberty. It showed three faults, and its goal of 26.0 mW in the first draft became 27.8 mW. No
+requirement was eased. The power baseline of 1.1 (r22) and the whole sign-off run of release 1.2
+(r23) cover the rows.
+
+=====  ========  ================================================  ===============================================  ===================================================
+id     severity  failing case                                      fix                                              covered by
+=====  ========  ================================================  ===============================================  ===================================================
+DR-21  high      One gate per unit and cluster merges gates with   One gate per RTL clock gate and cluster, ahead   signoff's equiv on the final netlist, every gate
+                 different enables. The decoder's decision stack   of that gate's own sinks, and gates with         proved as an enable, the locked bench and ``make
+                 holds only through its own gate, so under a       different enables stay apart. A unit gate above  datapath`` on all 25 cases, and check-clock-tree-
+                 merged gate it pops in every job cycle and every  them would take the OR of their enables, and     placed and check-clock-tree in every mode at slow
+                 frame decodes wrong. Two gates in series cost     the clock budget would name the stage removed    and fast (r23). Release 1.2 keeps 1.1's gates and
+                 about 0.25 ns at slow against the 0.184 ns left   to pay for it.                                   clones and adds no unit gate, so no gate merges
+                 under the 3.0 ns insertion limit in 1.1.                                                           enables
+DR-22  high      At about 0.02 pJ per clocked cycle on a scan      After the first measurement, a budget by tree    the power table of 1.1 and its budget in the
+                 flop's clock pin, 10.8 mW of sequential power     segment and register group that sums to the      specification (Power budget) before any change
+                 means that most registers are already gated, so   goal ranks the attempts, buffer sizing below     (r22), and the table of the attempt after the clock
+                 moving gates above the clones saves little and    the gates first.                                 tree stage and on the final netlist (r23)
+                 the draft's 8.8 mW cut had no source.
+DR-23  medium    The workload decodes four frames at 120 MHz, but  Listening with no frame is measured as the       the project's own power figures of the two
+                 a collector listens for most of its life, and a   project's own figure, four channels at 120 MHz   listening runs on 1.1 (r22) and on 1.2 (r23),
+                 quiet mesh runs two channels at 60 MHz. Narrowed  and two in a steady 60 MHz run, and each         beside the sign-off figure
+                 job enables can meet the workload goal and leave  attempt is judged on both and on the workload.
+                 listening power where it was. The bench's
+                 rate_lo run switches inside a frame and gives no
+                 steady 60 MHz figure.
+=====  ========  ================================================  ===============================================  ===================================================

@@ -52,6 +52,12 @@ r20   92a003b      sign-off        +0.017     0         +0.033    0         0   
 r21   92a003b      sign-off        +0.017     0         +0.033    0         0      1.655 mm2    SIGNOFF PASS, 30 passed,
                                                                                                   from an empty folder;
                                                                                                   figures as r20's
+r22   92a003b      power           .          .         .         .         .      .            power check alone on r21's
+                                                                                                  database, 34.766 mW; the
+                                                                                                  1.1 power baseline
+r23   768d3d5      sign-off        -0.731     -1.128    -0.330    0         0      1.580 mm2    SIGNOFF FAIL, 25 passed;
+                                                                                                  full flow of 1.2 attempt
+                                                                                                  1, 26.897 mW
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -77,3 +83,9 @@ repair ran at earlier commits in the same folder (runs/r19_release_run.rst). r20
 r21 is one ``make signoff`` at 92a003b in a fresh clone whose build folder started empty, and its
 columns read as r19's. The drc check with the deck's extra rules ran beside it on r20's GDS, which
 is equal to r21's in cells and shapes (runs/r21_from_empty.rst).
+
+r22 ran sign-off's power check alone on r21's final database and the project's power table and own
+power flow on it (runs/r22_power_baseline.rst). r23 is one ``make signoff`` of release 1.2's first
+attempt at 768d3d5 in a fresh clone whose build folder started empty. Its WNS and TNS are func_hi's at
+the slow corner, its hold scan_shift's at the slow corner, and its std area sign-off's cell area
+(runs/r23_attempt_one.rst).
