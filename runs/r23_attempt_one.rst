@@ -114,6 +114,39 @@ scan_shift                +2.973 / -0.330     +3.242 / -0.226     +3.387 / -0.16
   and three buf_8 levels, about 2.9 ns at the slow corner against a core mean near 2.14 ns, and the
   flow's hold repair in scan_shift did not reach these input paths.
 
+Own checks
+----------
+
+The project's own checks ran beside the command in the same ``make signoff``, which ended ``signoff:
+4 failed``, the command's verdict among them.
+
+===============================  ======  =========================================================
+check                            result  what it read
+===============================  ======  =========================================================
+check-rate-switch                pass    both corners, samples and frames as the model decodes
+check-rate-switch-selftest       fail    the planted fault no longer gives its expected short
+                                         high phase at u_rate_mux/merge on this layout
+check-rate-switch-rtl            pass
+check-rate-switch-rtl-selftest   pass
+check-clock-tree                 fail    scan_shift at slow: 0.792 ns of skew, latest at
+                                         u_afe_fifo/g_word[3].word[65] through the afe gate, 0.847
+                                         ns of pads and 0.481 ns below them; the other five
+                                         sessions pass, func_hi at slow 0.584 / 2.793 ns
+check-clock-tree-selftest        pass
+check-clock-tree-placed          fail    scan_shift at slow: 0.868 ns of skew at the same
+                                         registers; the other five sessions pass
+check-topmetal2, its self test   pass
+check-floorplan-final            pass
+check-scan-flush, its self test  pass
+check-four-state, its self test  pass
+===============================  ======  =========================================================
+
+The placed tree check of attempt 1 passed on the clock tree database of its first trial (0.481 ns in
+scan_shift at slow), which had 1.1's RTL. The release clone's own clock tree database, with the link
+quality unit's pipeline stage, was not checked before its routing started, and there the afe leaves
+came out 0.868 ns apart from the core in scan_shift. The same skew is the cause of the scan_shift hold
+misses below.
+
 Failures and their state
 ------------------------
 
@@ -132,3 +165,16 @@ clocks         clock-pin slew 172 ps against 150 ps at the typical corner on   o
 electrical     u_ring_ctrl/ring1/memory/A_DOUT[34] drives 64.92 fF against     open
                64 fF at the slow corner
 =============  ==============================================================  ====================
+
+Layout
+------
+
+runs/r23_routed.png is r23's routed layout, drawn by flow/save_image.py from its final DEF with the
+layers that ``make final-image`` shows. The outline and the SRAMs are 1.1's. The afe pins on the west
+edge and the register port on the south edge stand where the IO placer put them in this run.
+
+The run left two untracked files with garbled names in the clone's root, from a congestion report of
+the closing repair's incremental global route, as release 1.0 listed. Neither name holds a path
+separator, so the run went on. runs/signoff.csv stays release 1.1's, since r23 is not a release.
+``.ci/run`` passed from a clean clone of 6b8ad8c with an empty HOME and an empty build folder (``ci: 5
+passed, 0 failed``, 901 s).
