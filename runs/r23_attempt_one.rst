@@ -18,8 +18,10 @@ What ran
     SIGNOFF FAIL geode_rxbb (not signed off): 25 passed; failed: crossings, frozen, slack, clocks,
     electrical; not applicable: rebuilt, levels, faults, record
 
-- The drc check with the deck's extra rules, by the recipe of ``make drc-extra`` on r23's GDS, beside
-  the sign-off run.
+- The drc check with the deck's extra rules, by the recipe of ``make drc-extra`` (its copy of the
+  configuration, run by hand beside the sign-off run so that make did not walk the stages twice) on
+  r23's GDS. It passed 3 of 3 items, ran 862 KLayout rules and found no marker, in 4,011 s. The SRAMs
+  are the kit's black boxes, and density was not part of it.
 - The project's own power flow on r23's clock tree database (placement parasitics) and on its final
   database (extracted parasitics), for the workload and both listening runs.
 
