@@ -32,11 +32,14 @@ proc launch_arrival {term} {
   return {}
 }
 
+# Pads behind a side domain's gate stand on the leaf's own net, so the walk passes through them too.
+# It stopped at the first pad in r23, which read the afe leaves at their pads and padded them 48
+# stages deep, 0.7 ns after the core in scan_shift.
 proc leaf_sinks {net} {
   set sinks {}
   foreach term [input_loads $net] {
     set inst [$term getInst]
-    if {[is_buffer $inst] && [string match "clkbuf*" [$inst getName]]} {
+    if {[is_buffer $inst] && ([string match "clkbuf*" [$inst getName]] || [string match "clock_pad_*" [$inst getName]])} {
       lappend sinks {*}[leaf_sinks [output_net $inst]]
     } elseif {![string match "clkload*" [$inst getName]]} {
       lappend sinks $term
@@ -243,38 +246,54 @@ foreach domain {core afe host} {
 
 # TEST LEGS
 # In scan_shift the afe and host registers follow the core clock through the test leg of their
-# mux. The leg's pin arrival is taken relative to a core register whose launch arrival is known,
-# and the side registers' delay behind their mux from the functional input of the same mux.
-estimate_parasitics -placement
-spread core
-set offset $core_pin_offset
-# The side registers are taken at their latest pin, not at the mean of a leaf. The mean of four sinks
-# put the host side 0.2 ns late in scan_shift, since its gated leaf spreads more than the core's.
-proc domain_latest {domain} {
+# mux. The legs are balanced in the flow's own view of scan_shift, where the core and both sides run
+# on scan_clk, so that every arrival comes from one clock and needs no offset. Each side's registers
+# are padded until the middle of their spread meets the middle of the core's. In r23 the legs were
+# balanced from func_hi figures, which put the afe side 0.25 ns early and the host side 0.13 ns late in
+# scan_shift at the slow corner.
+proc shift_spread {domain} {
   global clock_leaves
-  set latest 0.0
+  set times {}
   foreach leaf $clock_leaves {
     lassign $leaf leaf_domain term net
     if {$leaf_domain ne $domain} {
       continue
     }
-    foreach sink [leaf_sinks $net] {
-      set latest [expr {max($latest, [pin_arrival $sink])}]
+    set sinks [leaf_sinks $net]
+    set step [expr {$domain eq "core" ? max(1, [llength $sinks] / 4) : 1}]
+    for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+      set time [pin_arrival [lindex $sinks $index]]
+      if {$time ne ""} {
+        lappend times $time
+      }
     }
   }
-  return $latest
+  if {[llength $times] == 0} {
+    utl::error FLW 938 "No timed $domain sink in the scan_shift view."
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+proc shift_middle {domain} {
+  lassign [shift_spread $domain] earliest latest
+  utl::info FLW 939 "Shift view, $domain: [format {%.3f to %.3f ns} $earliest $latest]."
+  return [expr {($earliest + $latest) / 2}]
+}
+
+read_sdc $::env(GEODE_CONSTRAINTS)/flow_shift.sdc
+estimate_parasitics -placement
+set core_middle [shift_middle core]
 foreach {domain mux} [list afe {u_afe_clock_mux\/mux} host {u_host_clock_mux\/mux}] {
-  set side_latest [domain_latest $domain]
-  set leg [[cell_named $mux] findITerm A1]
-  set functional [[cell_named $mux] findITerm A0]
-  set leg_arrival [expr {[pin_arrival $leg] - $offset}]
-  set shift_arrival [expr {$leg_arrival + $side_latest - [pin_arrival $functional]}]
-  set count [expr {int(floor(($core_target - $shift_arrival) / 0.12 + 0.3))}]
-  utl::info FLW 934 "Test leg $domain: leg at $leg_arrival ns, registers at $shift_arrival ns in shift, $count pad stages."
+  set side_middle [shift_middle $domain]
+  set count [expr {int(floor(($core_middle - $side_middle) / 0.10 + 0.5))}]
+  utl::info FLW 934 "Test leg $domain: registers [format %.3f [expr {$side_middle - $core_middle}]] ns from the core in shift, $count pad stages."
   if {$count > 0} {
-    pad_leaf $leg $count
+    pad_leaf [[cell_named $mux] findITerm A1] $count
   }
 }
 detailed_placement
+estimate_parasitics -placement
+foreach domain {core afe host} {
+  shift_middle $domain
+}
+read_sdc $::env(GEODE_CONSTRAINTS)/flow_func.sdc

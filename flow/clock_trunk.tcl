@@ -176,6 +176,18 @@ if {$select_driver eq "NULL" || [[$select_driver getInst] findITerm CLK] eq "NUL
 [$select_driver getInst] setLocation {*}$mux_location
 [$select_driver getInst] setPlacementStatus PLACED
 
+# The select still reaches the first synchronizer of the clk_hi leg through the whole core tree, half
+# a period after the edge that launched it, and r23 missed that by 0.73 ns at the slow corner after
+# routing. That synchronizer takes its falling edge through twelve buf_2 stages, about 1.2 ns at the
+# slow corner, which its full period to the second stage absorbs. The second stage, which drives the
+# leg's gate, keeps the bare edge.
+set capture_pin [[cell_named {u_rate_mux\/leg0_sync0}] findITerm CLK]
+set capture_net [$capture_pin getNet]
+for {set stage 0} {$stage < 12} {incr stage} {
+  set capture_net [clock_buffer sg13g2_buf_2 "clock_select_capture_$stage" $mux_location $capture_net]
+}
+move_load $capture_pin $capture_net
+
 # SINK GROUPS
 # Each clock gate with its registers is one group; registers, latches and SRAMs on the root net are
 # the free sinks.

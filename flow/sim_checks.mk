@@ -59,10 +59,12 @@ check-rate-switch:
 	done
 
 # The clk_hi leg of the rate mux closes straight from its request, without its synchronizer, and cuts
-# a pulse at the first switch. The run stops after that switch.
+# a pulse at the first switch. The run stops after that switch. It runs at the fast corner, where the
+# request reaches the leg early in clk_hi's high phase. At the slow corner of r23 it came after the
+# falling edge, where closing the leg cuts nothing, so the planted fault did not show.
 check-rate-switch-selftest:
 	mkdir -p $(GATE_BUILD)
-	if FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) tests/gate/rate_switch.py --odb $(RATE_SWITCH_ODB) --corner slow \
+	if FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) tests/gate/rate_switch.py --odb $(RATE_SWITCH_ODB) --corner fast \
 	  --work $(GATE_BUILD)/rate_switch_selftest --unsynchronized-leg --down-only --timeout $(RATE_SWITCH_TIMEOUT) \
 	  > $(GATE_BUILD)/rate_switch_selftest.log 2>&1; then \
 	  echo "FAIL the rate switch passed a mux leg that closes without its synchronizer"; exit 1; fi
