@@ -44,7 +44,10 @@ if {[catch {
         read_spef $::env(CLOCK_TREE_SPEF)
         file delete $::env(CLOCK_TREE_SPEF)
     } elseif {$parasitics eq "placement"} {
+        # The estimate leaves out the nets of ideal clocks, so the clocks are propagated first. Estimated
+        # before that, the clock wires had no parasitics, and the check read 0.8 ns too little insertion.
         source $platform/setRC.tcl
+        set_propagated_clock [all_clocks]
         estimate_parasitics -placement
     } else {
         error "CLOCK_TREE_PARASITICS is '$parasitics', not extract or placement"
