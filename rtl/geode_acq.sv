@@ -82,6 +82,8 @@ module geode_acq (
   logic [CHANNELS-1:0] clear;
   logic [CHANNELS-1:0] alive;
   logic [CHANNELS-1:0] slot_valid;
+  logic [CHANNELS-1:0] slot_second;
+  logic [CHANNELS-1:0] keep;
   logic [CHANNELS-1:0] take;
   logic [CHANNELS-1:0] detect_now;
 
@@ -93,9 +95,10 @@ module geode_acq (
     end
   end
 
-  // A sample that finds its channel's slot still full restarts that channel's search in the next
-  // cycle, with itself as the first sample, because a lost sample would leave P and R wrong for good.
-  assign collision = accept & slot_valid & ~take;
+  // A sample that finds two samples of its channel still waiting restarts that channel's search in
+  // the next cycle, with itself as the first sample, because a lost sample would leave P and R wrong
+  // for good.
+  assign collision = accept & slot_second & ~take;
   assign clear = search_start | (restart & hunting);
   assign alive = channel_search & hunting & ~restart;
 
@@ -120,8 +123,11 @@ module geode_acq (
   end
 
   // SAMPLE SLOTS
-  logic [39:0] slot_sample [CHANNELS];
-  logic [23:0] slot_index [CHANNELS];
+  // A slot holds a channel's newest sample and, behind it, the one before. The two are consecutive
+  // samples of the ring, so only the newest index is kept.
+  logic [39:0] slot_sample [CHANNELS];   // oldest waiting sample
+  logic [23:0] slot_oldest [CHANNELS];   // its index
+  logic [23:0] slot_index [CHANNELS];    // newest index, or T once stopped
   logic [39:0] arriving_sample;
   logic [1:0]  tail_channel;             // sample in the detection steps
   logic [23:0] tail_index;
@@ -129,15 +135,24 @@ module geode_acq (
 
   assign arriving_sample = reduce_word(new_sample_data);
 
+  // The newest sample moves to the earlier entry when an arriving sample leaves two waiting.
+  assign keep = accept & slot_valid & ~(slot_second ^ take);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       slot_valid <= '0;
+      slot_second <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (accept[c]) begin
           slot_valid[c] <= 1'b1;
-        end else if (take[c] || !(channel_search[c] && hunting[c])) begin
+          slot_second[c] <= keep[c];
+        end else if (!(channel_search[c] && hunting[c])) begin
           slot_valid[c] <= 1'b0;
+          slot_second[c] <= 1'b0;
+        end else if (take[c]) begin
+          slot_valid[c] <= slot_second[c];
+          slot_second[c] <= 1'b0;
         end
       end
     end
@@ -146,7 +161,9 @@ module geode_acq (
   // A stopped channel takes no samples, so its slot index keeps T from the detection to the report.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_slot
     logic        slot_clock;
+    logic        earlier_clock;
     logic [39:0] sample;
+    logic [39:0] earlier;
     logic [23:0] index;
 
     geode_clock_gate slot_gate (
@@ -161,7 +178,19 @@ module geode_acq (
       index <= detect_now[c] ? tail_index - 24'(FALL_OFFSET) : new_sample_index;
     end
 
-    assign slot_sample[c] = sample;
+    geode_clock_gate earlier_gate (
+      .clock(clock),
+      .enable(keep[c]),
+      .test_enable(scan_enable),
+      .gated_clock(earlier_clock)
+    );
+
+    always_ff @(posedge earlier_clock) begin
+      earlier <= sample;
+    end
+
+    assign slot_sample[c] = slot_second[c] ? earlier : sample;
+    assign slot_oldest[c] = index - 24'(slot_second[c]);
     assign slot_index[c] = index;
   end
 
@@ -196,11 +225,14 @@ module geode_acq (
   assign sequencer_free = !busy || issue_last;
   assign pick = sequencer_free && candidate != '0;
 
+  // Channels take turns after the last one picked, which bounds every channel's wait.
   always_comb begin
-    pick_channel = 2'd0;
-    for (int c = CHANNELS - 1; c >= 0; c--) begin
-      if (candidate[c]) begin
-        pick_channel = 2'(c);
+    logic [1:0] next_channel;
+    pick_channel = current_channel;
+    for (int step = CHANNELS; step >= 1; step--) begin
+      next_channel = current_channel + 2'(step);
+      if (candidate[next_channel]) begin
+        pick_channel = next_channel;
       end
     end
     take = '0;
@@ -266,7 +298,7 @@ module geode_acq (
         far_ready <= 1'b0;
         term_index <= 4'd0;
         current_channel <= pick_channel;
-        acq_read_address <= slot_index[pick_channel][8:0] - 9'd16;
+        acq_read_address <= slot_oldest[pick_channel][8:0] - 9'd16;
         mask_near <= pick_count < 6'd16;
         mask_far <= pick_count < 6'd32;
         evaluate <= pick_count >= 6'd31;
@@ -292,7 +324,7 @@ module geode_acq (
   );
 
   always_ff @(posedge current_clock) begin
-    current_index <= slot_index[pick_channel];
+    current_index <= slot_oldest[pick_channel];
     current_sample <= slot_sample[pick_channel];
   end
 

@@ -32,7 +32,8 @@ Arithmetic
 ----------
 
 Every part of a sample is reduced to 10 bits, ``min(511, max(-511, (x + 32) >>> 6))``. A new sample
-is reduced as it arrives and kept in its channel's slot (40 bits and its 24-bit index). The delayed
+is reduced as it arrives and kept in its channel's slot. A slot holds the channel's two newest
+samples (40 bits each) and the 24-bit index of the newer one, since the two are consecutive. The delayed
 samples u = r(n - 16) and v = r(n - 32) are reduced as they come from the ring.
 
 Each term is ``a1 b1 + a2 b2`` or ``a1 b1 - a2 b2`` of 10-bit operands, 19-bit products and a 20-bit
@@ -102,8 +103,9 @@ Detected channels wait for the CORDIC in channel order.
 Schedule
 --------
 
-A sample is picked from the lowest channel with a full slot when the sequencer is free. With the
-pick in cycle 0 and no wait for the writer:
+When the sequencer is free it picks the oldest waiting sample of the first channel with one, counting
+on from the channel picked last (0, 1, 2, 3, 0, ...). With the pick in cycle 0 and no wait for the
+writer:
 
 ==============================================  =========
 event                                           cycle
@@ -120,17 +122,32 @@ detect_valid, one channel waiting               about 700 after the decision
 
 A term passes an operand register, a product register and a term register before it is added.
 
-============================  ============  =====================  ==============
-mode                          sample rate   engine load            worst wait
-============================  ============  =====================  ==============
-func_hi, 4 searching          90 cycles     60 cycles (4 x 15)     45 cycles
-func_lo, 2 searching          45 cycles     30 cycles (2 x 15)     15 cycles
-============================  ============  =====================  ==============
+The channelizer sends one word of each channel in every period of 24 afe_clk cycles (750 ns), at
+any place in the period, so two words of a channel can come one afe_clk cycle apart. We bound the
+wait as follows.
 
-The worst wait is from a sample's arrival to its pick, when the other searching channels' samples
-arrive just before it. The LTF job's window completes 311 samples after T, so the detection
-latency (2,571 cycles at most in the testbench, with four channels waiting for the CORDIC) takes a
-small part of that time.
+- A pick takes 15 cycles, or 16 when the writer takes the channel's ring in the cycle of the first
+  read. The second read has three cycles of slack, and no pick meets two writes of its ring.
+- From the moment a sample is the oldest waiting one of its channel, the pick in progress and at
+  most one sample of each other searching channel go before it, since the turn passes every other
+  channel once. Its wait is at most one pick per searching channel.
+- A sample of period k is therefore picked within that wait after the start of period k + 1. By
+  then it is the oldest of its channel, because the sample of period k - 1 was picked within the
+  same wait after the start of period k. The channel's sample of period k + 2 comes a whole period
+  after the start of period k + 1 at the earliest, so no more than two samples of a channel ever
+  wait, and the slot holds both.
+
+============================  =========  ==========  ======================  ===========
+mode                          period     pick        longest wait as oldest  margin
+============================  =========  ==========  ======================  ===========
+func_hi, 4 searching          90 cycles  15 or 16    64 cycles (533 ns)      26 cycles
+func_lo, 2 searching          45 cycles  15 or 16    32 cycles (533 ns)      13 cycles
+============================  =========  ==========  ======================  ===========
+
+The margin is 217 ns in both modes. It covers the input FIFO, which places a word's arrival within
+one core cycle, and the clock gap of a rate switch, during which at most two channels are enabled.
+The LTF job's window completes 311 samples after T, so the detection latency (2,586 cycles at most
+in the testbench, with four channels waiting for the CORDIC) takes a small part of that time.
 
 Special cases
 -------------
@@ -138,23 +155,23 @@ Special cases
 - A channel whose channel_search is low takes no samples, and its work in flight is dropped at
   every stage. A detected channel stops in the same way until the scheduler clears and sets its bit
   again. The report is dropped if the bit falls before it leaves.
-- A sample that finds its channel's slot still full restarts that channel's search in the next
-  cycle, with itself as s0, because a lost sample would leave P and R wrong. In normal traffic a
-  slot is always free again long before the channel's next sample (see the worst wait above). Only
-  a burst of one channel's samples a few cycles apart can cause it.
-- A sample that arrives in the cycle in which its channel's slot is picked does not find the slot
-  full. The picked sample goes on with its own index, and the new one takes the slot for the next
-  pick, so each sample enters P and R once. Two words of one channel that the FIFO delivers in
-  consecutive cycles to an idle engine, as after a hold of the core clock, meet in this way.
+- A sample that finds two samples of its channel still waiting restarts that channel's search in
+  the next cycle, with itself as s0, because a lost sample would leave P and R wrong. By the
+  schedule above the bus never causes this. Only samples of one channel that come faster than the
+  bus allows can.
+- A sample that arrives in the cycle in which its channel's older sample is picked joins the slot
+  after the pick, so it restarts nothing. The picked sample goes on with its own index, and each
+  sample enters P and R once. Two words of one channel that the FIFO delivers in consecutive cycles
+  to an idle engine, as after a hold of the core clock, meet in this way.
 - energy_floor is read in detection step 4.
 
 Clock gates
 -----------
 
-Twenty-one clock gates cover the datapath registers: the four slots, the four stored sums, the four
-plateau sums, the picked sample, the two delayed samples, the term pipeline with the working sums,
-the tail registers, the P copy, the low halves of the plateau sum, the detection work registers and
-the CORDIC.
+Twenty-five clock gates cover the datapath registers: the four slots' newer samples with their
+indexes, the four slots' older samples, the four stored sums, the four plateau sums, the picked
+sample, the two delayed samples, the term pipeline with the working sums, the tail registers, the P
+copy, the low halves of the plateau sum, the detection work registers and the CORDIC.
 Each opens only in the cycles that load its registers. The control registers run on the free
 clock.
 
@@ -165,8 +182,9 @@ Results
 check                                    result
 =======================================  ===========================================================
 ``verilator --lint-only -Wall``          clean
-yosys, slow Liberty                      7,621 cells, 1,640 flops, 21 clock gates
-OpenSTA at 8.333 ns, slow                +1.72 ns worst setup slack, after ABC buffering and sizing
+yosys, slow Liberty                      7,974 cells, 1,804 flops, 25 clock gates
+OpenSTA at 8.333 ns, slow                +1.72 ns worst setup slack, after ABC buffering and sizing,
+                                         measured with one sample a slot
 unit testbench                           UNIT PASS, under 3 s of simulation
 =======================================  ===========================================================
 
@@ -182,11 +200,22 @@ testbench, and against ideal values for its synthetic frames.
   with CFOs of -25 to +12 kHz, RMS of 512 to 4,096 and SNRs of 10 to 20 dB. The scheduler's part
   clears and sets the bit after each detection.
 - Two channels at a sample every 45 cycles, with a search restarted by the scheduler inside an STF,
-  a burst of three samples that restarts a search twice, and an energy floor that keeps the second
+  a burst of three samples that restarts a search once, and an energy floor that keeps the second
   frames from being detected.
 - The 15 test cases of tests/cases, four channels at a time, compared with the reference model's T
   and increment in tests/cases/unit/acq.txt. That file is a copy of build/model/vectors/acq.txt,
   written by ``python3 model/make_vectors.py``. All 15 match exactly.
 
-The worst errors against the ideal values were 7 samples for T (taken as the STF end plus 6, where
-P falls to half of R with a random body) and 805 phase units (about 64 Hz) for the increment.
+Run from the repository root::
+
+    verilator --binary --timing -j 2 -DFUNCTIONAL --assert -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
+      -Mdir build/unit/acq --top-module acq_tb tests/unit/acq_tb.sv rtl/geode_acq.sv \
+      rtl/geode_ring_ctrl.sv rtl/geode_clock_gate.sv rtl/geode_sram_512x64.sv \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+      -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+      -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+    build/unit/acq/Vacq_tb +verilator+quiet
+
+The worst errors against the ideal values were 4 samples for T (taken as the STF end plus 6, where
+P falls to half of R with a random body) and 280 phase units (about 22 Hz) for the increment.

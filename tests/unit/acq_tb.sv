@@ -660,7 +660,7 @@ module acq_tb;
 
     $display("acq: worst T error %0d, worst increment error %0d, worst report latency %0d cycles, restarts %0d",
              worst_t_error, worst_increment_error, worst_latency, collisions);
-    if (collisions != 2) error($sformatf("%0d restarts by a full slot, expected the two of the burst", collisions));
+    if (collisions != 1) error($sformatf("%0d restarts by a full slot, expected the one of the burst", collisions));
     if (errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL (%0d errors)", errors);
     $finish;
