@@ -75,7 +75,7 @@ module geode_regs_host (
   logic capture_request;
   logic capture_read;
 
-  assign capture_request = (state == HOST_IDLE) && host_req && !acknowledge_sync;
+  assign capture_request = host_reset_n && (state == HOST_IDLE) && host_req && !acknowledge_sync;
   assign capture_read = (state == HOST_WAIT) && acknowledge_sync;
 
   always_ff @(posedge host_clock or negedge host_reset_n) begin
@@ -109,30 +109,40 @@ module geode_regs_host (
     end
   end
 
-  // HELD REQUEST AND READ DATA
-  // The gate stays open during reset, so that these registers take their reset values in simulation.
-  logic data_clock;
+  // HELD REQUEST
+  // The held words have no reset, and their gate opens only to capture a request, never in reset.
+  // The core may still sample them for two of its cycles after a host reset has dropped the request.
+  logic request_clock;
 
-  geode_clock_gate data_gate (
+  geode_clock_gate request_gate (
     .clock      (host_clock),
-    .enable     (!host_reset_n || capture_request || capture_read),
+    .enable     (capture_request),
     .test_enable(scan_enable),
-    .gated_clock(data_clock)
+    .gated_clock(request_clock)
   );
 
-  always_ff @(posedge data_clock or negedge host_reset_n) begin
+  always_ff @(posedge request_clock) begin
+    request_write <= host_we;
+    request_address <= host_addr;
+    request_data <= host_wdata[15:0];
+  end
+
+  // READ DATA
+  // The gate stays open during reset, so that host_rdata takes its reset value in simulation.
+  logic read_clock;
+
+  geode_clock_gate read_gate (
+    .clock      (host_clock),
+    .enable     (!host_reset_n || capture_read),
+    .test_enable(scan_enable),
+    .gated_clock(read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge host_reset_n) begin
     if (!host_reset_n) begin
-      request_write <= 1'b0;
-      request_address <= 8'd0;
-      request_data <= 16'd0;
       host_rdata <= 32'd0;
     end else begin
-      if (capture_request) begin
-        request_write <= host_we;
-        request_address <= host_addr;
-        request_data <= host_wdata[15:0];
-      end
-      if (capture_read) host_rdata <= core_read_data;
+      host_rdata <= core_read_data;
     end
   end
 

@@ -73,6 +73,10 @@ The core side performs the access in the first cycle in which its synchronized r
 acknowledge is low, and raises the acknowledge in the next cycle. It drops the acknowledge when the
 request falls. A read loads the read word register with the register's value, a write loads zero.
 
+The held request words have no reset, and their clock gate opens only in the capture cycle, which
+never comes during host_rst_n. They change only at a capture in the idle state, when the core has
+seen the previous request fall.
+
 The host side drops its request as soon as it has the read data, before the host drops ``host_req``.
 The core side has then finished the access, so a core reset that comes while ``host_ack`` is high
 cannot make the core perform it a second time. ``host_wdata[31:16]`` is not held, because no register
@@ -91,9 +95,10 @@ synchronizer has its own reset synchronizer, released only when both ``host_rst_
 - rst_n alone. The acknowledge synchronizer is cleared at once, so ``host_ack`` cannot rise during the
   reset. A request still waiting keeps its request level up and is performed after the core reset ends,
   on the reset registers. A request that arrives during the reset waits the same way.
-- host_rst_n alone. The host side returns to idle with ``host_ack`` and the request low. The core side
-  sees the request fall and drops its acknowledge. A write that the core has performed stays. The
-  register file and its outputs are untouched.
+- host_rst_n alone. The host side returns to idle with ``host_ack`` and the request low. The held
+  words keep their values while the core side sees the request fall and drops its acknowledge, so a
+  write is performed as issued or not at all. A write that the core has performed stays. The register
+  file and its outputs are untouched.
 
 After a host reset the idle state waits for the acknowledge to be low before it raises a new request.
 This relies on the 150 ns minimum of ``host_rst_n``, which is longer than the core side needs to drop
@@ -122,10 +127,12 @@ Clock gating
 ------------
 
 One gate serves the configuration registers and the read word (open in access cycles), one the event
-bits, PERF_LOOP_MAX and the counters (open in access cycles and cycles with a count or event input), and
-one in host_clock the held request words and the read data (open in capture cycles). Every gate is also
-open during its reset. Several registers have reset values other than zero (ENERGY_FLOOR, LOOP_CONFIG),
-and behind a closed gate they would keep a simulator's initial zero when the reset is low from time zero.
+bits, PERF_LOOP_MAX and the counters (open in access cycles and cycles with a count or event input). In
+host_clock one gate serves the held request words (open in capture cycles) and one ``host_rdata`` (open
+when the read data is captured). Every gate in front of a reset register is also open during its reset.
+Several registers have reset values other than zero (ENERGY_FLOOR, LOOP_CONFIG), and behind a closed
+gate they would keep a simulator's initial zero when the reset is low from time zero. The gate of the
+held request words stays closed in reset, because they have none.
 
 The second gate's clock also leaves the unit as lqi_clock and clocks LINK_QUALITY0 to LINK_QUALITY3
 in the link quality unit. They load only in a cycle with event_frame_done high, which is one of the
