@@ -75,7 +75,7 @@ Register port
 The port is a four-phase handshake in host_clk. The host raises host_req with host_we, host_addr and
 host_wdata stable, and keeps them until host_ack rises. The block raises host_ack when the access is done,
 with host_rdata valid for a read. The host then drops host_req, and the block drops host_ack. A new request
-may start once host_ack is low. A request takes about 10 host_clk cycles.
+may start once host_ack is low. A request takes about 14 host_clk cycles.
 
 Reads of unused addresses (0x07, 0x0E, 0x0F, 0x12, 0x13 and 0x18 to 0xFF) return zero, and writes to
 them and to read-only registers are ignored.
@@ -181,8 +181,11 @@ What each reset alone does.
   reset returns 0. mac_valid is low during the reset, and so are mac_first, mac_last, mac_error and every
   bit of mac_data and mac_chan. The stream outputs keep these values after the reset until the
   first entry is offered. afe_valid is ignored, and nothing is counted, until both FIFO sides are
-  released. A register request that is pending or arrives during the reset is acknowledged only
-  after the reset ends, and then acts on the reset registers.
+  released. A register request is pending until the core has performed it two host_clk cycles
+  before the reset starts. A pending request, or one that arrives during the reset, is acknowledged
+  only after the reset ends, and then acts on the reset registers. An access that the core performed
+  earlier may instead be acknowledged in the first two host_clk cycles of the reset, with its
+  result, and a write acknowledged in this way is cleared by the reset.
 - afe_rst_n. The FIFO is emptied and afe_valid is ignored until both its sides are released. The core
   sees a sample gap: every channel that is receiving aborts its frame at the end of the job in flight
   (counted in ABORT_COUNT, and ended at the MAC as above if it was open), and every searching channel

@@ -319,11 +319,10 @@ module geode_regs (
     endcase
   end
 
-  // Writes return zero, so host_rdata never carries stale read data.
-  always_ff @(posedge config_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      read_data <= 32'd0;
-    end else if (read_access) begin
+  // Writes return zero, so host_rdata never carries stale read data. The word has no reset, so that
+  // the host side, which takes it when the acknowledge arrives, always gets a completed access.
+  always_ff @(posedge config_clock) begin
+    if (read_access) begin
       read_data <= read_value | {24'd0, link_quality_read};
     end else if (write_access) begin
       read_data <= 32'd0;

@@ -30,8 +30,6 @@ module geode_regs_host (
   } host_state_t;
 
   // RESETS
-  // The acknowledge synchronizer is also held by the core reset, so that an acknowledge can never
-  // rise during rst_n. A request still waiting then stays up and is served after the core reset.
   logic host_reset_n;
   logic acknowledge_reset_n;
 
@@ -50,12 +48,23 @@ module geode_regs_host (
   );
 
   // SYNCHRONIZERS
+  // The core reset also clears the acknowledge synchronizer, so that an acknowledge still in it
+  // is dropped and the request waits for the end of rst_n. That clear is asynchronous to
+  // host_clock, so a second synchronizer, which only host_rst_n resets, takes the output.
+  logic acknowledge_cleared;
   logic acknowledge_sync;
 
   geode_synchronizer acknowledge_synchronizer (
     .clock   (host_clock),
     .reset_n (acknowledge_reset_n),
     .data_in (core_acknowledge),
+    .data_out(acknowledge_cleared)
+  );
+
+  geode_synchronizer acknowledge_resynchronizer (
+    .clock   (host_clock),
+    .reset_n (host_reset_n),
+    .data_in (acknowledge_cleared),
     .data_out(acknowledge_sync)
   );
 

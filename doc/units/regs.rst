@@ -2,11 +2,11 @@ Registers (geode_regs)
 ======================
 
 The register unit holds the register file in the core clock and the host side of the register port in
-host_clock. The two sides meet in a four-phase handshake between a request level from the host side and
-an acknowledge level from the core side, each through a two-flop synchronizer. Address, write data and
-read data cross as held words that the receiving side samples only after the synchronized level has
-risen. The host side is the module ``geode_regs_host``, and the six event counters are instances of
-``geode_regs_counter``.
+host_clock. The two sides meet in a four-phase handshake between a request level from the host side,
+through a two-flop synchronizer, and an acknowledge level from the core side, through two of them in a
+row (see Resets). Address, write data and read data cross as held words that the receiving side
+samples only after the synchronized level has risen. The host side is the module
+``geode_regs_host``, and the six event counters are instances of ``geode_regs_counter``.
 
 Ports
 -----
@@ -75,26 +75,32 @@ request falls. A read loads the read word register with the register's value, a 
 
 The held request words have no reset, and their clock gate opens only in the capture cycle, which
 never comes during host_rst_n. They change only at a capture in the idle state, when the core has
-seen the previous request fall.
+seen the previous request fall. The read word has no reset either, so it holds the result of a
+completed access whenever the host side takes it.
 
 The host side drops its request as soon as it has the read data, before the host drops ``host_req``.
 The core side has then finished the access, so a core reset that comes while ``host_ack`` is high
 cannot make the core perform it a second time. ``host_wdata[31:16]`` is not held, because no register
 has bits above 15.
 
-Measured in the unit bench, ``host_ack`` rises 5 host_clk cycles after the request at 120 MHz and 6 at
-60 MHz, and a whole access takes 9 and 11 cycles.
+Measured in the unit bench, ``host_ack`` rises 7 host_clk cycles after the request at 120 MHz and 8 at
+60 MHz, and a whole access takes 13 and 15 cycles.
 
 Resets
 ------
 
 The host side is reset by ``host_rst_n`` through a reset synchronizer in host_clock. The acknowledge
-synchronizer has its own reset synchronizer, released only when both ``host_rst_n`` and the core's
-``reset_n`` are high.
+crosses two synchronizers in a row. The first has its own reset synchronizer, released only when both
+``host_rst_n`` and the core's ``reset_n`` are high. The second is reset by ``host_rst_n`` alone, and
+the handshake reads only its output, because the core reset clears the first at any moment of
+host_clock.
 
-- rst_n alone. The acknowledge synchronizer is cleared at once, so ``host_ack`` cannot rise during the
-  reset. A request still waiting keeps its request level up and is performed after the core reset ends,
-  on the reset registers. A request that arrives during the reset waits the same way.
+- rst_n alone. The first acknowledge synchronizer is cleared at once, so an acknowledge still in it is
+  dropped, and the core clears its own acknowledge. The request then stays up and is performed after
+  the core reset ends, on the reset registers, and ``host_ack`` stays low until then. A request that
+  arrives during the reset waits the same way. An acknowledge that had already passed into the
+  second synchronizer completes the access with its result in the first two host_clk cycles of the
+  reset. The read word has no reset, so that result is the completed read (interface notes, Resets).
 - host_rst_n alone. The host side returns to idle with ``host_ack`` and the request low. The held
   words keep their values while the core side sees the request fall and drops its acknowledge, so a
   write is performed as issued or not at all. A write that the core has performed stays. The register
@@ -145,9 +151,10 @@ The unit bench runs host_clk at 20 ns and the core clock at 8.333 ns and then at
 unrelated phases, and models the core reset synchronizer. Both resets are low from time zero. The host
 model raises its inputs 2 ns after a rising edge and samples on the falling edge, like the system
 testbench's host. It checks on every falling edge that ``host_ack`` rises only with a request, never
-during ``host_rst_n``, never falls while ``host_req`` is high and keeps ``host_rdata`` stable. Whether
-``host_ack`` rose during rst_n is judged at the acknowledge edge itself, because a reset can fall within
-the same host cycle just after a legal acknowledge.
+during ``host_rst_n``, never falls while ``host_req`` is high and keeps ``host_rdata`` stable. During
+rst_n ``host_ack`` may rise only in the first two host cycles, for an access whose core acknowledge
+rose at least two host cycles before the reset. This is judged at the acknowledge edge itself, because
+a reset can fall within the same host cycle just after a legal acknowledge.
 
 ============================  ==========================================================================
 test                          covers
@@ -157,7 +164,9 @@ events and interrupt          set, W1C, set in the cycle of its clear, ``host_ir
 counters                      each count and clear, count in the cycle of the clear, saturation
 CTRL refusal                  own rate request, 60 MHz active, busy, pending switch, accepted cases
 host reset                    asserted at 28 points of a write, then an access in the first cycle after
-core reset                    250 ns at 30 points of a write, a request during the reset, an access after
+core reset                    250 ns at 30 points of a write (the value is the reset one when host_ack
+                              came before the reset ended, the written one otherwise), a request
+                              during the reset, an access after
 both resets                   together, then the reset values
 ============================  ==========================================================================
 
@@ -181,7 +190,7 @@ Results
 =========================  ===========================
 item                       value
 =========================  ===========================
-cells (yosys, abc)         1,052, 231 of them flops
+cells (yosys, abc)         1,057, 233 of them flops
 worst setup slack, core    4.58 ns at 8.333 ns, slow corner, unplaced
 worst setup slack, host    7.85 ns at 20 ns with 9 ns port budgets
 worst path, core           ``perf_loop_last`` through the compare into PERF_LOOP_MAX

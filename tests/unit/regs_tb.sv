@@ -217,12 +217,22 @@ module regs_tb;
   end
 
   // The order of host_ack and rst_n is judged at the edge itself: host_ack may rise just before a
-  // reset that falls within the same host cycle.
+  // reset that falls within the same host cycle. During rst_n it may rise only in the first two host
+  // cycles (40 ns), for an access that the core performed at least two host cycles before the reset.
   realtime ack_edge_time;
+  realtime request_time;
+  realtime core_acknowledge_time;
+  realtime reset_fall_time;
+
+  always @(posedge host_req) request_time = $realtime;
+  always @(posedge dut.acknowledge) core_acknowledge_time = $realtime;
+  always @(negedge rst_n) reset_fall_time = $realtime;
 
   always @(posedge host_ack) begin
     ack_edge_time = $realtime;
-    if (!rst_n) fail("host_ack rose during rst_n");
+    if (!rst_n && !(core_acknowledge_time > request_time && reset_fall_time - core_acknowledge_time >= 40.0 &&
+                    $realtime - reset_fall_time <= 40.0))
+      fail("host_ack rose during rst_n for a pending access");
   end
 
   // CORE PULSES
@@ -480,7 +490,8 @@ module regs_tb;
     write(CTRL, 32'h0);
   endtask
 
-  // rst_n alone, asserted at every point of a write: an access pending at the reset acts afterwards.
+  // rst_n alone, asserted at every point of a write: an access that the core performed before the
+  // reset is undone by it, and one still pending acts afterwards.
   task automatic test_core_reset(input realtime length);
     logic [31:0] value;
     realtime reset_start;
@@ -501,10 +512,9 @@ module regs_tb;
         end
       join
       if (rst_n !== 1'b1) @(posedge rst_n);
-      if (ack_rise_time < reset_start) begin
+      if (ack_rise_time < reset_end) begin
         check_read(ENERGY_FLOOR, 32'd2048, "ENERGY_FLOOR written before rst_n");
       end else begin
-        if (ack_rise_time < reset_end) fail("host_ack during rst_n");
         check_read(ENERGY_FLOOR, 32'h2222, "ENERGY_FLOOR written across rst_n");
       end
       check_read(CTRL, 32'h0, "CTRL after rst_n");
