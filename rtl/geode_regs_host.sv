@@ -30,8 +30,6 @@ module geode_regs_host (
   } host_state_t;
 
   // RESETS
-  // The acknowledge synchronizer is also held by the core reset, so that an acknowledge can never
-  // rise during rst_n. A request still waiting then stays up and is served after the core reset.
   logic host_reset_n;
   logic acknowledge_reset_n;
 
@@ -50,12 +48,23 @@ module geode_regs_host (
   );
 
   // SYNCHRONIZERS
+  // The core reset also clears the acknowledge synchronizer, so that an acknowledge still in it
+  // is dropped and the request waits for the end of rst_n. That clear is asynchronous to
+  // host_clock, so a second synchronizer, which only host_rst_n resets, takes the output.
+  logic acknowledge_cleared;
   logic acknowledge_sync;
 
   geode_synchronizer acknowledge_synchronizer (
     .clock   (host_clock),
     .reset_n (acknowledge_reset_n),
     .data_in (core_acknowledge),
+    .data_out(acknowledge_cleared)
+  );
+
+  geode_synchronizer acknowledge_resynchronizer (
+    .clock   (host_clock),
+    .reset_n (host_reset_n),
+    .data_in (acknowledge_cleared),
     .data_out(acknowledge_sync)
   );
 
@@ -75,7 +84,7 @@ module geode_regs_host (
   logic capture_request;
   logic capture_read;
 
-  assign capture_request = (state == HOST_IDLE) && host_req && !acknowledge_sync;
+  assign capture_request = host_reset_n && (state == HOST_IDLE) && host_req && !acknowledge_sync;
   assign capture_read = (state == HOST_WAIT) && acknowledge_sync;
 
   always_ff @(posedge host_clock or negedge host_reset_n) begin
@@ -109,30 +118,40 @@ module geode_regs_host (
     end
   end
 
-  // HELD REQUEST AND READ DATA
-  // The gate stays open during reset, so that these registers take their reset values in simulation.
-  logic data_clock;
+  // HELD REQUEST
+  // The held words have no reset, and their gate opens only to capture a request, never in reset.
+  // The core may still sample them for two of its cycles after a host reset has dropped the request.
+  logic request_clock;
 
-  geode_clock_gate data_gate (
+  geode_clock_gate request_gate (
     .clock      (host_clock),
-    .enable     (!host_reset_n || capture_request || capture_read),
+    .enable     (capture_request),
     .test_enable(scan_enable),
-    .gated_clock(data_clock)
+    .gated_clock(request_clock)
   );
 
-  always_ff @(posedge data_clock or negedge host_reset_n) begin
+  always_ff @(posedge request_clock) begin
+    request_write <= host_we;
+    request_address <= host_addr;
+    request_data <= host_wdata[15:0];
+  end
+
+  // READ DATA
+  // The gate stays open during reset, so that host_rdata takes its reset value in simulation.
+  logic read_clock;
+
+  geode_clock_gate read_gate (
+    .clock      (host_clock),
+    .enable     (!host_reset_n || capture_read),
+    .test_enable(scan_enable),
+    .gated_clock(read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge host_reset_n) begin
     if (!host_reset_n) begin
-      request_write <= 1'b0;
-      request_address <= 8'd0;
-      request_data <= 16'd0;
       host_rdata <= 32'd0;
     end else begin
-      if (capture_request) begin
-        request_write <= host_we;
-        request_address <= host_addr;
-        request_data <= host_wdata[15:0];
-      end
-      if (capture_read) host_rdata <= core_read_data;
+      host_rdata <= core_read_data;
     end
   end
 
