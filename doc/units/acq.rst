@@ -167,7 +167,8 @@ check                                    result
 ``verilator --lint-only -Wall``          clean
 yosys, slow Liberty                      7,621 cells, 1,640 flops, 21 clock gates
 OpenSTA at 8.333 ns, slow                +1.72 ns worst setup slack, after ABC buffering and sizing
-unit testbench                           UNIT PASS, under 3 s of simulation
+acq_tb                                   UNIT PASS
+acq_burst_tb                             UNIT FAIL, frames missed in all but the regular slots
 =======================================  ===========================================================
 
 The two multipliers take about 1,250 cells. With yosys's ``synth -booth`` a 10x10 multiplier maps to
@@ -187,6 +188,68 @@ testbench, and against ideal values for its synthetic frames.
 - The 15 test cases of tests/cases, four channels at a time, compared with the reference model's T
   and increment in tests/cases/unit/acq.txt. That file is a copy of build/model/vectors/acq.txt,
   written by ``python3 model/make_vectors.py``. All 15 match exactly.
+
+A second bench (tests/unit/acq_burst_tb.sv) holds the engine to the channelizer bus rule that one
+word of each channel may come anywhere within its 24 afe_clk cycles. It drives the input FIFO from a
+32 MHz afe_clk at a random phase, with the real rings and the engine behind it, at a core clock of
+8.333 ns and then 16.667 ns. Every channel carries the mcs3_pad2 case (MCS3, RMS 2,048, 20 dB SNR),
+lines 0 to 1,199 twice, so that two sets of four aligned frames arrive. Each search starts before line
+0, and the scheduler's part clears and sets the bit after each detection. Set k of a channel must be
+detected at T equal to the index of its line 0, plus 1,200 k, plus the model's T in
+tests/cases/unit/acq.txt, with the model's increment, which is what the arithmetic above gives on
+those samples with no restart. Every word must also be written into its ring, with no FIFO drop.
+
+========================  ======================================================================
+placement                 word of channel c in each period of 24 afe_clk cycles
+========================  ======================================================================
+regular slots             cycle 3 + 6 c
+eight-word bursts         cycle 20 + c in even periods, cycle c in odd periods
+six-word bursts           cycles 8, 9, 22, 23 in even periods, cycle c in odd periods
+jittered slots            cycle 3 + 6 c moved by -5 to +5 at random in every period, modulo 24
+scattered words           any free cycle at random in every period
+========================  ======================================================================
+
+At 120 MHz all five run with four channels searching. At 60 MHz the regular slots, the eight-word
+bursts and the scattered words run with channels 0 and 1 searching and all four channels on the bus.
+The random draws come from the bench's own generator, seeded by ``+seed=N`` (1 if not given).
+
+On the engine as it stands, only the regular slots pass. The failing placements restart a search
+whenever a channel's second word finds its slot still full:
+
+=========================  ============================================================
+run                        frames found on channels 0 to 3 (of 2 each)
+=========================  ============================================================
+eight-word, 120 MHz        2, 0, 0, 0
+six-word, 120 MHz          2, 2, 2, 0
+jittered, 120 MHz          2, 2, 2, 0, with wrong increments on channel 0
+scattered, 120 MHz         1, 1, 1, 1
+eight-word, 60 MHz         2, 0
+scattered, 60 MHz          1, 0
+=========================  ============================================================
+
+Both benches build from the repository root with the kit's cell and SRAM models::
+
+    verilator --binary --timing -j 2 -DFUNCTIONAL -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-SPECIFYIGN -Mdir build/unit/acq --top-module acq_tb tests/unit/acq_tb.sv \
+      rtl/geode_clock_gate.sv rtl/geode_sram_512x64.sv rtl/geode_ring_ctrl.sv rtl/geode_acq.sv \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+      -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+      -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+    build/unit/acq/Vacq_tb +verilator+quiet
+
+    verilator --binary --timing -j 2 -DFUNCTIONAL -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-SPECIFYIGN -Mdir build/unit/acq_burst --top-module acq_burst_tb tests/unit/acq_burst_tb.sv \
+      rtl/geode_clock_gate.sv rtl/geode_synchronizer.sv rtl/geode_reset_synchronizer.sv \
+      rtl/geode_afe_fifo.sv rtl/geode_sram_512x64.sv rtl/geode_ring_ctrl.sv rtl/geode_acq.sv \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+      -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+      -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+    build/unit/acq_burst/Vacq_burst_tb +verilator+quiet
+
+acq_tb prints UNIT PASS in about 13 s. acq_burst_tb prints UNIT FAIL in about 35 s, with the table
+above.
 
 The worst errors against the ideal values were 7 samples for T (taken as the STF end plus 6, where
 P falls to half of R with a random body) and 805 phase units (about 64 Hz) for the increment.
