@@ -152,7 +152,19 @@ CTRL refusal                  own rate request, 60 MHz active, busy, pending swi
 host reset                    asserted at 28 points of a write, then an access in the first cycle after
 core reset                    250 ns at 30 points of a write, a request during the reset, an access after
 both resets                   together, then the reset values
+host reset skew               a write of ENERGY_FLOOR, EVENT, 0x0B and 0x0D with host_rst_n falling at
+                              every 250 ps from the first core edge that samples the request to 1 ns
+                              past the access edge, each cleared bit seen by the core up to 3 ns late
 ============================  ==========================================================================
+
+A zero-delay simulation applies a reset to every register at the same instant, which hides what an
+access does while the reset is still on its way. The skew test models that spread.
+
+- Host reset skew. Every bit that host_rst_n clears and the core reads (the request level and the
+  held write flag, address and data) keeps its old value for the core for its own random delay of 0
+  to 3 ns, by a force on the net that the core reads. After the reset the bench reads every RW and
+  RC register. The written register must hold either its old value or the written one, and every
+  other register its old value.
 
 Run from the repository root::
 
@@ -164,7 +176,10 @@ Run from the repository root::
       -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
     build/unit/regs/Vregs_tb +verilator+quiet
 
-It printed UNIT PASS in about 4 s. Copies of the unit in which a W1C clear beats a hardware set, a clear
+On the unit as it stands the skew test fails and the bench prints UNIT FAIL in about 15 s. A host
+reset that reaches the address bits at different moments turns the ENERGY_FLOOR write into a CTRL or
+IRQ_ENABLE write or writes 0, and a count clear clears another counter or ENERGY_FLOOR. Every other
+test passes. Copies of the unit in which a W1C clear beats a hardware set, a clear
 drops a count, the refusal ignores busy, the acknowledge synchronizer is reset by host_rst_n alone, or
 the configuration registers sit behind a gate that is closed during reset each made it fail.
 

@@ -546,6 +546,143 @@ module regs_tb;
     check_reset_values();
   endtask
 
+  // RESET SKEW
+  // Zero-delay simulation clears every register of a reset at one instant. In silicon each register
+  // takes its reset through its own path, so the bench gives every bit that the host reset clears and
+  // the core reads its own delay before the core sees the clear.
+  localparam int SKEW_MOST_PS = 3000;
+
+  event        host_reset_skew;
+  logic        held_request;
+  logic        held_write;
+  logic [7:0]  held_address;
+  logic [15:0] held_data;
+  real         request_skew;
+  real         write_skew;
+  real         address_skew [8];
+  real         data_skew [16];
+
+  function automatic real skew();
+    return real'($urandom_range(SKEW_MOST_PS)) / 1000.0;
+  endfunction
+
+  initial forever begin
+    @(host_reset_skew);
+    force dut.request = held_request;
+    #(request_skew);
+    release dut.request;
+  end
+
+  initial forever begin
+    @(host_reset_skew);
+    force dut.request_write = held_write;
+    #(write_skew);
+    release dut.request_write;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_address_skew
+    initial forever begin
+      @(host_reset_skew);
+      force dut.request_address[b] = held_address[b];
+      #(address_skew[b]);
+      release dut.request_address[b];
+    end
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_data_skew
+    initial forever begin
+      @(host_reset_skew);
+      force dut.request_data[b] = held_data[b];
+      #(data_skew[b]);
+      release dut.request_data[b];
+    end
+  end
+
+  task automatic skewed_host_reset();
+    held_request = dut.request;
+    held_write = dut.request_write;
+    held_address = dut.request_address;
+    held_data = dut.request_data;
+    request_skew = skew();
+    write_skew = skew();
+    foreach (address_skew[b]) address_skew[b] = skew();
+    foreach (data_skew[b]) data_skew[b] = skew();
+    -> host_reset_skew;
+    host_rst_n = 1'b0;
+  endtask
+
+  // Every register that a host access can change, and a state in which a wrong write shows
+  localparam int WATCHED = 13;
+  localparam logic [7:0] WATCHED_ADDRESS [WATCHED] = '{
+    8'h01, 8'h03, 8'h04, 8'h05, 8'h06, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h10, 8'h11
+  };
+  logic [31:0] baseline [WATCHED];
+
+  task automatic set_baseline();
+    write(CTRL, 32'h005);
+    write(IRQ_ENABLE, 32'h0A);
+    write(ENERGY_FLOOR, 32'h1234);
+    write(LOOP_CONFIG, 32'h9A5);
+    write(EVENT, 32'h1F);
+    for (int p = P_HEADER_ERROR; p <= P_OUTPUT_STALL; p++) write(counter_address(p), 32'd0);
+    write(OVERFLOW_COUNT, 32'd0);
+    pulse(P_FRAME_DONE, 1);
+    pulse(P_OVERFLOW, 2);
+    pulse(P_RATE_SWITCHED, 1);
+    for (int p = P_HEADER_ERROR; p <= P_OUTPUT_STALL; p++) pulse(p, p - 1);
+    perf_loop_last = 16'd700;
+    write(PERF_LOOP_MAX, 32'd0);
+    pulse(P_PERF, 1);
+    for (int w = 0; w < WATCHED; w++) access(1'b0, WATCHED_ADDRESS[w], 32'd0, baseline[w]);
+  endtask
+
+  // A skewed host reset at every point of the core access, in writes of ENERGY_FLOOR, EVENT and two counters
+  localparam int SKEWED_WRITES = 4;
+  localparam logic [7:0] SKEWED_ADDRESS [SKEWED_WRITES] = '{ENERGY_FLOOR, EVENT, 8'h0B, 8'h0D};
+  localparam logic [31:0] SKEWED_DATA [SKEWED_WRITES] = '{32'h0800, 32'h01, 32'h0, 32'h0};
+  localparam logic [31:0] SKEWED_RESULT [SKEWED_WRITES] = '{32'h0800, 32'h14, 32'h0, 32'h0};
+
+  task automatic test_host_reset_skew();
+    int wrong;
+    int trials;
+    wrong = 0;
+    trials = 0;
+    set_baseline();
+    for (int k = 0; k < SKEWED_WRITES; k++) begin
+      // From the core edge that first samples the request to just past the access edge two cycles
+      // later, in 250 ps steps
+      for (real offset = 0.0; offset < 4.0 * core_half_period + 1.0; offset += 0.25) begin
+        logic [31:0] value;
+        bit changed;
+        trials++;
+        fork
+          write(SKEWED_ADDRESS[k], SKEWED_DATA[k]);
+          begin
+            @(posedge dut.request);
+            @(posedge clock);
+            #(offset);
+            skewed_host_reset();
+            #150;
+            host_rst_n = 1'b1;
+          end
+        join
+        changed = 0;
+        for (int w = 0; w < WATCHED; w++) begin
+          access(1'b0, WATCHED_ADDRESS[w], 32'd0, value);
+          if (value !== baseline[w] && !(WATCHED_ADDRESS[w] == SKEWED_ADDRESS[k] && value === SKEWED_RESULT[k])) begin
+            fail($sformatf("host reset %0.2f ns after the first core edge of a write of %08h to 0x%02h: %0s",
+                           offset, SKEWED_DATA[k], SKEWED_ADDRESS[k],
+                           $sformatf("0x%02h reads %08h, was %08h", WATCHED_ADDRESS[w], value, baseline[w])));
+            wrong++;
+          end
+          if (value !== baseline[w]) changed = 1;
+        end
+        if (changed) set_baseline();
+      end
+    end
+    $display("host reset skew: %0d writes, %0d wrong registers", trials, wrong);
+  endtask
+
   task automatic run_suite();
     test_registers();
     test_events();
@@ -554,6 +691,10 @@ module regs_tb;
     test_host_reset();
     test_core_reset(250);
     test_both_resets();
+  endtask
+
+  task automatic run_skew();
+    test_host_reset_skew();
   endtask
 
   // Both resets are low from time zero, without a falling edge, as at power-up in a two-state simulator.
@@ -567,6 +708,7 @@ module regs_tb;
     run_suite();
     $display("8.333 ns core clock: host_ack after %0d to %0d host cycles, whole access %0d to %0d",
              ack_cycles_least, ack_cycles_most, access_cycles_least, access_cycles_most);
+    run_skew();
     ack_cycles_least = 1000;
     ack_cycles_most = 0;
     access_cycles_least = 1000;
@@ -581,6 +723,7 @@ module regs_tb;
     run_suite();
     $display("16.667 ns core clock: host_ack after %0d to %0d host cycles, whole access %0d to %0d",
              ack_cycles_least, ack_cycles_most, access_cycles_least, access_cycles_most);
+    run_skew();
 
     if (errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL");
