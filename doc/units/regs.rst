@@ -155,16 +155,26 @@ both resets                   together, then the reset values
 host reset skew               a write of ENERGY_FLOOR, EVENT, 0x0B and 0x0D with host_rst_n falling at
                               every 250 ps from the first core edge that samples the request to 1 ns
                               past the access edge, each cleared bit seen by the core up to 3 ns late
+core reset skew               40 reads with rst_n in the setup window of the host edge that takes the
+                              acknowledge, each host register that reads it on its own side
 ============================  ==========================================================================
 
 A zero-delay simulation applies a reset to every register at the same instant, which hides what an
-access does while the reset is still on its way. The skew test models that spread.
+access does while the reset is still on its way. The two skew tests model that spread.
 
 - Host reset skew. Every bit that host_rst_n clears and the core reads (the request level and the
   held write flag, address and data) keeps its old value for the core for its own random delay of 0
   to 3 ns, by a force on the net that the core reads. After the reset the bench reads every RW and
   RC register. The written register must hold either its old value or the written one, and every
   other register its old value.
+- Core reset skew. rst_n falls 50 ps after the host edge at which ``host_ack`` rises. Each host
+  register whose input the reset changes (the handshake state, the request level, ``host_ack`` and
+  ``host_rdata`` from the synchronized acknowledge, each ``host_rdata`` bit from the core's read word,
+  the acknowledge synchronizer's first stage from the core's acknowledge) is given, at random, the
+  value it would have taken had the reset come before the edge. A register whose input the reset
+  leaves unchanged keeps the edge's value. The read must return the register's value or its reset
+  value, and the next read and write must complete. A stuck handshake is cleared with host_rst_n
+  before the next trial.
 
 Run from the repository root::
 
@@ -176,10 +186,11 @@ Run from the repository root::
       -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
     build/unit/regs/Vregs_tb +verilator+quiet
 
-On the unit as it stands the skew test fails and the bench prints UNIT FAIL in about 15 s. A host
+On the unit as it stands both skew tests fail and the bench prints UNIT FAIL in about 16 s. A host
 reset that reaches the address bits at different moments turns the ENERGY_FLOOR write into a CTRL or
-IRQ_ENABLE write or writes 0, and a count clear clears another counter or ENERGY_FLOOR. Every other
-test passes. Copies of the unit in which a W1C clear beats a hardware set, a clear
+IRQ_ENABLE write or writes 0, and a count clear clears another counter or ENERGY_FLOOR. A core reset in
+the read's last host cycle leaves the handshake stuck (no ``host_ack``, or ``host_ack`` that never
+falls) or returns a partly cleared read word. Every other test passes. Copies of the unit in which a W1C clear beats a hardware set, a clear
 drops a count, the refusal ignores busy, the acknowledge synchronizer is reset by host_rst_n alone, or
 the configuration registers sit behind a gate that is closed during reset each made it fail.
 

@@ -683,6 +683,115 @@ module regs_tb;
     $display("host reset skew: %0d writes, %0d wrong registers", trials, wrong);
   endtask
 
+  // Core reset within the setup window of the host edge that completes a read. The host side's
+  // registers that read the acknowledge or the read word take the edge each on its own side of the
+  // reset: the bench lets the edge act, then puts back in each such register, at random, the value
+  // that it would have taken had the reset come first. A register whose input the reset does not
+  // change keeps the edge's value.
+  bit core_reset_armed = 0;
+  event core_reset_done;
+  logic [1:0]  edge_state;
+  logic        edge_request;
+  logic        edge_host_ack;
+  logic [31:0] edge_host_rdata;
+  logic        edge_acknowledge_sync;
+  logic        edge_acknowledge;
+  logic [31:0] edge_read_data;
+  string       split;
+
+  always @(posedge host_clock) begin
+    edge_state = dut.host_side.state;
+    edge_request = dut.host_side.request;
+    edge_host_ack = dut.host_side.host_ack;
+    edge_host_rdata = dut.host_side.host_rdata;
+    edge_acknowledge_sync = dut.host_side.acknowledge_sync;
+    edge_acknowledge = dut.acknowledge;
+    edge_read_data = dut.read_data;
+  end
+
+  always @(posedge host_ack) begin
+    if (core_reset_armed) begin
+      core_reset_armed = 0;
+      #0.05;
+      rst_n = 1'b0;
+      #0.01;
+      split = "";
+      // Within a wait state a low acknowledge leaves every register as it was before the edge.
+      if (dut.host_side.acknowledge_sync !== edge_acknowledge_sync) begin
+        if ($urandom_range(1)) begin
+          dut.host_side.state[0] = edge_state[0];
+          split = {split, " state[0]"};
+        end
+        if ($urandom_range(1)) begin
+          dut.host_side.state[1] = edge_state[1];
+          split = {split, " state[1]"};
+        end
+        if ($urandom_range(1)) begin
+          dut.host_side.request = edge_request;
+          split = {split, " request"};
+        end
+        if ($urandom_range(1)) begin
+          dut.host_side.host_ack = edge_host_ack;
+          split = {split, " host_ack"};
+        end
+        if ($urandom_range(1)) begin
+          dut.host_side.host_rdata = edge_host_rdata;
+          split = {split, " host_rdata"};
+        end
+      end
+      if (dut.host_side.host_rdata !== edge_host_rdata) begin
+        for (int b = 0; b < 32; b++) begin
+          if (dut.read_data[b] !== edge_read_data[b] && $urandom_range(1)) begin
+            dut.host_side.host_rdata[b] = dut.read_data[b];
+            split = {split, $sformatf(" host_rdata[%0d]", b)};
+          end
+        end
+      end
+      if (dut.acknowledge !== edge_acknowledge && $urandom_range(1)) begin
+        dut.host_side.acknowledge_synchronizer.stage0 = dut.acknowledge;
+        split = {split, " acknowledge stage 0"};
+      end
+      #250;
+      rst_n = 1'b1;
+      -> core_reset_done;
+    end
+  end
+
+  task automatic test_core_reset_skew(input int trials);
+    int hung;
+    hung = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      logic [31:0] value;
+      int          errors_before;
+      write(ENERGY_FLOOR, 32'h1234);
+      errors_before = errors;
+      core_reset_armed = 1;
+      fork
+        access(1'b0, ENERGY_FLOOR, 32'd0, value);
+        @(core_reset_done);
+      join
+      if (value !== 32'h1234 && value !== 32'h0800)
+        fail($sformatf("read across rst_n returned %08h, registers taken:%0s", value, split));
+
+      // Later requests must all complete.
+      check_read(ENERGY_FLOOR, 32'h0800, "ENERGY_FLOOR after rst_n");
+      write(ENERGY_FLOOR, 32'h4321);
+      check_read(ENERGY_FLOOR, 32'h4321, "ENERGY_FLOOR written after rst_n");
+      if (errors != errors_before) begin
+        hung++;
+        $display("core reset skew, trial %0d: registers taken before the reset:%0s", trial, split);
+        // Only a host reset ends a stuck handshake.
+        @(posedge host_clock);
+        #2;
+        host_rst_n = 1'b0;
+        #150;
+        host_rst_n = 1'b1;
+        wait_host(2);
+      end
+    end
+    $display("core reset skew: %0d reads, %0d with a failed handshake or read", trials, hung);
+  endtask
+
   task automatic run_suite();
     test_registers();
     test_events();
@@ -695,6 +804,7 @@ module regs_tb;
 
   task automatic run_skew();
     test_host_reset_skew();
+    test_core_reset_skew(40);
   endtask
 
   // Both resets are low from time zero, without a falling edge, as at power-up in a two-state simulator.
