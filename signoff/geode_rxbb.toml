@@ -103,15 +103,9 @@ reason = "afe_rst_n joins rst_n and is released through the FIFO's write side sy
 [[crossing]]
 scheme = "reset"
 from = ["host_rst_n"]
+to = ["u_regs.host_side.host_reset_sync.*"]
 modes = ["func_hi", "func_lo"]
-reason = "host_rst_n is released through the host side reset synchronizers in host_clk."
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage1"]
-to = ["u_regs.host_side.acknowledge_reset_sync.*"]
-modes = ["func_hi", "func_lo"]
-reason = "The synchronized core reset also holds the host side acknowledge synchronizer, through a reset synchronizer of its own in host_clk, so that no acknowledge rises during rst_n."
+reason = "host_rst_n enters only through u_regs.host_side.host_reset_sync, whose output resets the host side's handshake state, request level, host_ack and its acknowledge and interrupt synchronizers. The held request words have no reset, so the core never reads a word that host_rst_n is clearing. No core reset reaches a host_clk register: rst_n clears the core's acknowledge, and the host side sees it fall through the acknowledge synchronizer as a level."
 
 # CHANNELIZER CROSSING
 [[crossing]]
@@ -145,13 +139,13 @@ reason = "Level interrupt from the core registers to host_irq."
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.host_side.request_write", "u_regs.host_side.request_address", "u_regs.host_side.request_data"]
-reason = "Held request, stable from its capture until the acknowledge returns. The core samples it only while the synchronized request is high and no acknowledge is out."
+reason = "Held request, without reset, loaded only when the host side takes a new request, which it does only once it sees the acknowledge low. It is therefore stable from its capture until the core has seen the request fall, across host_rst_n too, and the core samples it only while the synchronized request is high and no acknowledge is out."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_regs.host_side.host_rdata"]
-reason = "Read data, held from the core acknowledge until the next access. The host side captures it once, when the synchronized acknowledge rises."
+reason = "Read word, without reset, loaded only in an access cycle and held from the core acknowledge until the next access, across rst_n too. The host side captures it once, when the synchronized acknowledge rises, so host_rdata is always a completed read."
 
 # CLOCK MUXES
 [[crossing]]
