@@ -103,16 +103,23 @@ reason = "afe_rst_n joins rst_n and is released through the FIFO's write side sy
 [[crossing]]
 scheme = "reset"
 from = ["host_rst_n"]
-to = ["u_regs.host_side.host_reset_sync.*"]
+to = ["u_regs.host_side.host_reset_sync.*", "u_regs.host_side.acknowledge_reset_sync.*"]
 modes = ["func_hi", "func_lo"]
-reason = "host_rst_n enters only through u_regs.host_side.host_reset_sync, whose output resets the host side's handshake state, request level, host_ack and its acknowledge and interrupt synchronizers. The held request words have no reset, so the core never reads a word that host_rst_n is clearing. No core reset reaches a host_clk register: rst_n clears the core's acknowledge, and the host side sees it fall through the acknowledge synchronizer as a level."
+reason = "host_rst_n enters the host side through two reset synchronizers in host_clk. host_reset_sync resets the handshake state, the request level, host_ack, host_rdata, the acknowledge resynchronizer and the interrupt synchronizer. acknowledge_reset_sync, which the core reset also asserts, clears the first acknowledge synchronizer. The held request words have no reset, so the core never reads a word that host_rst_n is clearing."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage1"]
+to = ["u_regs.host_side.acknowledge_reset_sync.*"]
+modes = ["func_hi", "func_lo"]
+reason = "The synchronized core reset reaches the host side only through acknowledge_reset_sync, a reset synchronizer in host_clk whose output clears the first acknowledge synchronizer, so that an acknowledge still in it is dropped and the request waits for the end of rst_n. That clear is asynchronous to host_clk, so the handshake reads the acknowledge only after acknowledge_resynchronizer, which host_rst_n alone resets (see the acknowledge's entry)."
 
 # CHANNELIZER CROSSING
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_afe_fifo.write_gray", "u_afe_fifo.read_gray", "u_afe_fifo.overflow_gray",
-        "u_afe_fifo.read_binary[3]", "u_afe_fifo.write_binary[3]"]
-reason = "Gray-coded FIFO pointers and drop count, each bit through a two-flop synchronizer. The top bit of a Gray code equals the top bit of its binary count, so synthesis keeps one flop for both, and the full synthesis of release 1.2 names the pointers' flops read_binary[3] and write_binary[3]."
+        "u_afe_fifo.overflow_binary[16]"]
+reason = "Gray-coded FIFO pointers and drop count, each bit through a two-flop synchronizer. The top bit of a Gray code equals the top bit of its binary count, so synthesis keeps one flop for both under either name. The synthesis of the present RTL keeps the Gray names of the pointers and names the drop count's top flop overflow_binary[16]."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -128,8 +135,14 @@ reason = "FIFO words, read through a clock gate that opens only on a pop, which 
 # REGISTER PORT CROSSING
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.host_side.request", "u_regs.lqi_acknowledge"]
-reason = "Four-phase request and acknowledge of the register port, each through a two-flop synchronizer. The acknowledge flop drives the link quality unit's port of the same net, and the full synthesis names it lqi_acknowledge."
+from = ["u_regs.host_side.request"]
+reason = "Four-phase request of the register port, through a two-flop synchronizer in the core clock."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.lqi_acknowledge"]
+stages = 4
+reason = "Four-phase acknowledge of the register port. The acknowledge flop drives the link quality unit's port of the same net, and the full synthesis names it lqi_acknowledge. It passes acknowledge_synchronizer and then acknowledge_resynchronizer, four host_clk flops in a row. The core reset clears the first two at any moment of host_clk, so the last two, which only host_rst_n resets, take that clear as well as the acknowledge, and only the fourth reaches the handshake state, the request level, host_ack and the gate of host_rdata."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -139,13 +152,13 @@ reason = "Level interrupt from the core registers to host_irq."
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.host_side.request_write", "u_regs.host_side.request_address", "u_regs.host_side.request_data"]
-reason = "Held request, without reset, loaded only when the host side takes a new request, which it does only once it sees the acknowledge low. It is therefore stable from its capture until the core has seen the request fall, across host_rst_n too, and the core samples it only while the synchronized request is high and no acknowledge is out."
+reason = "Held request, without reset, loaded only when the host side takes a new request, which it does only with the synchronized acknowledge low. After a host reset that first capture comes at least the 150 ns minimum of host_rst_n after the request fell, longer than the core needs to see it fall. The words are therefore stable from their capture until the core has seen the request fall, across host_rst_n too, and the core samples them only while the synchronized request is high and no acknowledge is out."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_regs.host_side.host_rdata"]
-reason = "Read word, without reset, loaded only in an access cycle and held from the core acknowledge until the next access, across rst_n too. The host side captures it once, when the synchronized acknowledge rises, so host_rdata is always a completed read."
+reason = "Read word, without reset, loaded only in an access cycle and held from the core acknowledge until the next access, across rst_n too. The host side captures it once, when the acknowledge rises at the end of the resynchronizer, so host_rdata is always a completed read."
 
 # CLOCK MUXES
 [[crossing]]
