@@ -186,11 +186,12 @@ access does while the reset is still on its way. The two skew tests model that s
 - Core reset skew. rst_n falls 50 ps after the host edge at which ``host_ack`` rises. Each host
   register whose input the reset changes (the handshake state, the request level, ``host_ack`` and
   ``host_rdata`` from the synchronized acknowledge, each ``host_rdata`` bit from the core's read word,
-  the acknowledge synchronizer's first stage from the core's acknowledge) is given, at random, the
-  value it would have taken had the reset come before the edge. A register whose input the reset
-  leaves unchanged keeps the edge's value. The read must return the register's value or its reset
-  value, and the next read and write must complete. A stuck handshake is cleared with host_rst_n
-  before the next trial.
+  the acknowledge synchronizer's first stage from the core's acknowledge, and the resynchronizer's
+  first stage from the acknowledge synchronizer's output) is given, at random, the value it would
+  have taken had the reset come before the edge. A register whose input the reset leaves unchanged
+  keeps the edge's value. The read must return the register's value or its reset value, and the
+  next read and write must complete. A stuck handshake is cleared with host_rst_n before the next
+  trial.
 
 Run from the repository root::
 

@@ -705,9 +705,11 @@ module regs_tb;
   logic        edge_host_ack;
   logic [31:0] edge_host_rdata;
   logic        edge_acknowledge_sync;
+  logic        edge_acknowledge_cleared;
   logic        edge_acknowledge;
   logic [31:0] edge_read_data;
   string       split;
+  int          resynchronizer_splits = 0;
 
   always @(posedge host_clock) begin
     edge_state = dut.host_side.state;
@@ -715,6 +717,7 @@ module regs_tb;
     edge_host_ack = dut.host_side.host_ack;
     edge_host_rdata = dut.host_side.host_rdata;
     edge_acknowledge_sync = dut.host_side.acknowledge_sync;
+    edge_acknowledge_cleared = dut.host_side.acknowledge_cleared;
     edge_acknowledge = dut.acknowledge;
     edge_read_data = dut.read_data;
   end
@@ -761,6 +764,11 @@ module regs_tb;
         dut.host_side.acknowledge_synchronizer.stage0 = dut.acknowledge;
         split = {split, " acknowledge stage 0"};
       end
+      if (dut.host_side.acknowledge_cleared !== edge_acknowledge_cleared && $urandom_range(1)) begin
+        dut.host_side.acknowledge_resynchronizer.stage0 = dut.host_side.acknowledge_cleared;
+        split = {split, " acknowledge resynchronizer stage 0"};
+        resynchronizer_splits++;
+      end
       #250;
       rst_n = 1'b1;
       -> core_reset_done;
@@ -799,7 +807,8 @@ module regs_tb;
         wait_host(2);
       end
     end
-    $display("core reset skew: %0d reads, %0d with a failed handshake or read", trials, hung);
+    $display("core reset skew: %0d reads, %0d with a failed handshake or read, %0d resynchronizer splits so far",
+             trials, hung, resynchronizer_splits);
   endtask
 
   task automatic run_suite();
