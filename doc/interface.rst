@@ -48,6 +48,8 @@ Channelizer bus
 
 Every rising edge of afe_clk with afe_valid high delivers one word. There is no back-pressure. The
 channelizer sends each channel's samples at 4/3 MS/s, so four channels take one afe_clk cycle in six.
+The channelizer sends one word of each channel in every 24 afe_clk cycles, at any position within them,
+so two words of one channel can come in consecutive cycles.
 Samples of a disabled channel are written to its ring and otherwise ignored. A word that finds the
 input FIFO full is dropped and counted in OVERFLOW_COUNT, and sets EVENT.overflow. The receiver is
 specified for a per-component RMS between 512 and 4,096 at the bus.
@@ -65,7 +67,8 @@ mac_first and ends with mac_last.
   mac_error high and mac_data zero. A frame aborted before its first byte sends nothing.
 - The output FIFO holds 32 entries. The decoder never waits for the MAC. Before each PSDU job the
   scheduler needs 20 free entries. With fewer, the channel's frame is aborted, counted in
-  OUTPUT_STALL_COUNT, and ended as above.
+  OUTPUT_STALL_COUNT, and ended as above. A MAC that takes at least one byte in every 160 mac_clk cycles
+  never meets this.
 
 mac_clk follows the core clock, including across a rate change, so the MAC needs no help from outside.
 
@@ -111,8 +114,13 @@ addr   name                type  fields
 =====  ==================  ====  ===========================================================
 
 RC counters saturate at 16'hFFFF and are cleared by any write. host_irq is high while any bit of
-EVENT & IRQ_ENABLE is set. channel_receiving is set from the detection of a channel's STF to the end of
-its frame.
+EVENT & IRQ_ENABLE is set. channel_receiving rises when acquisition reports the detection, about 700 core
+cycles after the STF ends and later when several channels are detected together, and falls when the job
+that ends the frame is over, after EVENT.frame_done, or when the frame is aborted. A disable or sample gap
+before the report ends the search with nothing counted.
+
+Registers and fields without a stated reset value reset to 0. Bits outside the listed fields read 0, and
+writes to them are ignored.
 
 LINK_QUALITYc holds the link quality indicator of the last frame of channel c that ended normally, the
 frame that set EVENT.frame_done and counted in FRAME_COUNT. It is 0 to 255, from the signal-to-noise
@@ -135,7 +143,8 @@ Meeting requests
 - A CTRL write is judged as a whole. If it would leave more than two channels enabled while rate_low is
   set or the block runs at 60 MHz or is switching, it is refused: CTRL keeps its value and
   EVENT.ctrl_refused is set.
-- Disabling a channel aborts its frame, if it has one, at the end of the job in flight.
+- Disabling a channel aborts its frame, if it has one, at the end of the job in flight, even if the
+  channel is enabled again before that job ends.
 - A rate request during a job takes effect after that job. While the switch is pending, further CTRL
   writes of rate_low are taken as the new request, and the switch goes to the last one requested. A
   request that returns to the current rate before the switch starts cancels it, with no switch and no
