@@ -151,7 +151,9 @@ The unit bench runs host_clk at 20 ns and the core clock at 8.333 ns and then at
 unrelated phases, and models the core reset synchronizer. Both resets are low from time zero. The host
 model raises its inputs 2 ns after a rising edge and samples on the falling edge, like the system
 testbench's host. It checks on every falling edge that ``host_ack`` rises only with a request, never
-during ``host_rst_n``, never falls while ``host_req`` is high and keeps ``host_rdata`` stable. During
+during ``host_rst_n``, never falls while ``host_req`` is high and keeps ``host_rdata`` stable. It also
+checks that ``host_rdata`` changes only at the edge at which ``host_ack`` rises, where the read word
+is captured, or during ``host_rst_n``. During
 rst_n ``host_ack`` may rise only in the first two host cycles, for an access whose core acknowledge
 rose at least two host cycles before the reset. This is judged at the acknowledge edge itself, because
 a reset can fall within the same host cycle just after a legal acknowledge.
@@ -164,6 +166,8 @@ events and interrupt          set, W1C, set in the cycle of its clear, ``host_ir
 counters                      each count and clear, count in the cycle of the clear, saturation
 CTRL refusal                  own rate request, 60 MHz active, busy, pending switch, accepted cases
 host reset                    asserted at 28 points of a write, then an access in the first cycle after
+read hold                     a read of ID, then host_rst_n and eight idle cycles, in which
+                              ``host_rdata`` must not take the read word that the core still holds
 core reset                    250 ns at 30 points of a write (the value is the reset one when host_ack
                               came before the reset ended, the written one otherwise), a request
                               during the reset, an access after
@@ -206,8 +210,9 @@ Run from the repository root::
 It printed UNIT PASS in about 95 s. The host reset skew test found no wrong register in 284 writes at
 8.333 ns and 552 at 16.667 ns, and the core reset skew test no failed handshake or read in its 40
 reads at each core clock. Copies of the unit in which a W1C clear beats a hardware set, a clear drops
-a count, the refusal ignores busy, the acknowledge synchronizer is reset by host_rst_n alone, or the
-configuration registers sit behind a gate that is closed during reset each made it fail.
+a count, the refusal ignores busy, the acknowledge synchronizer is reset by host_rst_n alone, the
+configuration registers sit behind a gate that is closed during reset, or the gate of ``host_rdata``
+is open in every cycle after host_rst_n each made it fail.
 
 Results
 -------

@@ -206,14 +206,27 @@ module regs_tb;
   logic ack_before = 1'b0;
   logic [31:0] rdata_before;
 
+  // host_rdata may change only at the edge at which host_ack rises, when the read word is captured, and
+  // during host_rst_n. The flags keep a rise of host_ack, or a fall of host_rst_n, that is over before
+  // the falling edge samples it.
+  bit ack_rose = 0;
+  bit host_reset_seen = 1;
+
+  always @(posedge host_ack) ack_rose = 1;
+  always @(negedge host_rst_n) host_reset_seen = 1;
+
   always @(negedge host_clock) begin
     if ($isunknown({host_ack, host_irq})) fail("host_ack or host_irq unknown");
     if (host_ack && !ack_before && !host_req) fail("host_ack rose without a request");
     if (host_ack && !host_rst_n) fail("host_ack high during host_rst_n");
     if (!host_ack && ack_before && host_req && host_rst_n) fail("host_ack fell while host_req was high");
     if (host_ack && ack_before && (host_rdata !== rdata_before)) fail("host_rdata changed under host_ack");
+    if ((host_rdata !== rdata_before) && !ack_rose && !host_reset_seen && host_rst_n)
+      fail($sformatf("host_rdata changed from %08h to %08h without a capture", rdata_before, host_rdata));
     ack_before = host_ack;
     rdata_before = host_rdata;
+    ack_rose = 0;
+    host_reset_seen = !host_rst_n;
   end
 
   // The order of host_ack and rst_n is judged at the edge itself: host_ack may rise just before a
@@ -488,6 +501,19 @@ module regs_tb;
       check_read(CTRL, 32'h5, "CTRL after a host reset");
     end
     write(CTRL, 32'h0);
+  endtask
+
+  // host_rst_n after a read of a nonzero word: the host side holds host_rdata after the release until
+  // the next capture, although the core's read word still holds the old result.
+  task automatic test_read_hold();
+    check_read(ID, 32'h4752_4231, "ID before a host reset");
+    @(posedge host_clock);
+    #2;
+    host_rst_n = 1'b0;
+    #150;
+    host_rst_n = 1'b1;
+    wait_host(8);
+    check_read(ID, 32'h4752_4231, "ID after a host reset");
   endtask
 
   // rst_n alone, asserted at every point of a write: an access that the core performed before the
@@ -817,6 +843,7 @@ module regs_tb;
     test_counters();
     test_ctrl_refusal();
     test_host_reset();
+    test_read_hold();
     test_core_reset(250);
     test_both_resets();
   endtask
