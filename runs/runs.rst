@@ -58,6 +58,9 @@ r22   92a003b      power           .          .         .         .         .   
 r23   768d3d5      sign-off        -0.731     -1.128    -0.330    0         0      1.580 mm2    SIGNOFF FAIL, 25 passed;
                                                                                                   full flow of 1.2 attempt
                                                                                                   1, 26.897 mW
+r24   4d6c512      routing         -0.026     -0.026    -0.009    0         0      .            route stage stopped in the
+                                                                                                  closing repair (GRT-0116);
+                                                                                                  tree check passes routed
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -89,3 +92,8 @@ power flow on it (runs/r22_power_baseline.rst). r23 is one ``make signoff`` of r
 attempt at 768d3d5 in a fresh clone whose build folder started empty. Its WNS and TNS are func_hi's at
 the slow corner, its hold scan_shift's at the slow corner, and its std area sign-off's cell area
 (runs/r23_attempt_one.rst).
+
+r24 is one ``make signoff`` of 4d6c512 in a fresh clone whose build folder started empty. It stopped
+in the closing repair's first round, so its columns come from the routed database that the repair
+saves before it starts, judged by ``signoff run --only`` on a variant folder: WNS and TNS func_hi's
+at slow, hold scan_shift's at slow, and the DRC column the router's count (runs/r24_fixed_tree.rst).
