@@ -16,6 +16,7 @@ proc net_loads {net driver} {
 }
 
 set moved 0
+set chain_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -32,6 +33,7 @@ foreach inst [$block getInsts] {
     set loads [net_loads $net $inst]
     while {[llength $loads] == 1 && [string match "sg13g2_buf_*" [[[$loads getInst] getMaster] getName]]} {
       set buffer [$loads getInst]
+      lappend chain_buffers [$buffer getName]
       set loads [net_loads [[$buffer findITerm X] getNet] $buffer]
     }
     if {[llength $loads] != 1 || [[$loads getMTerm] getName] ne "D"} {
@@ -50,3 +52,14 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 941 "Placed $moved DOUT registers at their SRAM pins."
+
+# WIRE BUFFERS
+# The repair before this stage buffers a DOUT net that runs to its register's first place. Those
+# buffers stayed there once the register moved to the pin, so the net ran out and back: in r24 ring3
+# A_DOUT[60] drove 65.17 fF through 210 um to the first of them. They go, since the register now
+# stands at the pin. The list is never empty here, since remove_buffers with no name strips every
+# buffer of the design.
+if {[llength $chain_buffers] > 0} {
+  utl::info FLW 942 "Removing [llength $chain_buffers] buffers between SRAM outputs and their registers."
+  remove_buffers {*}$chain_buffers
+}
