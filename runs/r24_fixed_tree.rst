@@ -109,8 +109,12 @@ Electrical
 
 One SRAM output is over its limit at the slow corner in every mode: u_ring_ctrl/ring3/memory
 A_DOUT[60] drives 65.17 fF against 64 fF. Its net runs 210 um along the SRAM's top edge to a wire
-buffer (wire40087, buf_4) that placement's repair put there, so its register does not stand at the
-pin. The 56 fF limit, set from the clock tree stage on, did not reach it before routing.
+buffer (wire40087, buf_4), which drives a second one 280 um further on. The repair before detailed
+placement had buffered the net toward its register's first place, and the detailed placement stage
+then moved the register to the pin and left the buffers where they stood, so the net runs out and
+back. The 56 fF limit, set from the clock tree stage on, did not take that net below the limit before
+routing. 80ded93 removes those buffers at the stage that moves the registers: 170 of them on r24's
+placement, after which each of the 544 DOUT nets drives its register's D pin alone.
 
 Power
 -----
