@@ -80,13 +80,13 @@ Timing
 
 On the routed database before the closing repair, by the sign-off command:
 
-========================  ==================  ==================
-setup / hold WNS (ns)     slow                fast
-========================  ==================  ==================
-func_hi                   -0.026 / -0.009     met / -0.022
-func_lo                   met / -0.009        met / -0.022
-scan_shift                met / -0.009        met / -0.028
-========================  ==================  ==================
+========================  ==================  ==================  ==================
+setup / hold WNS (ns)     slow                typical             fast
+========================  ==================  ==================  ==================
+func_hi                   -0.026 / -0.009     +2.270 / +0.007     +2.818 / -0.022
+func_lo                   +1.466 / -0.009     +2.306 / +0.007     +2.813 / -0.022
+scan_shift                +3.014 / -0.009     +3.264 / +0.007     +3.399 / -0.028
+========================  ==================  ==================  ==================
 
 - The rate select's half-period path, r23's worst setup at -0.731 ns, no longer misses. The command
   asked for the func_lo setup row of the pending list to be removed, since nothing fails under it.
