@@ -61,6 +61,9 @@ r23   768d3d5      sign-off        -0.731     -1.128    -0.330    0         0   
 r24   4d6c512      routing         -0.026     -0.026    -0.009    0         0      .            route stage stopped in the
                                                                                                   closing repair (GRT-0116);
                                                                                                   tree check passes routed
+r25   80ded93      clock tree      .          .         .         .         .      .            mended RTL: placed tree
+                                                                                                  check 0.667 ns skew, 3.60
+                                                                                                  ns insertion at slow
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -97,3 +100,10 @@ r24 is one ``make signoff`` of 4d6c512 in a fresh clone whose build folder start
 in the closing repair's first round, so its columns come from the routed database that the repair
 saves before it starts, judged by ``signoff run --only`` on a variant folder: WNS and TNS func_hi's
 at slow, hold scan_shift's at slow, and the DRC column the router's count (runs/r24_fixed_tree.rst).
+
+r25 is ``make cts`` of 80ded93 in a fresh clone with an empty build folder: the first placement of
+the RTL with the three defect mends, with the DOUT buffer removal (188 buffers), stopped after the
+clock tree stage. check-clock-tree-placed, with the clock wires counted since 6600faf, read 0.667 ns
+of skew and 3.595 ns of insertion in func_hi at slow (latest at u_acq/working_energy[24]), 0.680 ns
+in scan_shift at slow, and 0.631 ns in scan_shift at fast, so four of its six sessions failed. r24's
+clock tree database, with the old RTL, read 0.552 ns and 3.13 to 3.30 ns by the same check.
