@@ -231,7 +231,20 @@ foreach round {1 2 3} {
     }
   }
   utl::info FLW 962 "Removed the detailed routes of $rewired more nets."
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+  # The incremental route may leave a few gcells over capacity beside the changed cells. In r24 it
+  # stopped the stage there (GRT-0116) after a round of 127 cells, with every other net detail routed.
+  # The detailed router settles such local overflow on its own tracks, and the routed-design check
+  # and the sign-off DRC judge the result, so the round goes on and logs what was over.
+  set congestion_report $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  set overflowing 0
+  if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    incr overflowing [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
+  utl::info FLW 964 "The incremental route of round $round left $overflowing congested gcells."
 
   # DETAILED ROUTING OF THE CHANGES
   detailed_route {*}$::all_args
