@@ -56,7 +56,7 @@ define timed
 	@start=$$(date +%s); $(1); echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(STAMPS)/$(2).time
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-selftest ci-flow place-image final-image eco-image FORCE
+.PHONY: synth floorplan place early check-floorplan check-floorplan-selftest ci-flow place-image final-image FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -146,11 +146,9 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	touch $@
 
 # RELEASE
-# Release 1.2 is a full implementation of the current RTL on release 1.1's footprint, so the final
-# database, the GDS and every check after them come from the full flow above. Release 1.1's ECO flow
-# stays in flow/eco, so that `make release-1.0` and the ECO stages still build 1.1 from its commit's
-# sources, but no target of 1.2 depends on it.
-include flow/eco/eco.mk
+# The final database, the GDS and every check after them come from the full flow above. Release 1.1's
+# ECO flow and release 1.0's patch stay in flow/eco outside this build and CI. They run from commit
+# 92a003b, whose Makefile includes flow/eco/eco.mk for `make release-1.0` and the ECO stages.
 
 RELEASE_RESULTS := $(FLOW_RESULTS)
 RELEASE_VARIANT := $(FLOW_VARIANT)
@@ -264,16 +262,6 @@ final-image: final
 	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(RELEASE_RESULTS)/6_final.def \
 	  IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_routed.png $(PYTHON_EXE) flow/save_image.py
-
-# The ECO picture of release 1.1 shows cell outlines alone, with the cells that its ECO added or
-# resized marked. It is drawn from the ECO's final database, not from the current release.
-eco-image: $(STAMPS)/eco_final.done
-	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb ECO_START_ODB=$(abspath $(BASE_ODB)) IMAGE_MARKS=$(FLOW_BUILD)/eco_cells.txt \
-	  openroad -threads 1 -exit -no_splash -no_init flow/eco/eco_cells.tcl
-	IMAGE_LEFS="$(PICTURE_LEFS)" IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_MARKS=$(FLOW_BUILD)/eco_cells.txt \
-	  IMAGE_SHOWN=prBoundary IMAGE_LAYERS=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  IMAGE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map IMAGE_PNG=$(FLOW_BUILD)/geode_rxbb_eco.png \
-	  $(PYTHON_EXE) flow/save_image.py
 
 # MODEL CASES
 cases:
