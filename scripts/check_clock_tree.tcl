@@ -44,9 +44,15 @@ if {[catch {
         read_spef $::env(CLOCK_TREE_SPEF)
         file delete $::env(CLOCK_TREE_SPEF)
     } elseif {$parasitics eq "placement"} {
+        # The estimate uses the flow's fitted wire model, with clock wires on Metal4 as the tree stage
+        # balances them. The platform's generic clock wire has four times Metal4's resistance per um and
+        # read 0.66 ns more insertion than the routed tree on r24, this model 0.17 ns more.
+        # The file is read in a scope of its own, since its loops reuse the name corner.
+        apply {{path} { source $path }} [file join [file dirname [info script]] .. flow layer_rc.tcl]
+        set_wire_rc -clock -layer Metal4
+
         # The estimate leaves out the nets of ideal clocks, so the clocks are propagated first. Estimated
         # before that, the clock wires had no parasitics, and the check read 0.8 ns too little insertion.
-        source $platform/setRC.tcl
         set_propagated_clock [all_clocks]
         estimate_parasitics -placement
     } else {
