@@ -235,16 +235,11 @@ foreach round {1 2 3} {
   # The incremental route may leave a few gcells over capacity beside the changed cells. In r24 it
   # stopped the stage there (GRT-0116) after a round of 127 cells, with every other net detail routed.
   # The detailed router settles such local overflow on its own tracks, and the routed-design check
-  # and the sign-off DRC judge the result, so the round goes on and logs what was over.
+  # and the sign-off DRC judge the result, so the round goes on. A round that ends over capacity logs
+  # GRT-0115. Its report is written only later in the session, from the name kept in the variable,
+  # so it is not read here. In r26 each round's report held the one gcell of the first global route's.
   set congestion_report $::env(REPORTS_DIR)/congestion_eco_$round.rpt
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-  set overflowing 0
-  if {[file exists $congestion_report]} {
-    set report [open $congestion_report]
-    incr overflowing [regexp -all -line {^violation type:} [read $report]]
-    close $report
-  }
-  utl::info FLW 964 "The incremental route of round $round left $overflowing congested gcells."
 
   # DETAILED ROUTING OF THE CHANGES
   detailed_route {*}$::all_args
