@@ -5,8 +5,8 @@ r26 is ``make signoff`` in a clean clone of commit 7129b1c with an empty build f
 holds the power recovery of r24's run, the mends of three RTL defects (acquisition bursts, and the
 host and core reset crossings of the register port) with their tests, and the flow and check fixes
 listed below. It is the first layout of the mended RTL, and its closing repair finished the rounds
-where r24's had stopped. The run was still in the route stage's last repair round when this record
-was written, so it has no final database, no verdict of the sign-off command and no own check yet.
+where r24's had stopped. The route stage had ended its three repair rounds when this record was
+written, so it has no final database, no verdict of the sign-off command and no own check yet.
 The figures below are the flow's and the project's own, none of them a sign-off figure.
 
 What changed since r24
@@ -43,15 +43,17 @@ round  cells new or resized  far-sink clock      GRT-0115       after: setup,
 =====  ====================  ==================  =============  ==============
 1      349                   3                   no             -0.444, +0.083
 2      52                    1                   no             -0.326, +0.147
-3      13                    1                   no             running
+3      13                    1                   no             -0.438, +0.058
 =====  ====================  ==================  =============  ==============
 
   The incremental global route finished in every round, where r24's first round had stopped. Its
   count of congested gcells (FLW-964 at 7129b1c) read 0 in each round because it looked for the
   report before the tool wrote it. Each round's report, written later, holds one gcell over by one
   track, the same entry as the report of the global route stage. The
-  repair's own log ends each setup pass at u_derot/branch1/x[1][18], which no round closed. r24's
-  routed database, before its repair, had its worst setup in u_vit at -0.026 ns.
+  repair's own log ends each setup pass at u_derot/branch1/x[1][18], which no round closed. After
+  round 3 it is the one endpoint that misses (-0.44 ns in clk_hi), and the next, u_derot/branch1/y[1][19],
+  meets by 0.04 ns. Hold at fast stays at -0.048 ns in the flow's view. r24's routed database, before
+  its repair, had its worst setup in u_vit at -0.026 ns.
 
 Clock tree before routing
 -------------------------
@@ -97,6 +99,7 @@ Outcome
 
 The closing repair no longer stops on congestion, and the placed tree check passes on the mended
 RTL's clock tree with the fitted wire model. The flow's own view still misses setup at slow after two
-repair rounds (-0.326 ns), larger than r24's residue, so a setup miss in func_hi at slow is likely in
-sign-off. The layout, the sign-off verdict and the own checks of r26 are open, and the mended RTL is
+repair rounds (-0.438 ns after round 3, one endpoint in u_derot), larger than r24's residue, so a
+setup miss in func_hi at slow is likely in sign-off. One endpoint is the size of a scripted ECO on the
+routed database. The layout, the sign-off verdict and the own checks of r26 are open, and the mended RTL is
 not signed off.

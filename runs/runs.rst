@@ -64,9 +64,9 @@ r24   4d6c512      routing         -0.026     -0.026    -0.009    0         0   
 r25   80ded93      clock tree      .          .         .         .         .      .            mended RTL: placed tree
                                                                                                   check 0.667 ns skew, 3.60
                                                                                                   ns insertion at slow
-r26   7129b1c      routing         -0.326     .         +0.147    0         0      .            repair rounds finish; flow
-                                                                                                  view misses setup after
-                                                                                                  round 2; no verdict yet
+r26   7129b1c      routing         -0.438     .         +0.058    0         0      .            repair rounds finish; one
+                                                                                                  setup endpoint in u_derot
+                                                                                                  misses; no verdict yet
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -113,5 +113,5 @@ clock tree database, with the old RTL, read 0.552 ns and 3.13 to 3.30 ns by the 
 
 r26 is ``make signoff`` of 7129b1c in a fresh clone with an empty build folder, the first layout of
 the mended RTL through the closing repair's rounds. Its WNS and hold are the flow's own view at slow
-after the second repair round, with both corners loaded, and its DRC column the router's count
-(runs/r26_mended_rtl.rst). The run was still routing when the row was written.
+after the third repair round, with both corners loaded, and its DRC column the router's count
+(runs/r26_mended_rtl.rst). The run was in its final stages when the row was written.
