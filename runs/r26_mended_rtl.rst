@@ -5,8 +5,9 @@ r26 is ``make signoff`` in a clean clone of commit 7129b1c with an empty build f
 holds the power recovery of r24's run, the mends of three RTL defects (acquisition bursts, and the
 host and core reset crossings of the register port) with their tests, and the flow and check fixes
 listed below. It is the first layout of the mended RTL, and its closing repair finished the rounds
-where r24's had stopped. The route stage had ended its three repair rounds when this record was
-written, so it has no final database, no verdict of the sign-off command and no own check yet.
+where r24's had stopped. The run had written its final database and GDS (route stage 16,580 s,
+final stage 387 s) and was in its sign-off run when this record was written, so it has no verdict
+of the sign-off command and no own check yet.
 The figures below are the flow's and the project's own, none of them a sign-off figure.
 
 What changed since r24

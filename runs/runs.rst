@@ -114,4 +114,4 @@ clock tree database, with the old RTL, read 0.552 ns and 3.13 to 3.30 ns by the 
 r26 is ``make signoff`` of 7129b1c in a fresh clone with an empty build folder, the first layout of
 the mended RTL through the closing repair's rounds. Its WNS and hold are the flow's own view at slow
 after the third repair round, with both corners loaded, and its DRC column the router's count
-(runs/r26_mended_rtl.rst). The run was in its final stages when the row was written.
+(runs/r26_mended_rtl.rst). The run was in its sign-off run when the row was written.
