@@ -1,5 +1,5 @@
 r26: the mended RTL laid out, from an empty build folder
-=======================================================
+========================================================
 
 r26 is ``make signoff`` in a clean clone of commit 7129b1c with an empty build folder. That commit
 holds the power recovery of r24's run, the mends of three RTL defects (acquisition bursts, and the
