@@ -67,7 +67,7 @@ mac_first and ends with mac_last.
   mac_error high and mac_data zero. A frame aborted before its first byte sends nothing.
 - The output FIFO holds 32 entries. The decoder never waits for the MAC. Before each PSDU job the
   scheduler needs 20 free entries. With fewer, the channel's frame is aborted, counted in
-  OUTPUT_STALL_COUNT, and ended as above. A MAC that takes at least one byte in every 160 mac_clk cycles
+  OUTPUT_STALL_COUNT, and ended as above. A MAC that takes at least one byte in every 100 mac_clk cycles
   never meets this.
 
 mac_clk follows the core clock, including across a rate change, so the MAC needs no help from outside.
