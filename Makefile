@@ -145,15 +145,19 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha
 	$(call timed,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,final)
 	touch $@
 
+include flow/closing/closing.mk
+
 # RELEASE
-# The final database, the GDS and every check after them come from the full flow above. Release 1.1's
-# ECO flow and release 1.0's patch stay in flow/eco outside this build and CI. They run from commit
-# 92a003b, whose Makefile includes flow/eco/eco.mk for `make release-1.0` and the ECO stages.
+# The final database, the GDS and every check after them come from the closing ECO on the full
+# flow's final database. Release 1.1's ECO flow and release 1.0's patch stay in flow/eco outside this
+# build and CI. They run from commit 92a003b, whose Makefile includes flow/eco/eco.mk for
+# `make release-1.0` and the ECO stages. The closing ECO reuses only flow/eco's route stages.
 
-RELEASE_RESULTS := $(FLOW_RESULTS)
-RELEASE_VARIANT := $(FLOW_VARIANT)
+RELEASE_RESULTS := $(CLOSING_RESULTS)
+RELEASE_VARIANT := $(CLOSING_VARIANT)
+RELEASE_DONE := $(STAMPS)/closing_final.done
 
-final: $(STAMPS)/final.done
+final: $(RELEASE_DONE)
 gds: final
 
 # WIRE CALIBRATION
@@ -181,7 +185,7 @@ VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIE
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
-$(VIEW_DIR)/geode_rxbb_%.lib: $(STAMPS)/final.done flow/views.tcl
+$(VIEW_DIR)/geode_rxbb_%.lib: $(RELEASE_DONE) flow/views.tcl
 	mkdir -p $(VIEW_DIR)
 	$(ORFS) FLOW_VARIANT=$(RELEASE_VARIANT) NUM_CORES=2 CORNERS=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) VIEW_DIR=$(abspath $(VIEW_DIR)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* > $(VIEW_DIR)/$*.log 2>&1

@@ -4,9 +4,9 @@ design = "design.json"
 # The flat design has 100,000 instances, so every tool gets three times its usual time-out.
 patience = 3
 
-# The layout is a full implementation of the current RTL by the flow's base variant.
+# The layout is the closing ECO on the full flow's implementation of the current RTL.
 [vars]
-variant = "base"
+variant = "closing"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/geode_rxbb/base/1_2_yosys.v"

@@ -1,6 +1,6 @@
-# RELEASE 1.0 DATABASE
+# START DATABASE
 # The start is opened beside the design, so that the ECO's stages can tell the cells and nets of
-# release 1.0 from those that the ECO brought.
+# the start from those that the ECO brought.
 set ::start_db [odb::dbDatabase_create]
 odb::read_db $::start_db $::env(ECO_START_ODB)
 set ::start_block [[$::start_db getChip] getBlock]
@@ -24,7 +24,7 @@ proc routed_net {net} {
   expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
 }
 
-# CELLS OF RELEASE 1.0
+# CELLS OF THE START
 # Each cell of the start but fill, with its master, place and orientation.
 set ::start_cells [dict create]
 foreach inst [$::start_block getInsts] {
@@ -91,7 +91,7 @@ proc read_func_constraints {} {
 source $::env(GEODE_FLOW_SCRIPTS)/eco_parasitics.tcl
 
 # ROUTING SETTINGS
-# Release 1.0's layers, adjustments, margins and unusable cells, from its global routing stage.
+# The full flow's layers, adjustments, margins and unusable cells, from its global routing stage.
 proc routing_settings {} {
   source $::env(GEODE_FLOW_SCRIPTS)/global_route.tcl
   set_dont_use $::env(DONT_USE_CELLS)
@@ -99,10 +99,10 @@ proc routing_settings {} {
 }
 
 # NON-DEFAULT RULES
-# Read back in a new session, release 1.0's clock wires break their own double-spacing rule against the
+# Read back in a new session, the start's clock wires break their own double-spacing rule against the
 # supply rails at the cell pins: 1,592 spacing markers on the unchanged database, each on a clock net,
 # none of which the router clears. The rules' spacing drops to each layer's minimum while the router
-# runs, and goes back to release 1.0's values after it. Taken off the nets instead, the rules came back
+# runs, and goes back to the start's values after it. Taken off the nets instead, the rules came back
 # on wires that the router had written again as default-rule segments, and the frozen check counted
 # 894 clock nets as rerouted.
 #
@@ -134,7 +134,7 @@ proc rule_spacing {relaxed} {
 }
 
 # BROKEN NETS
-# The router can end an ECO route on a net of release 1.0 that it ripped up and did not join again
+# The router can end an ECO route on a net of the start that it ripped up and did not join again
 # (DRT-0206). One closing round stopped so on clock_tree_12_out, a trunk net beside a resized new
 # cell. The router names such nets in its log only, so they are read from the stage's log, their
 # routes are removed, and the route runs again from the result it wrote, up to twice. A failure that
@@ -152,7 +152,7 @@ proc broken_nets {} {
 }
 
 # TRUNK WIRES
-# A router session that reads release 1.0's trunk wires from the database keeps new wires 0.21 um
+# A router session that reads the start's trunk wires from the database keeps new wires 0.21 um
 # from a default-width wire on the trunk's track, though the trunk is 0.4 um wide on Metal4 and
 # Metal5. r19 left 71 spacing faults of 0.18 um (0.12 um on Metal5) beside the trunk, which the
 # router never reported and sign-off's DRC deck found. The trunk's 30 nets therefore lose their wires
@@ -246,7 +246,7 @@ proc route_diode_nets {} {
 
 # ANTENNAS
 # Rerouted long nets can break the antenna rule again, so repair and route up to three times. The
-# diodes are legalized with every cell of release 1.0 locked.
+# diodes are legalized with every cell of the start locked.
 proc repair_antennas_eco {} {
   set block [ord::get_db_block]
   set rounds 0
@@ -272,9 +272,9 @@ proc repair_antennas_eco {} {
 }
 
 # LEGALIZATION
-# Every cell of release 1.0 is locked whenever cells are legalized, so that only cells of the ECO
-# move. A cell of release 1.0 that the repair sized up stays where it stands, and where the larger
-# size does not fit there it gets its release 1.0 size back first.
+# Every cell of the start is locked whenever cells are legalized, so that only cells of the ECO
+# move. A cell of the start that the repair sized up stays where it stands, and where the larger
+# size does not fit there it gets its size at the start back first.
 proc box_overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -360,7 +360,7 @@ proc legalize_eco {} {
 
   set moved [dict get [compare_cells $block] moved]
   if {[llength $moved] > 0} {
-    utl::error FLW 981 "Legalization moved [llength $moved] cells of release 1.0: [lrange $moved 0 9]"
+    utl::error FLW 981 "Legalization moved [llength $moved] cells of the start: [lrange $moved 0 9]"
   }
 }
 

@@ -4,7 +4,7 @@ source $::env(ECO_SCRIPTS)/route_common.tcl
 routing_settings
 
 # DETAILED ROUTING OF THE CHANGE
-# The router routes the nets that global routing gave new guides, on the routes of release 1.0.
+# The router routes the nets that global routing gave new guides, on the routes of the start.
 route_changes
 repair_antennas_eco
 

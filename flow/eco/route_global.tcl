@@ -3,15 +3,15 @@ load_design 5_0_insert.odb 5_0_insert.sdc
 source $::env(ECO_SCRIPTS)/route_common.tcl
 set block [ord::get_db_block]
 
-# CELLS OF RELEASE 1.0
-# No cell of release 1.0 may move or go, so the stage stops here if the insertion moved or removed one.
+# CELLS OF THE START
+# No cell of the start may move or go, so the stage stops here if the insertion moved or removed one.
 set changes [compare_cells $block]
 foreach kind {added resized moved removed} {
-  utl::info FLW 970 "[llength [dict get $changes $kind]] cells $kind against release 1.0."
+  utl::info FLW 970 "[llength [dict get $changes $kind]] cells $kind against the start."
 }
 set lost [concat [dict get $changes moved] [dict get $changes removed]]
 if {[llength $lost] > 0} {
-  utl::error FLW 971 "The insertion moved or removed [llength $lost] cells of release 1.0: [lrange $lost 0 9]"
+  utl::error FLW 971 "The insertion moved or removed [llength $lost] cells of the start: [lrange $lost 0 9]"
 }
 
 # FILL
@@ -21,10 +21,10 @@ remove_fillers
 check_placement -verbose
 
 # REPAIR BEFORE ROUTING
-# The patch arrives with its synthesis fanouts unbuffered and new loads on 1.0 flops. It is repaired
+# The patch arrives with its synthesis fanouts unbuffered and new loads on flops of the start. It is repaired
 # here on placement estimates, so that the detailed route runs once and the closing repair only mends
 # what extraction shows. Nets that the ECO did not touch are held, and the new and resized cells are
-# legalized with every cell of release 1.0 locked. A cell of release 1.0 is held too unless it has a
+# legalized with every cell of the start locked. A cell of the start is held too unless it has a
 # pin on a touched net. Without that hold the repair downsized the hold buffers of three mac_data
 # outputs, which the flow's constraints leave without hold checks.
 set_propagated_clock [all_clocks]
@@ -41,13 +41,13 @@ release_untouched
 legalize_eco
 set changes [compare_cells $block]
 foreach kind {added resized moved removed} {
-  utl::info FLW 963 "After the repair: [llength [dict get $changes $kind]] cells $kind against release 1.0."
+  utl::info FLW 963 "After the repair: [llength [dict get $changes $kind]] cells $kind against the start."
 }
 estimate_parasitics -placement
 report_closure repaired
 
 # ROUTING SETTINGS
-# Release 1.0's layers, adjustments and net names.
+# The full flow's layers, adjustments and net names.
 source $::env(GEODE_FLOW_SCRIPTS)/global_route.tcl
 
 # PIN ACCESS
@@ -61,10 +61,10 @@ append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$access_args
 
 # NETS OF THE CHANGE
-# A touched net of release 1.0 loses its detailed routes. The global router takes the pins of each
+# A touched net of the start loses its detailed routes. The global router takes the pins of each
 # touched net away before its incremental session starts and back within it, so that it sees every
 # touched net change, new nets included, and routes those nets alone.
-# A cell of release 1.0 that the repair resized has new pin shapes, so every net on it is routed
+# A cell of the start that the repair resized has new pin shapes, so every net on it is routed
 # again too. Kept, the routes of its untouched nets missed the new pins, and the detailed router
 # stopped on them.
 set touched [touched_nets $block]
@@ -94,7 +94,7 @@ foreach net $touched {
     $term disconnect
   }
 }
-utl::info FLW 972 "[llength $touched] nets touched by the ECO, $rerouted of them with routes of release 1.0."
+utl::info FLW 972 "[llength $touched] nets touched by the ECO, $rerouted of them with routes of the start."
 
 set ::eco_congestion_report $::env(REPORTS_DIR)/congestion_eco.rpt
 global_route -start_incremental -congestion_report_file $::eco_congestion_report
