@@ -78,8 +78,9 @@ proc insert_before {master_name name net_name cell pin x y orient} {
 }
 
 # SETUP AT U_DEROT
-# The sg13g2_xnor2_1 _146414_ drives wire42365, a buf_8 280 um away, and its 0.096 pF made the
-# -0.438 ns path to u_derot/branch1/x[1][18]. A buf_8 beside the gate takes that wire.
+# The sg13g2_xnor2_1 _146414_ drove wire42365, a buf_8 about 380 um away, over 0.078 pF of wire in
+# the nominal extraction, on the -0.438 ns path to u_derot/branch1/x[1][18]. A buf_8 beside the gate
+# takes that wire.
 find_cell _146414_ sg13g2_xnor2_1
 find_cell wire42365 sg13g2_buf_8
 insert_before sg13g2_buf_8 closing_setup_buffer _069014_ wire42365 A 1289.28 1058.40 MX
