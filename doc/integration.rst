@@ -32,7 +32,7 @@ that matter at the chip level are named where they apply.
 
 Release 1.2, which cuts the workload's power by a fifth on the same footprint, is not released yet.
 Its first whole run (r23) keeps 1.1's outline and SRAM places, and its next run keeps 1.1's pins and
-pin order too, so that a chip floorplan made for 1.1 takes 1.2 unchanged. Until 1.2 is signed off,
+pin order too, so that a chip floorplan made for 1.1 takes 1.2 unchanged. Until release 1.2,
 these notes and their figures stay those of release 1.1.
 
 Pins

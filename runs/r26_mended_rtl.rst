@@ -5,10 +5,9 @@ r26 is ``make signoff`` in a clean clone of commit 7129b1c with an empty build f
 holds the power recovery of r24's run, the mends of three RTL defects (acquisition bursts, and the
 host and core reset crossings of the register port) with their tests, and the flow and check fixes
 listed below. It is the first layout of the mended RTL, and its closing repair finished the rounds
-where r24's had stopped. The run had written its final database and GDS (route stage 16,580 s,
-final stage 387 s) and was in its sign-off run when this record was written, so it has no verdict
-of the sign-off command and no own check yet.
-The figures below are the flow's and the project's own, none of them a sign-off figure.
+where r24's had stopped. Its route stage took 16,580 s and its final stage 387 s. The sign-off
+run that the session stop cut short ran again on the same build at the same commit, and its verdict
+and the own checks are under Sign-off below. The other figures are the flow's and the project's own.
 
 What changed since r24
 ----------------------
@@ -95,12 +94,54 @@ Against r24 the mended RTL reads 0.05 mW more on the workload and 0.18 and 0.10 
 this stage. The difference is not broken down by unit. All three figures stay under the goal of
 27.8 mW and the listening targets of 24.1 and 12.2 mW.
 
+Sign-off
+--------
+
+``make signoff`` on r26's final database ended with::
+
+    SIGNOFF FAIL geode_rxbb (not signed off): 27 passed; failed: electrical; open: slack, clocks; not applicable: rebuilt, levels, faults, record
+
+Every miss sits at one or two pins:
+
+=====================  =====================================================  ===================
+check                  miss                                                   modes and corner
+=====================  =====================================================  ===================
+slack, setup           -0.438 ns, u_derot/branch1/x[0][3] to x[1][18], the    func_hi, slow
+                       one endpoint of 23,188 that misses
+slack, hold            -0.057 ns at the SCD pin of u_afe_fifo/sample_data     every mode, fast
+                       [56], and -0.003 ns at that of write_binary[1]
+electrical, slew       0.624 ns against 0.595 ns at u_fft/fft_bank0           every mode, slow
+                       A_ADDR[4]
+clocks, slew           154.8 ps against 150 ps at the CLK pins of              every mode, typical
+                       write_gray[2] and write_binary[1] in u_afe_fifo
+=====================  =====================================================  ===================
+
+The electrical check also failed its pending row for capacitance, since nothing failed under it:
+the SRAM output of r24 is within its limit on r26. Power on the workload reads 26.894 mW against
+the goal of 27.8 mW, and the cell area 1.6084 mm2.
+
+Of the own checks, 13 passed and check-clock-tree failed at slow in every mode:
+
+==================  ==========  ==========  =========
+session             skew        insertion   verdict
+==================  ==========  ==========  =========
+func_hi slow        0.693 ns    3.011 ns    FAIL
+func_hi fast        0.525 ns    1.657 ns    pass
+func_lo slow        0.693 ns    3.030 ns    FAIL
+func_lo fast        0.525 ns    1.665 ns    pass
+scan_shift slow     0.693 ns    2.860 ns    FAIL
+scan_shift fast     0.533 ns    1.593 ns    pass
+==================  ==========  ==========  =========
+
+The latest pin in every session is u_ring_ctrl/ring_enable_last[2], below clock_tap_27_0. The
+router took the net from clock_tree_16 to that tap some 1,600 um round chest_ram and ring2, and the
+wire alone reads 0.283 ns with 0.543 ns of slew at the tap. The placed check had read 0.334 ns of
+skew on the same tree, since its estimate draws that net straight.
+
 Outcome
 -------
 
-The closing repair no longer stops on congestion, and the placed tree check passes on the mended
-RTL's clock tree with the fitted wire model. The flow's own view still misses setup at slow after two
-repair rounds (-0.438 ns after round 3, one endpoint in u_derot), larger than r24's residue, so a
-setup miss in func_hi at slow is likely in sign-off. One endpoint is the size of a scripted ECO on the
-routed database. The layout, the sign-off verdict and the own checks of r26 are open, and the mended RTL is
-not signed off.
+The closing repair no longer stops on congestion, and the mended RTL routes with no overflow and no
+violation. Sign-off fails on five small misses and the clock tree check on one detoured tap net,
+each the size of a scripted ECO on the final database. flow/closing takes them (r27 to r30,
+runs/r27_closing_eco.rst). r26 itself is not signed off.

@@ -64,9 +64,19 @@ r24   4d6c512      routing         -0.026     -0.026    -0.009    0         0   
 r25   80ded93      clock tree      .          .         .         .         .      .            mended RTL: placed tree
                                                                                                   check 0.667 ns skew, 3.60
                                                                                                   ns insertion at slow
-r26   7129b1c      routing         -0.438     .         +0.058    0         0      .            repair rounds finish; one
-                                                                                                  setup endpoint in u_derot
-                                                                                                  misses; no verdict yet
+r26   7129b1c      sign-off        -0.438     -0.438    -0.057    0         0      1.608 mm2    SIGNOFF FAIL, 27 passed;
+                                                                                                  misses at one or two pins,
+                                                                                                  tree check fails at slow
+r27   n/k          sign-off, part  -0.061     -0.069    -0.013    0         n/r    .            closing ECO, first form;
+                                                                                                  stopped after timing
+r28   n/k          sign-off        +0.123     0         +0.015    0         0      1.609 mm2    SIGNOFF PASS, 30 passed;
+                                                                                                  tree check fails in
+                                                                                                  scan_shift at slow
+r29   n/k          sign-off        +0.123     0         +0.015    0         0      1.609 mm2    SIGNOFF PASS, 30 passed;
+                                                                                                  every own check passes
+r30   df53a5e      sign-off        +0.123     0         +0.015    0         0      1.609 mm2    SIGNOFF PASS, 30 passed;
+                                                                                                  every own check passes;
+                                                                                                  r29's databases
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -112,6 +122,12 @@ in scan_shift at slow, and 0.631 ns in scan_shift at fast, so four of its six se
 clock tree database, with the old RTL, read 0.552 ns and 3.13 to 3.30 ns by the same check.
 
 r26 is ``make signoff`` of 7129b1c in a fresh clone with an empty build folder, the first layout of
-the mended RTL through the closing repair's rounds. Its WNS and hold are the flow's own view at slow
-after the third repair round, with both corners loaded, and its DRC column the router's count
-(runs/r26_mended_rtl.rst). The run was in its sign-off run when the row was written.
+the mended RTL through the closing repair's rounds (runs/r26_mended_rtl.rst). Its sign-off run was
+cut short once and ran again on the same build at the same commit.
+
+r27 to r30 are the closing ECO on r26's final database, each ``make signoff`` in a clone whose build
+folder held r26's stages (runs/r27_closing_eco.rst). n/k: r27 to r29 ran earlier forms of the ECO
+from commits that are not in the history. The WNS and TNS of r26 to r30 are sign-off's in func_hi at
+the slow corner, the hold the worst over every mode and corner, the DRC column the deck's markers
+(n/r where the drc check did not run), and the std area sign-off's cell area. r30 ran the
+ECO at e927e81 and sign-off at df53a5e, which changes only a comment.
