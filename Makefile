@@ -323,7 +323,8 @@ ci:
 	mkdir -p build/ci
 	passed=0; failed=0; \
 	$(MAKE) --no-print-directory ci-function > build/ci/ci-function.log 2>&1 & function_job=$$!; \
-	for step in ci-flow check-floorplan-selftest check-rate-switch-rtl check-rate-switch-rtl-selftest; do \
+	for step in ci-flow check-floorplan-selftest check-rate-switch-rtl check-rate-switch-rtl-selftest \
+	  check-antenna-gds-selftest; do \
 	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
 	    echo "PASS $$step"; passed=$$((passed + 1)); \
 	  else \
@@ -344,7 +345,7 @@ ci:
 # The command judges the routed design while the project's own checks cover the targets it does not
 # measure, side by side, since the command's decks take most of the run. Every step runs, and the last
 # line counts the failures. The command writes its figures to runs/signoff.csv for the run record.
-OWN_CHECKS := check-rate-switch check-rate-switch-selftest check-rate-switch-rtl check-rate-switch-rtl-selftest \
+OWN_CHECKS := check-antenna-gds check-antenna-gds-selftest check-rate-switch check-rate-switch-selftest check-rate-switch-rtl check-rate-switch-rtl-selftest \
   check-clock-tree check-clock-tree-selftest check-clock-tree-placed \
   check-topmetal2 check-topmetal2-selftest check-floorplan-final check-scan-flush \
   check-scan-flush-selftest check-four-state check-four-state-selftest

@@ -3,7 +3,8 @@ FINAL_ODB := $(RELEASE_RESULTS)/6_final.odb
 FINAL_GDS := $(RELEASE_RESULTS)/6_final.gds
 
 .PHONY: check-clock-tree check-clock-tree-selftest check-clock-tree-placed clock-tree-sessions \
-  check-topmetal2 check-topmetal2-selftest check-floorplan-final scan-table
+  check-topmetal2 check-topmetal2-selftest check-floorplan-final scan-table \
+  check-antenna-gds check-antenna-gds-selftest
 
 # CLOCK TREE
 CLOCK_TREE_SESSIONS := func_hi.slow func_hi.fast func_lo.slow func_lo.fast scan_shift.slow scan_shift.fast
@@ -91,6 +92,23 @@ check-clock-tree-selftest:
 	test $$(grep -cE "^FAIL [a-z_]+ (slow|fast): skew [0-9.]+ ns over" $(CLOCK_TREE_SELFTEST)/check_clock_tree.txt) \
 	  -eq $(words $(CLOCK_TREE_SESSIONS))
 	grep -q "^CLOCK TREE CHECK FAIL" $(CLOCK_TREE_SELFTEST)/check_clock_tree.txt
+
+# ANTENNAS IN THE GDS
+# Sign-off's antenna check reads each SRAM through its LEF alone. This check runs a strict copy of the
+# kit's antenna deck, written at run time, on the release GDS with the SRAMs' own wires and gates.
+# The deck takes about half an hour.
+ANTENNA_GDS ?= $(FINAL_GDS)
+ANTENNA_ODB ?= $(FINAL_ODB)
+ANTENNA_GDS_DIR ?= $(CHECKS_BUILD)/antenna_gds
+ANTENNA_GDS_REPORT ?= $(FLOW_BUILD)/check_antenna_gds.txt
+
+check-antenna-gds:
+	timeout 6000 $(PYTHON_EXE) scripts/check_antenna_gds.py --gds $(ANTENNA_GDS) --work $(ANTENNA_GDS_DIR) \
+	  --report $(ANTENNA_GDS_REPORT) --odb $(ANTENNA_ODB) --threads 4
+
+check-antenna-gds-selftest:
+	timeout 600 $(PYTHON_EXE) scripts/check_antenna_gds.py --selftest --work $(CHECKS_BUILD)/antenna_gds_selftest \
+	  --threads 2
 
 # TOPMETAL2
 check-topmetal2:

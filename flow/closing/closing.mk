@@ -27,7 +27,8 @@ endef
 closing-edits: $(STAMPS)/closing_edits.done
 
 $(STAMPS)/closing_edits.sha: $(STAMPS)/final.done FORCE
-	$(call closing_stamp,$(CLOSING_START) $(FLOW_RESULTS)/6_final.sdc flow/closing/edits.tcl,DESIGN)
+	$(call closing_stamp,$(CLOSING_START) $(FLOW_RESULTS)/6_final.sdc flow/closing/edits.tcl \
+	  flow/closing/diodes.tcl,DESIGN)
 
 $(STAMPS)/closing_edits.done: $(STAMPS)/closing_edits.sha
 	mkdir -p $(CLOSING_RESULTS) $(CLOSING_REPORTS)
@@ -69,7 +70,7 @@ $(STAMPS)/closing_route.done: $(STAMPS)/closing_route.sha
 closing-fill: $(STAMPS)/closing_fill.done
 
 $(STAMPS)/closing_fill.sha: $(STAMPS)/closing_route.done FORCE
-	$(call closing_stamp,$(CLOSING_RESULTS)/5_2_route_unrepaired.odb flow/closing/fill.tcl,$(COMMON_SECTIONS)|FILL)
+	$(call closing_stamp,$(CLOSING_RESULTS)/5_2_route_unrepaired.odb flow/closing/fill.tcl flow/closing/diodes.tcl,$(COMMON_SECTIONS)|FILL)
 
 $(STAMPS)/closing_fill.done: $(STAMPS)/closing_fill.sha
 	rm -f $(CLOSING_RESULTS)/5_route.odb

@@ -156,6 +156,10 @@ $tap_pin disconnect
 $tap_pin connect $second_net
 utl::info FLW 915 "clock_tap_27_0 hangs on clock_tree_24 through closing_tap_pad_0 and closing_tap_pad_1."
 
+# SRAM ANTENNA DIODES
+source $::env(GEODE_FLOW_SCRIPTS)/closing/diodes.tcl
+place_sram_diodes $block
+
 # SUPPLY PINS AND LEGALIZATION
 global_connect
 detailed_placement

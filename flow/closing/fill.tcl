@@ -10,6 +10,10 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
 if {![design_is_routed]} {
   utl::error FLW 982 "The design has unrouted nets."
 }
+
+# SRAM DIODES AFTER ROUTING
+source $::env(GEODE_FLOW_SCRIPTS)/closing/diodes.tcl
+check_sram_diodes [ord::get_db_block] $::sram_diode_reach
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 # FILL

@@ -364,14 +364,37 @@ proc legalize_eco {} {
   }
 }
 
+# A net whose only change is one or more new antenna diodes.
+proc diode_only_change {net} {
+  set start_net [$::start_block findNet [$net getName]]
+  if {$start_net eq "NULL"} {
+    return 0
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && ![dict exists $::start_cells [$inst getName]]} {
+      continue
+    }
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  expr {[lsort $pins] eq [net_pins $start_net]}
+}
+
 # SCOPE OF THE REPAIR
 # The repair may size cells and add cells only on the nets that the ECO touched. Every other net and
-# every cell with no pin on a touched net is held by dont_touch while the repair runs.
+# every cell with no pin on a touched net is held by dont_touch while the repair runs. A net that
+# gained only a diode is held too, since the diode adds about 1 fF and the net needs no repair.
 proc hold_untouched {} {
   set block [ord::get_db_block]
   set free_nets [dict create]
   foreach net [touched_nets $block] {
-    dict set free_nets [$net getName] 1
+    if {![diode_only_change $net]} {
+      dict set free_nets [$net getName] 1
+    }
   }
   set ::held {}
   foreach net [$block getNets] {
