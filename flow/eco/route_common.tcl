@@ -211,7 +211,14 @@ proc route_changes {} {
 # global route again, with the diode's pin away when the router's session starts and back within it.
 # The incremental global route removes the detailed routes of those nets, so the detailed route runs
 # after it. r19's closing repair stopped on one such net left without a route.
+# Diodes that the stage's database already holds have their global routes, so an antenna round
+# leaves their nets alone.
 set ::routed_diodes [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    dict set ::routed_diodes [$inst getName] 1
+  }
+}
 
 proc route_diode_nets {} {
   set block [ord::get_db_block]
