@@ -5,9 +5,11 @@
 # own beside it, whatever drives the net, since any new route can move such a fault to another net.
 set ::sram_diode_master sg13g2_antennanp
 
-# The SRAMs' 10 um halo keeps their diodes away from the pins, and tie cells and read registers crowd
-# the rows beyond it, so a diode may stand some 30 um further out.
-set ::sram_diode_reach 50.0
+# The SRAMs' 10 um halo keeps their diodes away from the pins, and the routed design's tie cells, read
+# registers and repair buffers fill the rows beyond it and stay locked. On the full flow's final
+# database the diodes legalize up to 79.4 um from their pins. Of the 224 beyond 50 um, 215 stand along
+# the data edges of chest_ram, ring2 and surv_ram and nine beside read registers.
+set ::sram_diode_reach 80.0
 
 # Every SRAM pin and gate that needs a diode, as pairs of a pin and its net.
 proc sram_diode_pins {block} {
