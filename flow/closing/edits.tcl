@@ -125,6 +125,20 @@ find_cell clkbuf_3_5__f_clock_afe_free sg13g2_buf_8
 move_clock {u_afe_fifo\/write_binary\[1\]$_DFFE_PN0P_} clknet_3_5__leaf_clock_afe_free clock_sink_net_4
 move_clock {u_afe_fifo\/write_gray\[2\]$_DFFE_PN0P_} clknet_3_4__leaf_clock_afe_free clock_sink_net_4
 
+# Four diodes beside the two flops guarded their wire, and move with them to the leaf nets. Left on
+# clock_sink_net_4, they would keep its 600 um branch to this corner, and its other sinks' slew with it.
+proc move_diode {cell net_name from_net} {
+  find_cell $cell sg13g2_antennanp
+  set iterm [find_pin $cell A $from_net]
+  $iterm disconnect
+  $iterm connect [[ord::get_db_block] findNet $net_name]
+}
+
+move_diode ANTENNA_312 clknet_3_5__leaf_clock_afe_free clock_sink_net_4
+move_diode ANTENNA_314 clknet_3_5__leaf_clock_afe_free clock_sink_net_4
+move_diode ANTENNA_313 clknet_3_4__leaf_clock_afe_free clock_sink_net_4
+move_diode ANTENNA_315 clknet_3_4__leaf_clock_afe_free clock_sink_net_4
+
 # CLOCK TAP 27
 # clock_tap_27_0 hung on clock_tree_16, whose wire to it ran some 1,600 um round chest_ram and ring2
 # and made the latest insertion and the skew at the slow corner. It now hangs on clock_tree_24, whose
@@ -155,6 +169,24 @@ $second_net setSigType CLOCK
 $tap_pin disconnect
 $tap_pin connect $second_net
 utl::info FLW 915 "clock_tap_27_0 hangs on clock_tree_24 through closing_tap_pad_0 and closing_tap_pad_1."
+
+# DIODES AT TWO GATES
+# On the full flow's final GDS, the strict antenna deck reads hold43172/A at 201.4 on Metal3 and
+# clock_gate_clone_115/SCE at 200.9 on Metal4, where the router's check passes both. Each gate gets
+# a diode on its cell's site, which legalization moves beside it.
+proc gate_diode {name cell pin net_name} {
+  global dbu
+  set iterm [find_pin $cell $pin $net_name]
+  lassign [[$iterm getInst] getLocation] x y
+  set diode [new_cell sg13g2_antennanp $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] R0]
+  [$diode findITerm A] connect [$iterm getNet]
+  utl::info FLW 917 "Added $name on net $net_name beside $cell/$pin."
+}
+
+find_cell hold43172 sg13g2_dlygate4sd3_1
+find_cell clock_gate_clone_115 sg13g2_slgcp_1
+gate_diode closing_gate_diode_0 hold43172 A _133890_
+gate_diode closing_gate_diode_1 clock_gate_clone_115 SCE net42717
 
 # SRAM ANTENNA DIODES
 source $::env(GEODE_FLOW_SCRIPTS)/closing/diodes.tcl
