@@ -66,5 +66,30 @@ Closing ECO with the diodes
 Sign-off
 --------
 
-``make signoff`` at 3c984fe, which adds the pending antenna row, started on this build. Its edits
-stage ran again for the changed diodes.tcl and wrote the same database, so no later stage ran.
+``make signoff`` at 3c984fe, which adds the pending antenna row, ran on this build. Its edits stage
+ran again for the changed diodes.tcl and wrote the same database, so no later stage ran. It ended::
+
+    SIGNOFF FAIL geode_rxbb (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+
+- clocks failed on 158.93 ps of clock slew, against 150, at u_afe_fifo/write_reset/stage1 CLK at the
+  typical corner in func_hi, func_lo and scan_shift, with 2 of 11,086 clock pins over. The net is
+  clock_sink_net_4. The closing edits move two of its sinks, write_binary[1] and write_gray[2], to
+  afe leaf buffers, but the router's four diodes beside those flops (ANTENNA_312 to ANTENNA_315)
+  stayed on the net, and with them some 600 um of its wire.
+- The antenna check passed, with the note that nothing fails under the pending row.
+- Every other check passed. Setup slack was +0.060 ns (func_hi, slow), hold slack +0.031 ns
+  (scan_shift, fast), power on the workload 26.936 mW, cell area 1.6249 mm2, and the DRC deck found
+  no marker.
+
+Of the own checks, 15 of 16 passed. check-antenna-gds on the closing ECO's GDS failed on two gates,
+two shapes each:
+
+=======================================  =========  ========
+gate                                     step       ratio
+=======================================  =========  ========
+hold43172 A, net _133890_                Metal3     201.4
+clock_gate_clone_115 SCE, net42717       Metal4     200.9
+=======================================  =========  ========
+
+No gate inside an SRAM and no gate on an SRAM's net is over the limit in that GDS. Both gates above
+stand on nets with no SRAM, at the ratios that the full flow's GDS gave them.

@@ -77,9 +77,9 @@ r29   n/k          sign-off        +0.123     0         +0.015    0         0   
 r30   df53a5e      sign-off        +0.123     0         +0.015    0         0      1.609 mm2    SIGNOFF PASS, 30 passed;
                                                                                                   every own check passes;
                                                                                                   r29's databases
-r31   3c984fe      ECO, routed     .          .         .         0         0      .            full flow from empty and the
-                                                                                                  ECO with 2,986 SRAM diodes;
-                                                                                                  sign-off running
+r31   3c984fe      sign-off        +0.060     0         +0.031    0         0      1.625 mm2    SIGNOFF FAIL, 29 passed;
+                                                                                                  clock slew 158.93 ps;
+                                                                                                  GDS antenna 2 gates over
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -138,4 +138,4 @@ ECO at e927e81 and sign-off at df53a5e, which changes only a comment.
 r31 is ``make full-final`` at 56d4ad4 in a fresh clone with an empty build folder, then the closing
 ECO with an antenna diode at every SRAM input and at every gate that an SRAM output drives, and
 ``make signoff`` at 3c984fe (runs/r31_sram_diodes.rst). Its overflow is the closing global route's,
-and its DRC column the router's count.
+and its other columns read as r30's.
