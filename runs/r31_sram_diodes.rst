@@ -48,7 +48,7 @@ SRAM, so we expect its GDS to carry faults of the same kind. r30's GDS itself wa
 Closing ECO with the diodes
 ---------------------------
 
-- The edits stage adds r30's seven cells and 2,986 diodes: 2,442 at SRAM inputs, 1,778 of them on
+- The edits stage adds r30's six cells and 2,986 diodes: 2,442 at SRAM inputs, 1,778 of them on
   tie cells' nets, and 544 at gates that SRAM outputs drive. Legalized with every other cell
   locked, the diodes moved 67.4 um at most, and stand up to 79.4 um from their pins. 224 stand beyond
   50 um: 215 along the data edges of chest_ram (151), ring2 (32) and surv_ram (32), and nine beside

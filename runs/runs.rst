@@ -80,6 +80,8 @@ r30   df53a5e      sign-off        +0.123     0         +0.015    0         0   
 r31   3c984fe      sign-off        +0.060     0         +0.031    0         0      1.625 mm2    SIGNOFF FAIL, 29 passed;
                                                                                                   clock slew 158.93 ps;
                                                                                                   GDS antenna 2 gates over
+r32   4860b1e      sign-off        +0.075     0         +0.032    0         0      1.625 mm2    SIGNOFF PASS, 30 passed;
+                                                                                                  every own check passes
 ====  ===========  ==============  =========  ========  ========  ========  =====  ===========  ============================
 
 n/m: not measured (see r03). The WNS and TNS of r07 are the flow's own at global route, its hold
@@ -139,3 +141,7 @@ r31 is ``make full-final`` at 56d4ad4 in a fresh clone with an empty build folde
 ECO with an antenna diode at every SRAM input and at every gate that an SRAM output drives, and
 ``make signoff`` at 3c984fe (runs/r31_sram_diodes.rst). Its overflow is the closing global route's,
 and its other columns read as r30's.
+
+r32 is the closing ECO at 89187b9 on r31's full flow, in a fresh clone whose build folder held
+r31's stages, and ``make signoff`` at 4860b1e (runs/r32_closing_slew.rst). Its columns read as
+r31's.
