@@ -70,6 +70,9 @@ After sign-off
 
 - ``make views`` wrote every hand-off view from the closing ECO's final database, and ``make
   views-readback`` read them back with 16 of 16 checks.
+- ``make power-own-all`` with the closing ECO's final database and its 6_final.spef, at the typical
+  corner, read 26.85 mW on the workload, 23.35 mW listening on four channels at 120 MHz and
+  11.85 mW on two at 60 MHz.
 - ``make final-image`` drew runs/routed.png from the closing ECO's final DEF.
 - ``make power-report`` stopped with "clock cell closing_tap_pad_0 stands above the gates and matches
   no segment". Its table has no segment for the pads that the clock tap edit adds.
